@@ -50,9 +50,9 @@ used only through their wrappers.
    * - ``dbf_input_writer``
      - 1
      - Takes ``recon_`` blocks, checks the tag against its own count,
-       computes bank and word, and holds a short write queue per bank so that
-       a block waits only for its own bank. Latches the picture registers at
-       a picture start.
+       computes bank and word, queues up to three blocks in order and offers
+       each to its bank through one write register per bank pair (banks b and
+       b+4). Latches the picture registers at a picture start.
    * - ``dbf_param_writer``
      - 1
      - Takes ``param_`` transfers and writes each word when its macro has a
@@ -94,8 +94,10 @@ used only through their wrappers.
        beside each bank
    * - ``dbf_output_unit``
      - 1
-     - Reads final blocks ahead of the port into a small reorder buffer, sends
-       them with their tags, and sends the bottom block row to the line store
+     - Reads final blocks ahead of the port into a four-entry reorder
+       buffer, sends them with their tags, and sends the bottom block row to
+       the line store. ``filt_`` and the line-store write share one data
+       register.
    * - ``dbf_line_store_if``
      - 1
      - Above-context reads, their returns into bank writes, and bottom-row
@@ -417,10 +419,16 @@ because a window's write-back takes the odd cycle. At that rate a CTU takes
 768 x 2 = 1,536 cycles, and a stripe's 1,416 accesses use about 92% of its
 192 x 8 = 1,536 bank cycles. While luma windows stream, only two banks are
 free in each cycle, so input and output accesses wait for their banks. The
-per-bank input queues and the output reorder buffer absorb this, and the
-expected figure is 2,200 to 2,800 cycles per CTU. The cycle-level schedule
-model and the workload run (``FIGURE cycles_per_ctu``) measure it, and the
-measured figures are recorded in the run records.
+three-entry input queue with its bank-pair write registers and the
+four-entry output reorder buffer absorb this, at some cost in rate. The
+workload run (``FIGURE cycles_per_ctu``) measures it, and the measured
+figures are recorded in the run records.
+
+The buffer depths were chosen by that figure. A 16-entry reorder buffer gave
+2,741 cycles per CTU, four entries give about 2,920 and three about 3,120, so
+four entries are kept as the smallest depth that leaves a wide margin below
+the 4,096 of four lanes. Three input queue entries are the fewest that still
+take one block per cycle with a registered ``recon_ready``.
 
 More lanes do not raise the window rate. At ``LANES`` of 7 or 8 the bounds
 are 2,341 and 2,048 cycles, which can be met only by cutting bank traffic,

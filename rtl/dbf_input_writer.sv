@@ -34,18 +34,9 @@ module dbf_input_writer (
 
   import dbf_pkg::*;
 
-  localparam int FIFO_DEPTH = 4;
-  localparam int QUEUE_DEPTH = 2;
-
-  // One block between the port and the bank queues
-  typedef struct packed {
-    logic [BLOCK_BITS-1:0]     data;
-    logic [2:0]                bank;
-    logic [BANK_ADDR_BITS-1:0] address;
-    logic                      first_of_half;
-    logic                      stripe_end;
-    logic                      parity;
-  } entry_t;
+  localparam int ENTRIES = 3;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int PAIRS = BANKS / 2;
 
   // port registers
   logic                      ready;
@@ -91,26 +82,34 @@ module dbf_input_writer (
   logic                      start_ok;
   logic                      output_busy_seen;
 
-  // capture stage
-  logic                      capture_valid;
-  logic [15:0]               capture_tag;
-  logic [12:0]               capture_expected;
-  entry_t                    capture_entry;
-
-  // skid FIFO
-  entry_t                    fifo [FIFO_DEPTH];
-  logic [2:0]                fifo_count;
-  logic [2:0]                fifo_count_next;
-  entry_t                    head;
+  // block queue
+  logic [BLOCK_BITS-1:0]     entry_data [ENTRIES];
+  logic [2:0]                entry_bank [ENTRIES];
+  logic [BANK_ADDR_BITS-1:0] entry_address [ENTRIES];
+  logic [ENTRIES-1:0]        entry_first_of_half;
+  logic [ENTRIES-1:0]        entry_stripe_end;
+  logic [ENTRIES-1:0]        entry_parity;
+  logic [INDEX_BITS-1:0]     head;
+  logic [INDEX_BITS-1:0]     tail;
+  logic [INDEX_BITS:0]       count;
+  logic [INDEX_BITS:0]       count_next;
+  logic [2:0]                head_bank;
+  logic                      head_first_of_half;
+  logic                      head_stripe_end;
+  logic                      head_parity;
   logic                      push;
+  logic                      push_possible;
   logic                      credit_ok;
   logic                      parity_ok;
 
-  // bank queues
-  entry_t                    queue_first [BANKS];
-  entry_t                    queue_second [BANKS];
-  logic [1:0]                queue_count [BANKS];
-  logic [BANKS-1:0]          queue_push;
+  // write registers, one per bank pair
+  logic [BLOCK_BITS-1:0]     pair_data [PAIRS];
+  logic [BANK_ADDR_BITS-1:0] pair_address [PAIRS];
+  logic [PAIRS-1:0]          pair_parity;
+  logic [PAIRS-1:0]          pair_busy;
+  logic [PAIRS-1:0]          pair_pop;
+  logic [PAIRS-1:0]          pair_push;
+  logic [BANKS-1:0]          bank_push;
   logic [BANKS-1:0]          pop;
 
   // write tracking
@@ -267,9 +266,9 @@ module dbf_input_writer (
     end
   end
 
-  // Registered ready covering the port and capture stages in flight. The position lags the port
+  // Registered ready covering the block in the port register. The position lags the port
   // by up to two blocks, so around a picture boundary ready waits until the position has settled.
-  assign fifo_count_next = fifo_count + {2'b0, capture_valid} - {2'b0, push};
+  assign count_next = count + (INDEX_BITS + 1)'(port_valid) - (INDEX_BITS + 1)'(push);
   assign settled = !port_valid && !ready;
 
   always_ff @(posedge clk) begin
@@ -278,28 +277,9 @@ module dbf_input_writer (
     else if ((at_picture_start || near_end) && !settled)
       ready <= 1'b0;
     else if (at_picture_start)
-      ready <= start_ok && fifo_count_next < 3'(FIFO_DEPTH);
+      ready <= start_ok && count_next < (INDEX_BITS + 1)'(ENTRIES);
     else
-      ready <= fifo_count_next + {2'd0, port_valid} + {2'd0, ready} < 3'(FIFO_DEPTH);
-  end
-
-  // Capture block and position
-  always_ff @(posedge clk) begin
-    if (reset)
-      capture_valid <= 1'b0;
-    else
-      capture_valid <= port_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    capture_tag <= port_tag;
-    capture_expected <= expected_tag;
-    capture_entry.data <= port_data;
-    capture_entry.bank <= bank;
-    capture_entry.address <= 6'(slot * 4'd12) + {2'b00, word};
-    capture_entry.first_of_half <= component == COMP_Y && block_row == 5'd0 && !block_column[0];
-    capture_entry.stripe_end <= stripe_end;
-    capture_entry.parity <= stripe_parity;
+      ready <= count_next + (INDEX_BITS + 1)'(ready) < (INDEX_BITS + 1)'(ENTRIES);
   end
 
   // Flag a tag that differs from the counted position
@@ -307,79 +287,84 @@ module dbf_input_writer (
     if (reset)
       tag_error <= 1'b0;
     else
-      tag_error <= capture_valid && capture_tag[12:0] != capture_expected;
+      tag_error <= port_valid && port_tag[12:0] != expected_tag;
   end
 
-  function automatic logic queue_parity(input entry_t entry);
-    return entry.parity;
-  endfunction
-
-  // Skid FIFO with its head in entry 0
-  assign head = fifo[0];
-  assign credit_ok = !head.first_of_half || credits != 3'd0;
-  assign parity_ok = !stripe_complete[head.parity] && !(push_stripe_end && push_parity == head.parity);
-  assign push = fifo_count != 3'd0 && queue_count[head.bank] != 2'(QUEUE_DEPTH) && credit_ok && parity_ok;
-
+  // Queue each block with its place, written once at the tail
   always_ff @(posedge clk) begin
-    for (int k = 0; k < FIFO_DEPTH; k++) begin
-      if (push) begin
-        if (capture_valid && 3'(k + 1) == fifo_count)
-          fifo[k] <= capture_entry;
-        else if (k < FIFO_DEPTH - 1)
-          fifo[k] <= fifo[k + 1];
-      end else if (capture_valid && 3'(k) == fifo_count) begin
-        fifo[k] <= capture_entry;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (port_valid && tail == INDEX_BITS'(i)) begin
+        entry_data[i] <= port_data;
+        entry_bank[i] <= bank;
+        entry_address[i] <= 6'(slot * 4'd12) + {2'b00, word};
+        entry_first_of_half[i] <= component == COMP_Y && block_row == 5'd0 && !block_column[0];
+        entry_stripe_end[i] <= stripe_end;
+        entry_parity[i] <= stripe_parity;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (port_valid)
+        tail <= (tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : tail + 1'b1;
+      if (push)
+        head <= (head == INDEX_BITS'(ENTRIES - 1)) ? '0 : head + 1'b1;
+      count <= count_next;
+    end
+  end
+
+  // Move the head into its pair register once the slot and stripe allow. The grant arrives
+  // late, so it only decides whether a prepared move into a busy register goes ahead.
+  assign head_bank = entry_bank[head];
+  assign head_first_of_half = entry_first_of_half[head];
+  assign head_stripe_end = entry_stripe_end[head];
+  assign head_parity = entry_parity[head];
+  assign credit_ok = !head_first_of_half || credits != 3'd0;
+  assign parity_ok = !stripe_complete[head_parity] && !(push_stripe_end && push_parity == head_parity);
+  assign push_possible = count != '0 && credit_ok && parity_ok;
+  assign push = push_possible && (!pair_busy[head_bank[1:0]] || pair_pop[head_bank[1:0]]);
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++)
+      pair_push[j] = push && head_bank[1:0] == 2'(j);
+    for (int b = 0; b < BANKS; b++)
+      bank_push[b] = push && head_bank == 3'(b);
+  end
+
+  // Banks b and b+4 share a write register, because their blocks rarely follow each other in
+  // input order (seven apart within luma rows)
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PAIRS; j++) begin
+      if (pair_push[j]) begin
+        pair_data[j] <= entry_data[head];
+        pair_address[j] <= entry_address[head];
+        pair_parity[j] <= head_parity;
+      end
+    end
+  end
+
+  // Track each request until its grant
   always_ff @(posedge clk) begin
     if (reset)
-      fifo_count <= '0;
+      input_write_request <= '0;
     else
-      fifo_count <= fifo_count_next;
+      input_write_request <= (input_write_request & ~pop) | bank_push;
   end
 
-  // Per-bank write queues with their heads in entry 0, so the arbiter sees flops
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      entry_t first;
-      first = queue_first[b];
-      input_write_request[b] = queue_count[b] != 2'd0;
-      input_write_address[b] = first.address;
-      input_write_data[b] = first.data;
-      queue_push[b] = push && head.bank == 3'(b);
+      input_write_address[b] = pair_address[b % PAIRS];
+      input_write_data[b] = pair_data[b % PAIRS];
       pop[b] = input_write_request[b] && input_write_grant[b];
     end
-  end
-
-  // The grant arrives late, so it only picks between two prepared next states
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (pop[b]) begin
-        if (queue_push[b] && queue_count[b] == 2'd1)
-          queue_first[b] <= head;
-        else
-          queue_first[b] <= queue_second[b];
-        if (queue_push[b] && queue_count[b] == 2'd2)
-          queue_second[b] <= head;
-      end else begin
-        if (queue_push[b] && queue_count[b] == 2'd0)
-          queue_first[b] <= head;
-        if (queue_push[b] && queue_count[b] == 2'd1)
-          queue_second[b] <= head;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (reset)
-        queue_count[b] <= '0;
-      else if (pop[b])
-        queue_count[b] <= queue_count[b] + {1'b0, queue_push[b]} - 2'd1;
-      else
-        queue_count[b] <= queue_count[b] + {1'b0, queue_push[b]};
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_busy[j] = input_write_request[j] | input_write_request[j + PAIRS];
+      pair_pop[j] = pop[j] | pop[j + PAIRS];
     end
   end
 
@@ -392,14 +377,14 @@ module dbf_input_writer (
     end else begin
       written <= pop;
       pushed <= push;
-      push_stripe_end <= push && head.stripe_end;
+      push_stripe_end <= push && head_stripe_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    push_parity <= head.parity;
+    push_parity <= head_parity;
     for (int b = 0; b < BANKS; b++)
-      written_parity[b] <= queue_parity(queue_first[b]);
+      written_parity[b] <= pair_parity[b % PAIRS];
   end
 
   always_comb begin
@@ -438,7 +423,7 @@ module dbf_input_writer (
     if (reset)
       credits <= 3'(SLOTS);
     else
-      credits <= credits + {2'd0, slot_release} - {2'd0, push && head.first_of_half};
+      credits <= credits + {2'd0, slot_release} - {2'd0, push && head_first_of_half};
   end
 
 endmodule

@@ -36,9 +36,8 @@ module dbf_output_unit (
 
   import dbf_pkg::*;
 
-  localparam int WINDOW = 16;
-  localparam int INDEX_BITS = $clog2(WINDOW);
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int ENTRIES = 4;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   typedef enum logic [1:0] {
     PHASE_ABOVE,
@@ -46,12 +45,6 @@ module dbf_output_unit (
     PHASE_CB,
     PHASE_CR
   } phase_t;
-
-  typedef enum logic [1:0] {
-    ENTRY_EMPTY,
-    ENTRY_WAITING,
-    ENTRY_READY
-  } entry_state_t;
 
   // pending half-stripes
   logic [2:0]                  halves_pending;
@@ -83,7 +76,6 @@ module dbf_output_unit (
   logic [3:0]                  chroma_last;
   logic                        picture_first;
   logic                        picture_last;
-  logic [LS_ADDR_BITS-1:0]     line_store_base;
   phase_t                      phase;
   logic [4:0]                  row;
   logic [1:0]                  element;
@@ -96,46 +88,43 @@ module dbf_output_unit (
   logic [BANK_ADDR_BITS-1:0]   staged_address;
   logic [15:0]                 staged_tag;
   logic                        staged_to_line_store;
-  logic [LS_ADDR_BITS-1:0]     staged_line_store_address;
   logic                        staged_group;
   logic                        staged_above;
   logic [2:0]                  element_bank;
   logic [BANK_ADDR_BITS-1:0]   element_address;
   dbf_pkg::filt_tag_t          element_tag;
   logic                        element_to_line_store;
-  logic [1:0]                  element_line_store_block;
   logic [5:0]                  slot_base_word;
 
-  // reorder window
-  entry_state_t                entry_state [WINDOW];
-  logic [2:0]                  entry_bank [WINDOW];
-  logic [15:0]                 entry_tag [WINDOW];
-  logic                        entry_to_line_store [WINDOW];
-  logic [LS_ADDR_BITS-1:0]     entry_line_store_address [WINDOW];
-  logic [BLOCK_BITS-1:0]       entry_data [WINDOW];
+  // reorder buffer
+  logic [ENTRIES-1:0]          entry_waiting;
+  logic [ENTRIES-1:0]          entry_ready;
+  logic [2:0]                  entry_bank [ENTRIES];
+  logic [BANK_ADDR_BITS-1:0]   entry_address [ENTRIES];
+  logic [ENTRIES-1:0]          entry_group;
+  logic [ENTRIES-1:0]          entry_above;
+  logic [ENTRIES-1:0]          entry_to_line_store;
+  logic [15:0]                 entry_tag [ENTRIES];
+  logic [BLOCK_BITS-1:0]       entry_data [ENTRIES];
   logic [INDEX_BITS-1:0]       head;
+  logic [ENTRIES-1:0]          head_select;
+  logic [BLOCK_BITS-1:0]       head_data;
   logic [INDEX_BITS-1:0]       tail;
   logic [INDEX_BITS:0]         count;
 
   // read selection
   logic [BANKS-1:0]            read_history [READ_TO_WRITE_CYCLES - 1];
-  logic [INDEX_BITS-1:0]       bank_queue_index [BANKS][BANK_QUEUE_DEPTH];
-  logic [BANK_ADDR_BITS-1:0]   bank_queue_address [BANKS][BANK_QUEUE_DEPTH];
-  logic                        bank_queue_group [BANKS][BANK_QUEUE_DEPTH];
-  logic                        bank_queue_above [BANKS][BANK_QUEUE_DEPTH];
-  logic [2:0]                  bank_queue_count [BANKS];
-  logic [BANKS-1:0]            bank_queue_full;
-  logic [BANKS-1:0]            bank_push;
-  logic [BANKS-1:0]            bank_pop;
-  logic [2:0]                  head_bank;
-  logic [BANKS-1:0]            from_head_bank;
-  logic [BANKS-1:0]            eligible;
-  logic [BANKS-1:0]            winner;
-  logic [2:0]                  winner_bank;
-  logic [BANK_ADDR_BITS-1:0]   winner_address;
-  logic [INDEX_BITS-1:0]       winner_index;
-  logic                        winner_group;
-  logic                        winner_above;
+  logic [ENTRIES-1:0]          from_head;
+  logic [ENTRIES-1:0]          readable;
+  logic [ENTRIES-1:0]          eligible [2];
+  logic [ENTRIES-1:0]          winner [2];
+  logic [2:0]                  winner_bank [2];
+  logic [BANK_ADDR_BITS-1:0]   winner_address [2];
+  logic [INDEX_BITS-1:0]       winner_index [2];
+  logic                        winner_group [2];
+  logic                        winner_above [2];
+  logic                        staged_readable;
+  logic                        choice;
   logic                        request_valid;
   logic [INDEX_BITS-1:0]       request_index;
   logic                        request_group;
@@ -146,7 +135,7 @@ module dbf_output_unit (
   logic [2:0]                  stage1_bank;
   logic                        stage2_valid;
   logic [INDEX_BITS-1:0]       stage2_index;
-  logic [2:0]                  stage2_bank;
+  logic [BANKS-1:0]            stage2_select;
 
   // releases
   logic [6:0]                  slot_left [2];
@@ -161,20 +150,14 @@ module dbf_output_unit (
   logic                        retire;
 
   // emission
+  logic                        head_arriving;
   logic                        head_ready;
-  logic                        filt_load;
-  logic                        line_store_load;
+  logic [BLOCK_BITS-1:0]       arriving_data;
+  logic                        head_to_line_store;
+  logic                        output_free;
   logic                        emit;
-
-  // output skid registers
-  logic                        filt_move;
-  logic                        filt_skid_valid;
-  logic [BLOCK_BITS-1:0]       filt_skid_data;
-  logic [15:0]                 filt_skid_tag;
-  logic                        line_store_move;
-  logic                        line_store_skid_valid;
-  logic [BLOCK_BITS-1:0]       line_store_skid_data;
-  logic [LS_ADDR_BITS-1:0]     line_store_skid_address;
+  logic [BLOCK_BITS-1:0]       block_data;
+  logic [12:0]                 line_store_index;
 
   // Count half-stripes made final by the scheduler
   assign start_half = !cursor_active && halves_pending != 3'd0 && !slot_busy[next_group] && !above_busy[next_group];
@@ -231,13 +214,12 @@ module dbf_output_unit (
       chroma_last <= start_chroma_last;
       picture_first <= start_first_row && start_position == 11'd0;
       picture_last <= start_last_row && start_row_end;
-      line_store_base <= picture.ls_base + {5'd0, start_position, 2'b00};
     end
   end
 
-  // Stage each element in a register, so that the window fill depends on flops only
+  // Stage each element in a register, so that the buffer fill depends on flops only
   assign stage_load = cursor_active && (!staged_valid || fill);
-  assign fill = staged_valid && count != (INDEX_BITS + 1)'(WINDOW) && !bank_queue_full[staged_bank];
+  assign fill = staged_valid && count != (INDEX_BITS + 1)'(ENTRIES);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -254,7 +236,6 @@ module dbf_output_unit (
       staged_address <= element_address;
       staged_tag <= element_tag;
       staged_to_line_store <= element_to_line_store;
-      staged_line_store_address <= line_store_base + {16'd0, element_line_store_block};
       staged_group <= group;
       staged_above <= phase == PHASE_ABOVE;
     end
@@ -314,7 +295,6 @@ module dbf_output_unit (
     element_tag.stripe = half[3:1];
     element_tag.row = row;
     element_to_line_store = 1'b0;
-    element_line_store_block = element;
     case (phase)
       PHASE_ABOVE: begin
         element_tag.above = 1'b1;
@@ -343,7 +323,6 @@ module dbf_output_unit (
         element_tag.component = COMP_CB;
         element_tag.column = {1'b0, half[0]};
         element_to_line_store = !last_row && row == 5'd15;
-        element_line_store_block = 2'd2;
       end
       default: begin
         element_address = slot_base_word + {5'b00101, row[3]};
@@ -352,73 +331,22 @@ module dbf_output_unit (
         element_tag.column = {1'b0, half[0]};
         element_tag.picture_end = picture_last && row[3:0] == chroma_last;
         element_to_line_store = !last_row && row == 5'd15;
-        element_line_store_block = 2'd3;
       end
     endcase
   end
 
   // Lowest set bit at or above a start mask, else the lowest set bit
-  function automatic logic [BANKS-1:0] first_bank(input logic [BANKS-1:0] vector, input logic [BANKS-1:0] start);
-    logic [BANKS-1:0] upper;
-    logic [BANKS-1:0] search;
-    logic [BANKS-1:0] below;
+  function automatic logic [ENTRIES-1:0] first_entry(input logic [ENTRIES-1:0] vector, input logic [ENTRIES-1:0] start);
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] search;
+    logic [ENTRIES-1:0] below;
     upper = vector & start;
     search = (upper != '0) ? upper : vector;
     below = '0;
-    for (int i = 1; i < BANKS; i++)
+    for (int i = 1; i < ENTRIES; i++)
       below[i] = below[i - 1] | search[i - 1];
     return search & ~below;
   endfunction
-
-  // Queue waiting entries per bank, since a bank is always read oldest first
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_queue_full[b] = bank_queue_count[b] == 3'(BANK_QUEUE_DEPTH);
-      bank_push[b] = fill && staged_bank == 3'(b);
-      bank_pop[b] = granted && output_read_bank == 3'(b);
-    end
-  end
-
-  // The grant arrives late, so it only picks between two prepared next states
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (reset)
-        bank_queue_count[b] <= '0;
-      else if (bank_pop[b])
-        bank_queue_count[b] <= bank_queue_count[b] + 3'(bank_push[b]) - 3'd1;
-      else
-        bank_queue_count[b] <= bank_queue_count[b] + 3'(bank_push[b]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int k = 0; k < BANK_QUEUE_DEPTH; k++) begin
-        if (bank_pop[b]) begin
-          if (bank_push[b] && 3'(k + 1) == bank_queue_count[b]) begin
-            bank_queue_index[b][k] <= tail;
-            bank_queue_address[b][k] <= staged_address;
-            bank_queue_group[b][k] <= staged_group;
-            bank_queue_above[b][k] <= staged_above;
-          end else if (k < BANK_QUEUE_DEPTH - 1) begin
-            bank_queue_index[b][k] <= bank_queue_index[b][k + 1];
-            bank_queue_address[b][k] <= bank_queue_address[b][k + 1];
-            bank_queue_group[b][k] <= bank_queue_group[b][k + 1];
-            bank_queue_above[b][k] <= bank_queue_above[b][k + 1];
-          end
-        end else if (bank_push[b] && 3'(k) == bank_queue_count[b]) begin
-          bank_queue_index[b][k] <= tail;
-          bank_queue_address[b][k] <= staged_address;
-          bank_queue_group[b][k] <= staged_group;
-          bank_queue_above[b][k] <= staged_above;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_bank <= entry_bank[head];
-  end
 
   // Predict next cycle's write-backs from the reads one pipeline length earlier
   always_ff @(posedge clk) begin
@@ -432,44 +360,59 @@ module dbf_output_unit (
     end
   end
 
-  // Choose next cycle's read off the predicted write-backs. Output order climbs through
-  // the banks from the head's bank, so that order stands in for age. The bank requested
-  // now still shows the same entry at its queue head, so it is skipped.
+  // Choose next cycle's read, oldest entry first, off the predicted write-backs. Two choices
+  // are prepared, because the grant arrives late. A refused entry is tried again at once,
+  // because a refusal mostly comes from a window read and the next cycle has none. The
+  // element entering the buffer now comes last.
+  assign staged_readable = fill && !read_history[READ_TO_WRITE_CYCLES - 2][staged_bank];
+
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = bank_queue_count[b] != 3'd0 && !read_history[READ_TO_WRITE_CYCLES - 2][b] &&
-                    !(request_valid && output_read_bank == 3'(b));
-      from_head_bank[b] = 3'(b) >= head_bank;
+    for (int i = 0; i < ENTRIES; i++) begin
+      readable[i] = entry_waiting[i] && !read_history[READ_TO_WRITE_CYCLES - 2][entry_bank[i]];
+      eligible[0][i] = readable[i] && !(request_valid && request_index == INDEX_BITS'(i));
+      eligible[1][i] = readable[i];
+      from_head[i] = INDEX_BITS'(i) >= head;
     end
-    winner = first_bank(eligible, from_head_bank);
-    winner_bank = '0;
-    winner_address = '0;
-    winner_index = '0;
-    winner_group = 1'b0;
-    winner_above = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      winner_bank = winner_bank | (winner[b] ? 3'(b) : 3'd0);
-      winner_address = winner_address | (winner[b] ? bank_queue_address[b][0] : '0);
-      winner_index = winner_index | (winner[b] ? bank_queue_index[b][0] : '0);
-      winner_group = winner_group | (winner[b] & bank_queue_group[b][0]);
-      winner_above = winner_above | (winner[b] & bank_queue_above[b][0]);
+    for (int c = 0; c < 2; c++) begin
+      winner[c] = first_entry(eligible[c], from_head);
+      winner_bank[c] = '0;
+      winner_address[c] = '0;
+      winner_index[c] = '0;
+      winner_group[c] = 1'b0;
+      winner_above[c] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        winner_bank[c] = winner_bank[c] | (winner[c][i] ? entry_bank[i] : 3'd0);
+        winner_address[c] = winner_address[c] | (winner[c][i] ? entry_address[i] : '0);
+        winner_index[c] = winner_index[c] | (winner[c][i] ? INDEX_BITS'(i) : '0);
+        winner_group[c] = winner_group[c] | (winner[c][i] & entry_group[i]);
+        winner_above[c] = winner_above[c] | (winner[c][i] & entry_above[i]);
+      end
+      if (eligible[c] == '0) begin
+        winner_bank[c] = staged_bank;
+        winner_address[c] = staged_address;
+        winner_index[c] = tail;
+        winner_group[c] = staged_group;
+        winner_above[c] = staged_above;
+      end
     end
   end
 
   // Registered read request
+  assign choice = !output_read_grant;
+
   always_ff @(posedge clk) begin
     if (reset)
       request_valid <= 1'b0;
     else
-      request_valid <= |eligible;
+      request_valid <= eligible[choice] != '0 || staged_readable;
   end
 
   always_ff @(posedge clk) begin
-    output_read_bank <= winner_bank;
-    output_read_address <= winner_address;
-    request_index <= winner_index;
-    request_group <= winner_group;
-    request_above <= winner_above;
+    output_read_bank <= winner_bank[choice];
+    output_read_address <= winner_address[choice];
+    request_index <= winner_index[choice];
+    request_group <= winner_group[choice];
+    request_above <= winner_above[choice];
   end
 
   assign output_read_request = request_valid;
@@ -490,103 +433,115 @@ module dbf_output_unit (
     stage1_index <= request_index;
     stage1_bank <= output_read_bank;
     stage2_index <= stage1_index;
-    stage2_bank <= stage1_bank;
+    for (int b = 0; b < BANKS; b++)
+      stage2_select[b] <= stage1_bank == 3'(b);
   end
 
-  // Window entries. The head leaves only into an empty skid register, so that neither
-  // ready input reaches the window.
-  assign head_ready = entry_state[head] == ENTRY_READY;
-  assign filt_load = head_ready && !entry_to_line_store[head] && !filt_skid_valid;
-  assign line_store_load = head_ready && entry_to_line_store[head] && !line_store_skid_valid;
-  assign emit = filt_load || line_store_load;
-
+  // Buffer entries, filled at the tail and sent from the head
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW; i++) begin
-      if (reset)
-        entry_state[i] <= ENTRY_EMPTY;
-      else if (fill && tail == INDEX_BITS'(i))
-        entry_state[i] <= ENTRY_WAITING;
-      else if (stage2_valid && stage2_index == INDEX_BITS'(i))
-        entry_state[i] <= ENTRY_READY;
-      else if (emit && head == INDEX_BITS'(i))
-        entry_state[i] <= ENTRY_EMPTY;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (reset) begin
+        entry_waiting[i] <= 1'b0;
+        entry_ready[i] <= 1'b0;
+      end else begin
+        if (fill && tail == INDEX_BITS'(i))
+          entry_waiting[i] <= 1'b1;
+        else if (granted && request_index == INDEX_BITS'(i))
+          entry_waiting[i] <= 1'b0;
+        if (emit && head == INDEX_BITS'(i))
+          entry_ready[i] <= 1'b0;
+        else if (stage2_valid && stage2_index == INDEX_BITS'(i))
+          entry_ready[i] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WINDOW; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (fill && tail == INDEX_BITS'(i)) begin
         entry_bank[i] <= staged_bank;
-        entry_tag[i] <= staged_tag;
+        entry_address[i] <= staged_address;
+        entry_group[i] <= staged_group;
+        entry_above[i] <= staged_above;
         entry_to_line_store[i] <= staged_to_line_store;
-        entry_line_store_address[i] <= staged_line_store_address;
+        entry_tag[i] <= staged_tag;
       end
       if (stage2_valid && stage2_index == INDEX_BITS'(i))
-        entry_data[i] <= bank_read_data[stage2_bank];
+        entry_data[i] <= arriving_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
+      head_select <= ENTRIES'(1);
       tail <= '0;
       count <= '0;
     end else begin
       if (fill)
-        tail <= tail + 1'b1;
-      if (emit)
-        head <= head + 1'b1;
+        tail <= (tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : tail + 1'b1;
+      if (emit) begin
+        head <= (head == INDEX_BITS'(ENTRIES - 1)) ? '0 : head + 1'b1;
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+      end
       count <= count + (INDEX_BITS + 1)'(fill) - (INDEX_BITS + 1)'(emit);
     end
   end
 
-  // Output registers, each with a skid register behind it
-  assign filt_move = !filt_valid || filt_ready;
-  assign line_store_move = !ls_write_valid || ls_write_ready;
+  // Read the head through a one-hot AND-OR
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      head_data = head_data | (head_select[i] ? entry_data[i] : '0);
+  end
+
+  // Send the head into the port registers once the block there is taken. Both ports share
+  // one data register, because at most one of them holds a block.
+  // Select the returning bank with a one-hot AND-OR, which maps to fewer cells than a mux tree
+  always_comb begin
+    arriving_data = '0;
+    for (int b = 0; b < BANKS; b++)
+      arriving_data = arriving_data | (stage2_select[b] ? bank_read_data[b] : '0);
+  end
+
+  assign head_arriving = stage2_valid && stage2_index == head;
+  assign head_ready = entry_ready[head] || head_arriving;
+  assign head_to_line_store = entry_to_line_store[head];
+  assign output_free = filt_valid ? filt_ready : !ls_write_valid || ls_write_ready;
+  assign emit = head_ready && output_free;
 
   // Clear the valid flops a cycle ahead, so that they are low in exactly the reset cycles
   always_ff @(posedge clk) begin
     if (reset_next || reset) begin
       filt_valid <= 1'b0;
       ls_write_valid <= 1'b0;
-    end else begin
-      if (filt_move)
-        filt_valid <= filt_skid_valid || filt_load;
-      if (line_store_move)
-        ls_write_valid <= line_store_skid_valid || line_store_load;
+    end else if (output_free) begin
+      filt_valid <= head_ready && !head_to_line_store;
+      ls_write_valid <= head_ready && head_to_line_store;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      filt_skid_valid <= 1'b0;
-      line_store_skid_valid <= 1'b0;
-    end else begin
-      filt_skid_valid <= !filt_move && (filt_skid_valid || filt_load);
-      line_store_skid_valid <= !line_store_move && (line_store_skid_valid || line_store_load);
+    if (emit) begin
+      block_data <= entry_ready[head] ? head_data : arriving_data;
+      filt_tag <= entry_tag[head];
     end
   end
 
+  assign filt_data = block_data;
+  assign ls_write_data = block_data;
+
+  // Number line-store writes along the picture row, four per half-stripe in output order
   always_ff @(posedge clk) begin
-    if (filt_load && filt_valid) begin
-      filt_skid_data <= entry_data[head];
-      filt_skid_tag <= entry_tag[head];
-    end
-    if (line_store_load && ls_write_valid) begin
-      line_store_skid_data <= entry_data[head];
-      line_store_skid_address <= entry_line_store_address[head];
-    end
+    if (reset)
+      line_store_index <= '0;
+    else if (emit && head_to_line_store)
+      line_store_index <= (line_store_index + 13'd1 == {picture.width8, 2'b00}) ? 13'd0 : line_store_index + 13'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (filt_move && (filt_skid_valid || filt_load)) begin
-      filt_data <= filt_skid_valid ? filt_skid_data : entry_data[head];
-      filt_tag <= filt_skid_valid ? filt_skid_tag : entry_tag[head];
-    end
-    if (line_store_move && (line_store_skid_valid || line_store_load)) begin
-      ls_write_data <= line_store_skid_valid ? line_store_skid_data : entry_data[head];
-      ls_write_address <= line_store_skid_valid ? line_store_skid_address : entry_line_store_address[head];
-    end
+    if (emit && head_to_line_store)
+      ls_write_address <= picture.ls_base + {5'd0, line_store_index};
   end
 
   // Release slots and above regions in half-stripe order
@@ -638,8 +593,7 @@ module dbf_output_unit (
       picture_idle <= 1'b1;
     else
       picture_idle <= next_picture_start && !cursor_active && !staged_valid && halves_pending == 3'd0 && count == '0 &&
-                      !filt_valid && !filt_skid_valid && !ls_write_valid && !line_store_skid_valid &&
-                      slot_busy == 2'd0 && above_busy == 2'd0;
+                      !filt_valid && !ls_write_valid && slot_busy == 2'd0 && above_busy == 2'd0;
   end
 
 endmodule

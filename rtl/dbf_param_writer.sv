@@ -30,7 +30,7 @@ module dbf_param_writer (
 
   import dbf_pkg::*;
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int REGIONS = PARAM_WORDS / PARAM_WORDS_PER_STRIPE;
 
   // port registers
@@ -55,12 +55,6 @@ module dbf_param_writer (
   logic [2:0]                  credits_vertical;
   logic [2:0]                  credits_horizontal;
   logic                        consume;
-
-  // capture stage
-  logic                        capture_valid;
-  logic [63:0]                 capture_data;
-  logic [PARAM_ADDR_BITS-1:0]  capture_address;
-  logic                        capture_last;
 
   // word queues
   logic [PARAM_ADDR_BITS-1:0]  queue_address [QUEUE_DEPTH];
@@ -157,10 +151,10 @@ module dbf_param_writer (
     end
   end
 
-  // Registered ready covering the port and capture stages in flight. Ready does not see this
-  // cycle's valid, so it assumes a transfer whenever it is high.
-  assign vertical_count_next = vertical_count + {2'd0, capture_valid} - {2'd0, vertical_store};
-  assign horizontal_count_next = horizontal_count + {2'd0, capture_valid} - {2'd0, horizontal_store};
+  // Registered ready covering the port stage in flight. Ready does not see this cycle's valid,
+  // so it assumes a transfer whenever it is high.
+  assign vertical_count_next = vertical_count + {2'd0, port_valid} - {2'd0, vertical_store};
+  assign horizontal_count_next = horizontal_count + {2'd0, port_valid} - {2'd0, horizontal_store};
   assign next_word = word_index + {5'd0, port_valid};
 
   always_ff @(posedge clk) begin
@@ -175,22 +169,8 @@ module dbf_param_writer (
     else if (next_word == 6'd0 && !start_ok)
       ready <= 1'b0;
     else
-      ready <= vertical_count_next + {2'd0, port_valid} + {2'd0, ready} < 3'(QUEUE_DEPTH) &&
-               horizontal_count_next + {2'd0, port_valid} + {2'd0, ready} < 3'(QUEUE_DEPTH);
-  end
-
-  // Capture port
-  always_ff @(posedge clk) begin
-    if (reset)
-      capture_valid <= 1'b0;
-    else
-      capture_valid <= port_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    capture_data <= port_data;
-    capture_address <= {region, word_index};
-    capture_last <= word_index == 6'd63;
+      ready <= vertical_count_next + {2'd0, ready} < 3'(QUEUE_DEPTH) &&
+               horizontal_count_next + {2'd0, ready} < 3'(QUEUE_DEPTH);
   end
 
   // Queue both words, drained per macro
@@ -198,11 +178,11 @@ module dbf_param_writer (
   assign horizontal_address = queue_address[horizontal_read];
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      queue_address[queue_write] <= capture_address;
-      queue_last[queue_write] <= capture_last;
-      vertical_data[queue_write] <= capture_data[31:0];
-      horizontal_data[queue_write] <= capture_data[63:32];
+    if (port_valid) begin
+      queue_address[queue_write] <= {region, word_index};
+      queue_last[queue_write] <= word_index == 6'd63;
+      vertical_data[queue_write] <= port_data[31:0];
+      horizontal_data[queue_write] <= port_data[63:32];
     end
   end
 
@@ -216,7 +196,7 @@ module dbf_param_writer (
     end else begin
       vertical_count <= vertical_count_next;
       horizontal_count <= horizontal_count_next;
-      if (capture_valid)
+      if (port_valid)
         queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
       if (vertical_store)
         vertical_read <= (vertical_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : vertical_read + 2'd1;

@@ -329,9 +329,11 @@ module tb_output_unit;
   // Check every block leaving on filt_ and toward the line store
   always @(posedge clk) begin
     if (reset) begin
-      checks++;
-      if (filt_valid)
-        fail("filt_valid high in reset");
+      if (clocked) begin
+        checks++;
+        if (filt_valid !== 1'b0)
+          fail("filt_valid high in a reset cycle");
+      end
     end else begin
       if (filt_valid_previous && !filt_ready_previous) begin
         checks++;
