@@ -75,7 +75,9 @@ used only through their wrappers.
        half-stripes and retired CTUs
    * - ``dbf_read_rotate``
      - 1
-     - 1,280 bits from bank order into window order
+     - 1,280 bits from bank order into window order, as a three-level
+       rotation by the bank of the window's first block and one fixed choice
+       for chroma vertical windows
    * - ``dbf_edge_lane``
      - ``LANES``
      - Filters one segment at a time, with the decisions first and then one
@@ -90,8 +92,8 @@ used only through their wrappers.
      - Puts the lanes' filtered lines back into the window's blocks
    * - ``dbf_write_rotate``
      - 1
-     - 1,280 bits from window order into bank order, into the write register
-       beside each bank
+     - 1,280 bits from window order into bank order by the inverse rotation,
+       into the write register beside each bank
    * - ``dbf_output_unit``
      - 1
      - Reads final blocks ahead of the port into a four-entry reorder
@@ -270,6 +272,17 @@ the next segment is loaded and no second segment buffer is needed. The plan
 first had decisions at edges 4 and 5, a three-stage filter and two buffers
 used in turn; that version missed 889 ps by 100 to 150 ps at every stage in
 a lane-level synthesis, so the filter was lengthened to five stages.
+
+The lines pass through the five filter stages with only the values that a
+later stage still needs registered beside them: the long filter's middle sum,
+the middle and side references and each side's blend base and step, then the
+seven long, six strong and four normal results of each side. The luma and
+chroma strong filters share their pair sums and adders, and one clip per
+pixel position serves the long, strong and normal filters under a per-segment
+plan of filter type and clip radius. Decision values are saturated to the
+widths that their tests need. Nine lines are in flight in a lane at once (four
+in the shift register, four in the stages and one at the output), which is the
+least that a line leaving 5+i cycles after the load allows.
 
 Schedule
 --------

@@ -52,16 +52,16 @@ module dbf_edge_lane
     logic [9:0]  step;
   } terms_t;
 
-  // decision values of one decision line
+  // decision values of one decision line, saturated where any larger value fails its test
   typedef struct packed {
-    logic [10:0] dp;
-    logic [10:0] dq;
-    logic [11:0] dpq;
-    logic [11:0] dpq_long;
-    logic [10:0] side;
-    logic [10:0] sp_long;
-    logic [10:0] sq_long;
-    logic [9:0]  step;
+    logic [6:0] dp;
+    logic [6:0] dq;
+    logic [8:0] dpq;
+    logic [8:0] dpq_long;
+    logic [5:0] side;
+    logic [5:0] sp_long;
+    logic [5:0] sq_long;
+    logic [9:0] step;
   } measure_t;
 
   // thresholds of one decision unit
@@ -70,32 +70,52 @@ module dbf_edge_lane
     logic [8:0] tc;
   } threshold_t;
 
+  // clip radius selects of one side, by side position and multiple of tC
+  typedef struct packed {
+    logic first_three;
+    logic first_two;
+    logic first_one;
+    logic second_five_half;
+    logic second_two;
+    logic second_one;
+    logic second_half;
+    logic third_two;
+    logic third_one;
+    logic fourth_three_half;
+    logic fifth_one;
+    logic sixth_half;
+    logic seventh_half;
+  } select_t;
+
   // filter plan of one decision unit
   typedef struct packed {
-    logic                        long_filter;
-    logic                        strong_filter;
-    logic                        luma_normal;
-    logic [LINE_PIXELS-1:0]      modify;
-    logic [LINE_PIXELS-1:0][5:0] choice;
+    logic    long_filter;
+    logic    strong_filter;
+    logic    luma_normal;
+    select_t select_p;
+    select_t select_q;
   } plan_t;
 
-  // clip radius multiples of tC, indexed by the plan's choice bits
-  typedef logic [5:0][9:0] multiples_t;
+  // filter form of one line in the filter stages
+  typedef struct packed {
+    logic       chroma;
+    logic       one_sided;
+    logic [2:0] long_p;
+    logic [2:0] long_q;
+  } form_t;
 
-  localparam int HALF = 0;
-  localparam int ONE = 1;
-  localparam int THREE_HALF = 2;
-  localparam int TWO = 3;
-  localparam int FIVE_HALF = 4;
-  localparam int THREE = 5;
+  // tC of the clip stage and the multiples that need an adder
+  typedef struct packed {
+    logic [8:0] tc;
+    logic [9:0] three_half;
+    logic [9:0] five_half;
+    logic [9:0] three;
+  } multiples_t;
 
-  // long filter blend terms of one side
+  // long filter blend of one side
   typedef struct packed {
     logic [10:0]        base;
-    logic signed [15:0] times9;
-    logic signed [15:0] times13;
-    logic signed [15:0] times21;
-    logic signed [15:0] times27;
+    logic signed [15:0] step;
   } blend_t;
 
   // sample access, p side at 7 - k and q side at 8 + k
@@ -107,12 +127,10 @@ module dbf_edge_lane
     return x[8 + k];
   endfunction
 
-  function automatic logic [13:0] w(input pixel_t value);
-    return 14'(value);
-  endfunction
-
   function automatic logic [9:0] distance(input pixel_t a, input pixel_t b);
-    return (a > b) ? a - b : b - a;
+    logic signed [10:0] difference;
+    difference = $signed({1'b0, a}) - $signed({1'b0, b});
+    return 10'((difference < 0) ? -difference : difference);
   endfunction
 
   function automatic logic [10:0] curvature(input pixel_t a, input pixel_t b, input pixel_t c);
@@ -131,14 +149,6 @@ module dbf_edge_lane
     logic [12:0] sum;
     sum = 13'(a) + 13'(b) + 13'(c) + 13'd1;
     return sum[11:1];
-  endfunction
-
-  function automatic logic [10:0] triple(input logic [8:0] value);
-    return 11'(value) + 11'({value, 1'b0});
-  endfunction
-
-  function automatic logic [9:0] saturate(input logic [10:0] value);
-    return value[10] ? 10'd1023 : value[9:0];
   endfunction
 
   function automatic pixel_t clip_pixel(input logic signed [12:0] value);
@@ -176,14 +186,24 @@ module dbf_edge_lane
   endfunction
 
   // replace p2 and p3 by p1 at a one-sided chroma edge
-  function automatic line_t fold(input line_t x, input shape_t shape);
+  function automatic line_t fold(input line_t x, input logic one_sided);
     line_t folded;
     folded = x;
-    if (shape.one_sided) begin
+    if (one_sided) begin
       folded[5] = x[6];
       folded[4] = x[6];
     end
     return folded;
+  endfunction
+
+  // filter form of a unit shape
+  function automatic form_t form_of(input shape_t shape);
+    form_t form;
+    form.chroma = shape.chroma;
+    form.one_sided = shape.one_sided;
+    form.long_p = shape.long_p;
+    form.long_q = shape.long_q;
+    return form;
   endfunction
 
   // clock gate
@@ -208,7 +228,8 @@ module dbf_edge_lane
       loaded <= {loaded[6:0], segment_valid};
   end
 
-  // segment store: line k sits in slot 0 k cycles after the load edge
+  // segment store: line k sits in slot 0 k cycles after the load edge. Slot 3 and the LADF table
+  // load on every edge, because nothing reads them after the cycle that follows the load.
   line_t             slots [4];
   logic              two_line;
   unit_t             unit_a;
@@ -227,18 +248,18 @@ module dbf_edge_lane
       slots[0] <= segment.lines[0];
       slots[1] <= segment.lines[1];
       slots[2] <= segment.lines[2];
-      slots[3] <= segment.lines[3];
       two_line <= segment.chroma & segment.vvc;
       unit_a <= loading_unit_a;
       unit_b <= loading_unit_b;
       beta_offset <= segment.beta_offset_div2;
       tc_offset <= segment.tc_offset_div2;
-      ladf <= segment.ladf;
     end else begin
       slots[0] <= slots[1];
       slots[1] <= slots[2];
       slots[2] <= slots[3];
     end
+    slots[3] <= segment.lines[3];
+    ladf <= segment.ladf;
   end
 
   // unit of the line in slot 0 during the next cycle, and the decision line select
@@ -263,7 +284,7 @@ module dbf_edge_lane
   unit_t  terms_unit;
 
   assign decision_line = decision_from_slot_two ? slots[2] : slots[0];
-  assign decision_folded = fold(decision_line, line_unit.shape);
+  assign decision_folded = fold(decision_line, line_unit.shape.one_sided);
 
   always_comb begin
     logic signed [11:0] ripple_p;
@@ -291,6 +312,7 @@ module dbf_edge_lane
   // per-line decision values
   measure_t    measure_next;
   measure_t    first_measure;
+  measure_t    first_measure_inverted;
   measure_t    second_measure;
   unit_t       measure_unit;
   logic [10:0] dp_long;
@@ -304,28 +326,35 @@ module dbf_edge_lane
   assign sp_long = terms_unit.shape.large_p ? average_three(terms.sp, terms.ripple_p, terms.reach_p) : 11'(terms.sp);
   assign sq_long = terms_unit.shape.large_q ? average_three(terms.sq, terms.ripple_q, terms.reach_q) : 11'(terms.sq);
 
+  // The thresholds stay below 352 (beta), 66 (dp, dq sums) and 45 (side terms), which sets each width.
+  function automatic logic [11:0] limit(input logic [11:0] value, input int bits);
+    logic [11:0] ceiling;
+    ceiling = (12'd1 << bits) - 12'd1;
+    return (value > ceiling) ? ceiling : value;
+  endfunction
+
   always_comb begin
-    measure_next.dp = terms.dp;
-    measure_next.dq = terms.dq;
-    measure_next.dpq = 12'(terms.dp) + 12'(terms.dq);
-    measure_next.dpq_long = 12'(dp_long) + 12'(dq_long);
-    measure_next.side = 11'(terms.sp) + 11'(terms.sq);
-    measure_next.sp_long = sp_long;
-    measure_next.sq_long = sq_long;
+    measure_next.dp = 7'(limit(12'(terms.dp), 7));
+    measure_next.dq = 7'(limit(12'(terms.dq), 7));
+    measure_next.dpq = 9'(limit(12'(terms.dp) + 12'(terms.dq), 9));
+    measure_next.dpq_long = 9'(limit(12'(dp_long) + 12'(dq_long), 9));
+    measure_next.side = 6'(limit(12'(terms.sp) + 12'(terms.sq), 6));
+    measure_next.sp_long = 6'(limit(12'(sp_long), 6));
+    measure_next.sq_long = 6'(limit(12'(sq_long), 6));
     measure_next.step = terms.step;
   end
 
+  // shift the two decision lines of a unit, the first one held inverted to need no inverters
   always_ff @(posedge lane_clk) begin
-    if (loaded[1] | loaded[3])
-      first_measure <= measure_next;
-    if (loaded[2] | loaded[4]) begin
-      second_measure <= measure_next;
-      measure_unit <= terms_unit;
-    end
+    first_measure_inverted <= measure_t'(~second_measure);
+    second_measure <= measure_next;
+    measure_unit <= terms_unit;
   end
 
-  // threshold pipe: luma level, LADF offset, then the table
-  logic [3:0]        ladf_above;
+  assign first_measure = measure_t'(~first_measure_inverted);
+
+  // threshold pipe: luma level and LADF offset, then the table
+  logic signed [6:0] ladf_offset;
   unit_t             table_unit;
   logic signed [7:0] table_qp;
   unit_t             lookup_unit;
@@ -335,13 +364,32 @@ module dbf_edge_lane
   logic signed [4:0] table_tc_offset;
 
   // level above bound k when the four samples sum to at least 4 (bound + 1)
-  logic [3:0][13:0] level_margin;
+  logic [11:0] level_sum;
+  logic        ladf_on;
+  logic [4:1]  ladf_chain;
 
-  for (genvar k = 0; k < 4; k++) begin : g_level
-    assign level_margin[k] = 14'(p_of(slots[0], 0)) + 14'(q_of(slots[0], 0)) + 14'(p_of(slots[3], 0)) + 14'(q_of(slots[3], 0)) - 14'({ladf.lower_bound[k], 2'b00}) - 14'd4;
+  assign level_sum = 12'(p_of(slots[0], 0)) + 12'(q_of(slots[0], 0)) + 12'(p_of(slots[3], 0)) + 12'(q_of(slots[3], 0));
+  assign ladf_on = ~unit_a.shape.chroma & unit_a.shape.vvc & (ladf.intervals != 3'd0);
 
-    always_ff @(posedge lane_clk)
-      ladf_above[k] <= ~level_margin[k][13];
+  assign ladf_chain[1] = (ladf.intervals > 3'd1) & (level_sum > {ladf.lower_bound[0], 2'b11});
+  assign ladf_chain[2] = ladf_chain[1] & (ladf.intervals > 3'd2) & (level_sum > {ladf.lower_bound[1], 2'b11});
+  assign ladf_chain[3] = ladf_chain[2] & (ladf.intervals > 3'd3) & (level_sum > {ladf.lower_bound[2], 2'b11});
+  assign ladf_chain[4] = ladf_chain[3] & (ladf.intervals > 3'd4) & (level_sum > {ladf.lower_bound[3], 2'b11});
+
+  // select the LADF offset of the luma level
+  always_ff @(posedge lane_clk) begin
+    if (!ladf_on)
+      ladf_offset <= 7'sd0;
+    else if (ladf_chain[4])
+      ladf_offset <= ladf.qp_offset[4];
+    else if (ladf_chain[3])
+      ladf_offset <= ladf.qp_offset[3];
+    else if (ladf_chain[2])
+      ladf_offset <= ladf.qp_offset[2];
+    else if (ladf_chain[1])
+      ladf_offset <= ladf.qp_offset[1];
+    else
+      ladf_offset <= ladf.qp_offset[0];
   end
 
   always_ff @(posedge lane_clk) begin
@@ -350,34 +398,8 @@ module dbf_edge_lane
     table_tc_offset <= tc_offset;
   end
 
-  // select the LADF offset of the luma level
-  logic              ladf_on;
-  logic signed [6:0] ladf_offset;
-
-  assign ladf_on = ~table_unit.shape.chroma & table_unit.shape.vvc & (ladf.intervals != 3'd0);
-
-  logic [4:1] ladf_chain;
-
-  assign ladf_chain[1] = (ladf.intervals > 3'd1) & ladf_above[0];
-  assign ladf_chain[2] = ladf_chain[1] & (ladf.intervals > 3'd2) & ladf_above[1];
-  assign ladf_chain[3] = ladf_chain[2] & (ladf.intervals > 3'd3) & ladf_above[2];
-  assign ladf_chain[4] = ladf_chain[3] & (ladf.intervals > 3'd4) & ladf_above[3];
-
-  always_comb begin
-    if (ladf_chain[4])
-      ladf_offset = ladf.qp_offset[4];
-    else if (ladf_chain[3])
-      ladf_offset = ladf.qp_offset[3];
-    else if (ladf_chain[2])
-      ladf_offset = ladf.qp_offset[2];
-    else if (ladf_chain[1])
-      ladf_offset = ladf.qp_offset[1];
-    else
-      ladf_offset = ladf.qp_offset[0];
-  end
-
   always_ff @(posedge lane_clk) begin
-    table_qp <= 8'(table_unit.qp) + (ladf_on ? 8'(ladf_offset) : 8'sd0);
+    table_qp <= 8'(table_unit.qp) + 8'(ladf_offset);
     lookup_unit <= table_unit;
     lookup_beta_offset <= table_beta_offset;
     lookup_tc_offset <= table_tc_offset;
@@ -403,43 +425,40 @@ module dbf_edge_lane
       threshold <= threshold_next;
   end
 
-  // unit decisions, each compare as the sign of one sum
-  logic [8:0]         beta;
-  logic [8:0]         tc;
-  logic signed [14:0] d_margin;
-  logic signed [14:0] d_long_margin;
-  logic signed [15:0] dp_margin;
-  logic signed [15:0] dq_margin;
-  logic               short_on;
-  logic               long_on;
-  logic               second_p;
-  logic               second_q;
+  // unit decisions against limits shared by both lines
+  logic [8:0]  beta;
+  logic [8:0]  tc;
+  logic [9:0]  beta_and_half;
+  logic [10:0] beta_triple;
+  logic [6:0]  second_limit;
+  logic [5:0]  long_side_limit;
+  logic [11:0] step_limit;
+  logic        short_on;
+  logic        long_on;
+  logic        second_p;
+  logic        second_q;
 
   assign beta = threshold.beta;
   assign tc = threshold.tc;
 
-  assign d_margin = 15'(first_measure.dpq) + 15'(second_measure.dpq) - 15'(beta);
-  assign d_long_margin = 15'(first_measure.dpq_long) + 15'(second_measure.dpq_long) - 15'(beta);
-  assign dp_margin = 16'({first_measure.dp, 3'b000}) + 16'({second_measure.dp, 3'b000}) + 16'sd7 - 16'(beta) - 16'(beta[8:1]);
-  assign dq_margin = 16'({first_measure.dq, 3'b000}) + 16'({second_measure.dq, 3'b000}) + 16'sd7 - 16'(beta) - 16'(beta[8:1]);
-  assign short_on = d_margin < 0;
-  assign long_on = d_long_margin < 0;
-  assign second_p = dp_margin < 0;
-  assign second_q = dq_margin < 0;
+  assign beta_and_half = 10'(beta) + 10'(beta[8:1]);
+  assign beta_triple = 11'(beta) + 11'({beta, 1'b0});
+  assign second_limit = beta_and_half[9:3];
+  assign long_side_limit = beta_triple[10:5];
+  assign step_limit = 12'(tc) + 12'({tc, 2'b00});
+
+  assign short_on = (10'(first_measure.dpq) + 10'(second_measure.dpq)) < 10'(beta);
+  assign long_on = (10'(first_measure.dpq_long) + 10'(second_measure.dpq_long)) < 10'(beta);
+  assign second_p = (8'(first_measure.dp) + 8'(second_measure.dp)) < 8'(second_limit);
+  assign second_q = (8'(first_measure.dq) + 8'(second_measure.dq)) < 8'(second_limit);
 
   // line decisions
-  function automatic logic strong_line(input measure_t m, input logic [8:0] beta_value, input logic [8:0] tc_value);
-    logic signed [13:0] step_margin;
-    step_margin = 14'({m.step, 1'b0}) - 14'({tc_value, 2'b00}) - 14'(tc_value);
-    return (m.side < 11'(beta_value[8:3])) & ({m.dpq, 1'b0} < 13'(beta_value[8:2])) & (step_margin < 0);
+  function automatic logic strong_line(input measure_t m, input logic [8:0] beta_value, input logic [11:0] step_value);
+    return (m.side < 6'(beta_value[8:3])) & ({m.dpq, 1'b0} < 10'(beta_value[8:2])) & (12'({m.step, 1'b0}) < step_value);
   endfunction
 
-  function automatic logic long_line(input measure_t m, input logic [8:0] beta_value, input logic [8:0] tc_value);
-    logic signed [17:0] side_margin;
-    logic signed [13:0] step_margin;
-    side_margin = 18'({m.sp_long, 5'b00000}) + 18'({m.sq_long, 5'b00000}) + 18'sd31 - 18'({beta_value, 1'b0}) - 18'(beta_value);
-    step_margin = 14'({m.step, 1'b0}) - 14'({tc_value, 2'b00}) - 14'(tc_value);
-    return (side_margin < 0) & ({m.dpq_long, 1'b0} < 13'(beta_value[8:4])) & (step_margin < 0);
+  function automatic logic long_line(input measure_t m, input logic [8:0] beta_value, input logic [5:0] side_value, input logic [11:0] step_value);
+    return ((7'(m.sp_long) + 7'(m.sq_long)) < 7'(side_value)) & ({m.dpq_long, 1'b0} < 10'(beta_value[8:4])) & (12'({m.step, 1'b0}) < step_value);
   endfunction
 
   // filter choice
@@ -456,108 +475,51 @@ module dbf_edge_lane
     use_second_p = 1'b0;
     use_second_q = 1'b0;
     if (!measure_unit.shape.chroma) begin
-      filter_long = (measure_unit.shape.large_p | measure_unit.shape.large_q) & long_on & long_line(first_measure, beta, tc) & long_line(second_measure, beta, tc);
-      filter_strong = ~filter_long & ~measure_unit.shape.narrow & short_on & strong_line(first_measure, beta, tc) & strong_line(second_measure, beta, tc);
+      filter_long = (measure_unit.shape.large_p | measure_unit.shape.large_q) & long_on & long_line(first_measure, beta, long_side_limit, step_limit) & long_line(second_measure, beta, long_side_limit, step_limit);
+      filter_strong = ~filter_long & ~measure_unit.shape.narrow & short_on & strong_line(first_measure, beta, step_limit) & strong_line(second_measure, beta, step_limit);
       filter_normal = ~filter_long & ~filter_strong & short_on;
       use_second_p = ~measure_unit.shape.narrow & second_p;
       use_second_q = ~measure_unit.shape.narrow & second_q;
     end else if (measure_unit.shape.vvc) begin
-      filter_strong = measure_unit.chroma_long & short_on & strong_line(first_measure, beta, tc) & strong_line(second_measure, beta, tc);
+      filter_strong = measure_unit.chroma_long & short_on & strong_line(first_measure, beta, step_limit) & strong_line(second_measure, beta, step_limit);
       filter_normal = ~filter_strong;
     end else begin
       filter_normal = measure_unit.bs == 2'd2;
     end
   end
 
-  // long filter multiple at side position k for length n
-  function automatic logic [5:0] long_choice(input logic [2:0] n, input int k);
-    logic [5:0] choice;
-    choice = '0;
-    case (k)
-      0: choice[THREE] = 1'b1;
-      1: begin
-        choice[TWO] = n == 3'd3;
-        choice[FIVE_HALF] = n != 3'd3;
-      end
-      2: begin
-        choice[ONE] = n == 3'd3;
-        choice[TWO] = n != 3'd3;
-      end
-      3: choice[THREE_HALF] = n != 3'd3;
-      4: choice[ONE] = n != 3'd3;
-      5: choice[HALF] = n == 3'd7;
-      6: choice[HALF] = n == 3'd7;
-      default: choice = '0;
-    endcase
-    return choice;
-  endfunction
-
-  // short filter multiple at side position k
-  function automatic logic [5:0] short_choice(input int k, input logic vvc, input logic chroma, input logic use_strong, input logic use_normal, input logic second, input logic one_sided_side);
-    logic [5:0] choice;
-    choice = '0;
-    if (chroma) begin
-      if (use_strong & ((k == 0) | ((k < 3) & ~one_sided_side)))
-        choice[ONE] = 1'b1;
-      else if (use_normal & (k == 0))
-        choice[ONE] = 1'b1;
-    end else if (use_strong) begin
-      if (k == 0)
-        choice[vvc ? THREE : TWO] = 1'b1;
-      else if (k == 1)
-        choice[TWO] = 1'b1;
-      else if (k == 2)
-        choice[vvc ? ONE : TWO] = 1'b1;
-    end else if (use_normal) begin
-      if (k == 0)
-        choice[ONE] = 1'b1;
-      else if ((k == 1) & second)
-        choice[HALF] = 1'b1;
-    end
-    return choice;
-  endfunction
-
-  // short filter writes at side position k
-  function automatic logic short_written(input int k, input logic chroma, input logic use_strong, input logic use_normal, input logic second, input logic one_sided_side);
-    logic written;
-    if (chroma)
-      written = (use_strong & ((k == 0) | ((k < 3) & ~one_sided_side))) | (use_normal & (k == 0));
-    else
-      written = (use_strong & (k < 3)) | (use_normal & ((k == 0) | ((k == 1) & second)));
-    return written;
+  // radius selects of one side of the unit
+  function automatic select_t select_of(input shape_t shape, input logic [2:0] n, input logic keep, input logic second, input logic one_sided_side, input logic use_long, input logic use_strong, input logic use_normal);
+    select_t select;
+    logic    luma_strong;
+    logic    chroma_inner;
+    luma_strong = ~shape.chroma & use_strong;
+    chroma_inner = shape.chroma & use_strong & ~one_sided_side;
+    select.first_three = use_long | (luma_strong & shape.vvc);
+    select.first_two = luma_strong & ~shape.vvc;
+    select.first_one = ~use_long & ~luma_strong & (use_strong | use_normal);
+    select.second_five_half = use_long & (n != 3'd3);
+    select.second_two = (use_long & (n == 3'd3)) | luma_strong;
+    select.second_one = chroma_inner;
+    select.second_half = ~shape.chroma & use_normal & second;
+    select.third_two = (use_long & (n != 3'd3)) | (luma_strong & ~shape.vvc);
+    select.third_one = (use_long & (n == 3'd3)) | (luma_strong & shape.vvc) | chroma_inner;
+    select.fourth_three_half = use_long & (n != 3'd3);
+    select.fifth_one = use_long & (n != 3'd3);
+    select.sixth_half = use_long & (n == 3'd7);
+    select.seventh_half = use_long & (n == 3'd7);
+    return keep ? select : '0;
   endfunction
 
   // plan of the unit
-  plan_t                       plan_next;
-  plan_t                       plan;
-  shape_t                      plan_shape;
-  logic [LINE_PIXELS-1:0][5:0] choice_next;
-  logic [LINE_PIXELS-1:0]      modify_next;
-
-  logic                        side_p_kept;
-  logic                        side_q_kept;
-
-  assign plan_shape = measure_unit.shape;
-  assign side_p_kept = measure_unit.active & measure_unit.side_p;
-  assign side_q_kept = measure_unit.active & measure_unit.side_q;
-
-  for (genvar k = 0; k < 7; k++) begin : g_plan
-    assign choice_next[7 - k] = ~side_p_kept ? 6'd0 : filter_long ? long_choice(plan_shape.long_p, k) : short_choice(k, plan_shape.vvc, plan_shape.chroma, filter_strong, filter_normal, use_second_p, plan_shape.one_sided);
-    assign choice_next[8 + k] = ~side_q_kept ? 6'd0 : filter_long ? long_choice(plan_shape.long_q, k) : short_choice(k, plan_shape.vvc, plan_shape.chroma, filter_strong, filter_normal, use_second_q, 1'b0);
-    assign modify_next[7 - k] = side_p_kept & (filter_long ? (k < 32'(plan_shape.long_p)) : short_written(k, plan_shape.chroma, filter_strong, filter_normal, use_second_p, plan_shape.one_sided));
-    assign modify_next[8 + k] = side_q_kept & (filter_long ? (k < 32'(plan_shape.long_q)) : short_written(k, plan_shape.chroma, filter_strong, filter_normal, use_second_q, 1'b0));
-  end
-
-  assign choice_next[0] = 6'd0;
-  assign choice_next[15] = 6'd0;
-  assign modify_next[0] = 1'b0;
-  assign modify_next[15] = 1'b0;
+  plan_t plan_next;
+  plan_t plan;
 
   assign plan_next.long_filter = filter_long;
   assign plan_next.strong_filter = filter_strong;
-  assign plan_next.luma_normal = ~plan_shape.chroma & filter_normal;
-  assign plan_next.modify = modify_next;
-  assign plan_next.choice = choice_next;
+  assign plan_next.luma_normal = ~measure_unit.shape.chroma & filter_normal;
+  assign plan_next.select_p = select_of(measure_unit.shape, measure_unit.shape.long_p, measure_unit.active & measure_unit.side_p, use_second_p, measure_unit.shape.one_sided, filter_long, filter_strong, filter_normal);
+  assign plan_next.select_q = select_of(measure_unit.shape, measure_unit.shape.long_q, measure_unit.active & measure_unit.side_q, use_second_q, 1'b0, filter_long, filter_strong, filter_normal);
 
   // The second chroma unit's plan replaces the first one's at edge 9, when line 2 reaches the clip.
   always_ff @(posedge lane_clk) begin
@@ -566,13 +528,13 @@ module dbf_edge_lane
   end
 
   // filter stage 1: pair sums of the long filter middle, one-hot on the length pair
-  line_t        line_one;
-  shape_t       shape_one;
-  logic [5:0]   middle_select;
-  logic [5:0]   middle_select_next;
+  line_t      line_one;
+  form_t      form_one;
+  logic [5:0] middle_select;
+  logic [5:0] middle_select_next;
 
   assign line_one = slots[0];
-  assign shape_one = line_unit.shape;
+  assign form_one = form_of(line_unit.shape);
 
   function automatic logic [5:0] middle_select_of(input shape_t shape);
     logic [5:0] select;
@@ -597,10 +559,10 @@ module dbf_edge_lane
   always_ff @(posedge lane_clk)
     middle_select <= middle_select_next;
 
-  // middle = 2 (p0 + q0) + (p1 + q1) + (p2 + q2) + four pair sums picked by the length pair
-  pixel_t [3:0] pick_a;
-  pixel_t [3:0] pick_b;
-  logic [3:0][12:0] partial_next;
+  // middle = 2 (p0 + q0) + (p1 + q1) + (p2 + q2) + four pair sums picked by the length pair, the fixed part added in stage 2
+  pixel_t [3:0]     pick_a;
+  pixel_t [3:0]     pick_b;
+  logic [12:0]      partial_next;
 
   function automatic pixel_t pick(input logic [5:0] select, input pixel_t choice5, input pixel_t choice4, input pixel_t choice3, input pixel_t choice2, input pixel_t choice1, input pixel_t choice0);
     return ({PIXEL_BITS{select[0]}} & choice0) | ({PIXEL_BITS{select[1]}} & choice1) | ({PIXEL_BITS{select[2]}} & choice2) | ({PIXEL_BITS{select[3]}} & choice3) | ({PIXEL_BITS{select[4]}} & choice4) | ({PIXEL_BITS{select[5]}} & choice5);
@@ -615,292 +577,309 @@ module dbf_edge_lane
     pick_b[2] = pick(middle_select, q_of(line_one, 4), q_of(line_one, 3), q_of(line_one, 3), q_of(line_one, 4), p_of(line_one, 4), q_of(line_one, 5));
     pick_a[3] = pick(middle_select, p_of(line_one, 5), p_of(line_one, 4), p_of(line_one, 3), q_of(line_one, 5), p_of(line_one, 5), p_of(line_one, 6));
     pick_b[3] = pick(middle_select, q_of(line_one, 5), q_of(line_one, 4), q_of(line_one, 3), q_of(line_one, 6), p_of(line_one, 6), q_of(line_one, 6));
-    partial_next[0] = 13'({p_of(line_one, 0), 1'b0}) + 13'({q_of(line_one, 0), 1'b0}) + 13'(p_of(line_one, 1)) + 13'(q_of(line_one, 1));
-    partial_next[1] = 13'(p_of(line_one, 2)) + 13'(q_of(line_one, 2)) + 13'(pick_a[0]) + 13'(pick_b[0]);
-    partial_next[2] = 13'(pick_a[1]) + 13'(pick_b[1]) + 13'(pick_a[2]) + 13'(pick_b[2]);
-    partial_next[3] = 13'(pick_a[3]) + 13'(pick_b[3]) + 13'd8;
+    partial_next = 13'(pick_a[0]) + 13'(pick_b[0]) + 13'(pick_a[1]) + 13'(pick_b[1]) + 13'(pick_a[2]) + 13'(pick_b[2]) + 13'(pick_a[3]) + 13'(pick_b[3]);
   end
 
-  function automatic logic [9:0] side_reference(input line_t x, input logic [2:0] n, input logic q_side);
+  // side references, the mean of the two outermost samples of each side
+  function automatic logic [9:0] side_reference(input pixel_t outer_seven, input pixel_t outer_five, input pixel_t outer_three, input pixel_t inner_seven, input pixel_t inner_five, input pixel_t inner_three, input logic [2:0] n);
+    pixel_t      outer;
+    pixel_t      inner;
     logic [10:0] sum;
-    if (q_side) begin
-      case (n)
-        3'd7: sum = 11'(q_of(x, 6)) + 11'(q_of(x, 7)) + 11'd1;
-        3'd5: sum = 11'(q_of(x, 4)) + 11'(q_of(x, 5)) + 11'd1;
-        default: sum = 11'(q_of(x, 2)) + 11'(q_of(x, 3)) + 11'd1;
-      endcase
-    end else begin
-      case (n)
-        3'd7: sum = 11'(p_of(x, 6)) + 11'(p_of(x, 7)) + 11'd1;
-        3'd5: sum = 11'(p_of(x, 4)) + 11'(p_of(x, 5)) + 11'd1;
-        default: sum = 11'(p_of(x, 2)) + 11'(p_of(x, 3)) + 11'd1;
-      endcase
-    end
+    outer = (n == 3'd7) ? outer_seven : (n == 3'd5) ? outer_five : outer_three;
+    inner = (n == 3'd7) ? inner_seven : (n == 3'd5) ? inner_five : inner_three;
+    sum = 11'(outer) + 11'(inner) + 11'd1;
     return sum[10:1];
   endfunction
 
-  line_t              line_two;
-  shape_t             shape_two;
-  logic [3:0][12:0]   partial_two;
-  logic signed [10:0] step_two;
-  logic signed [10:0] inner_two;
-  logic [9:0]         reference_p_two;
-  logic [9:0]         reference_q_two;
-
-  always_ff @(posedge lane_clk) begin
-    line_two <= line_one;
-    shape_two <= shape_one;
-    partial_two <= partial_next;
-    step_two <= $signed({1'b0, q_of(line_one, 0)}) - $signed({1'b0, p_of(line_one, 0)});
-    inner_two <= $signed({1'b0, q_of(line_one, 1)}) - $signed({1'b0, p_of(line_one, 1)});
-    reference_p_two <= side_reference(line_one, shape_one.long_p, 1'b0);
-    reference_q_two <= side_reference(line_one, shape_one.long_q, 1'b1);
-  end
-
-  // filter stage 2: middle reference and normal filter delta
-  logic [13:0] middle_sum;
-
-  assign middle_sum = 14'(partial_two[0]) + 14'(partial_two[1]) + 14'(partial_two[2]) + 14'(partial_two[3]);
-
-  // luma (9 (q0 - p0) - 3 (q1 - p1) + 8) / 16, chroma (4 (q0 - p0) + p1 - q1 + 4) / 8
-  function automatic logic signed [10:0] delta_of(input logic chroma, input logic signed [10:0] step, input logic signed [10:0] inner);
-    logic signed [15:0] s;
-    logic signed [15:0] i;
-    logic signed [15:0] luma_total;
-    logic signed [15:0] chroma_total;
-    s = 16'(step);
-    i = 16'(inner);
-    luma_total = (s <<< 3) + s - (i <<< 1) - i + 16'sd8;
-    chroma_total = (s <<< 2) - i + 16'sd4;
-    return chroma ? 11'(chroma_total >>> 3) : 11'(luma_total >>> 4);
+  // luma (9 (q0 - p0) - 3 (q1 - p1) + 8) / 16, chroma (8 (q0 - p0) - 2 (q1 - p1) + 8) / 16
+  function automatic logic signed [10:0] delta_of(input logic chroma, input line_t x);
+    logic signed [15:0] p0;
+    logic signed [15:0] p1;
+    logic signed [15:0] q0;
+    logic signed [15:0] q1;
+    logic signed [15:0] total;
+    p0 = $signed({6'd0, p_of(x, 0)});
+    p1 = $signed({6'd0, p_of(x, 1)});
+    q0 = $signed({6'd0, q_of(x, 0)});
+    q1 = $signed({6'd0, q_of(x, 1)});
+    total = (q0 <<< 3) - (p0 <<< 3) - (q1 <<< 1) + (p1 <<< 1) + 16'sd8 + (chroma ? 16'sd0 : q0 - p0 - q1 + p1);
+    return 11'(total >>> 4);
   endfunction
 
+  line_t              line_two;
+  line_t              line_two_inverted;
+  form_t              form_two;
+  logic [12:0]        partial_two;
+
+  always_ff @(posedge lane_clk) begin
+    line_two_inverted <= ~line_one;
+    form_two <= form_one;
+    partial_two <= partial_next;
+  end
+
+  // The flops have only a QN output, so alternate carry stages hold the line inverted and need no inverter.
+  assign line_two = ~line_two_inverted;
+
+  // filter stage 2: middle and side references
+  logic [13:0] middle_sum;
+
+  assign middle_sum = 14'({p_of(line_two, 0), 1'b0}) + 14'({q_of(line_two, 0), 1'b0}) + 14'(p_of(line_two, 1)) + 14'(q_of(line_two, 1)) + 14'(p_of(line_two, 2)) + 14'(q_of(line_two, 2)) + 14'(partial_two) + 14'd8;
+
   line_t              line_three;
-  shape_t             shape_three;
+  form_t              form_three;
   logic [9:0]         middle_three;
-  logic signed [10:0] delta_three;
   logic [9:0]         reference_p_three;
   logic [9:0]         reference_q_three;
 
   always_ff @(posedge lane_clk) begin
     line_three <= line_two;
-    shape_three <= shape_two;
+    form_three <= form_two;
     middle_three <= middle_sum[13:4];
-    delta_three <= delta_of(shape_two.chroma, step_two, inner_two);
-    reference_p_three <= reference_p_two;
-    reference_q_three <= reference_q_two;
+    reference_p_three <= side_reference(p_of(line_two, 7), p_of(line_two, 5), p_of(line_two, 3), p_of(line_two, 6), p_of(line_two, 4), p_of(line_two, 2), form_two.long_p);
+    reference_q_three <= side_reference(q_of(line_two, 7), q_of(line_two, 5), q_of(line_two, 3), q_of(line_two, 6), q_of(line_two, 4), q_of(line_two, 2), form_two.long_q);
   end
 
-  // filter stage 3: blend terms, each a single sum of shifted copies
-  function automatic blend_t blend_of(input logic [9:0] middle, input logic [9:0] reference);
+  // filter stage 3: blend step and base of each side
+  function automatic blend_t blend_of(input logic [9:0] middle, input logic [9:0] reference, input logic [2:0] n);
     blend_t             blend;
-    logic signed [15:0] m;
-    logic signed [15:0] r;
-    m = $signed({6'd0, middle});
-    r = $signed({6'd0, reference});
+    logic signed [15:0] d;
+    d = $signed({6'd0, middle}) - $signed({6'd0, reference});
     blend.base = 11'(middle) + 11'(reference) + 11'd1;
-    blend.times9 = (m <<< 3) + m - (r <<< 3) - r;
-    blend.times13 = (m <<< 3) + (m <<< 2) + m - (r <<< 3) - (r <<< 2) - r;
-    blend.times21 = (m <<< 4) + (m <<< 2) + m - (r <<< 4) - (r <<< 2) - r;
-    blend.times27 = (m <<< 5) - (m <<< 2) - m - (r <<< 5) + (r <<< 2) + r;
+    blend.step = ((n == 3'd3) ? (d <<< 4) : (d <<< 3)) + ((n == 3'd7) ? 16'sd0 : (d <<< 2)) + d;
     return blend;
   endfunction
 
-  // filter stage 3: second-sample sums and the folded chroma line
   line_t              line_four;
-  shape_t             shape_four;
+  line_t              line_four_inverted;
+  form_t              form_four;
   blend_t             blend_p_four;
   blend_t             blend_q_four;
   logic signed [10:0] delta_four;
-  line_t              folded_four;
-  logic [10:0]        second_p_four;
-  logic [10:0]        second_q_four;
 
   always_ff @(posedge lane_clk) begin
-    line_four <= line_three;
-    shape_four <= shape_three;
-    blend_p_four <= blend_of(middle_three, reference_p_three);
-    blend_q_four <= blend_of(middle_three, reference_q_three);
-    delta_four <= delta_three;
-    folded_four <= fold(line_three, shape_three);
-    second_p_four <= 11'(p_of(line_three, 1)) + 11'((11'(p_of(line_three, 2)) + 11'(p_of(line_three, 0)) + 11'd1) >> 1);
-    second_q_four <= 11'(q_of(line_three, 1)) + 11'((11'(q_of(line_three, 2)) + 11'(q_of(line_three, 0)) + 11'd1) >> 1);
+    line_four_inverted <= ~line_three;
+    form_four <= form_three;
+    blend_p_four <= blend_of(middle_three, reference_p_three, form_three.long_p);
+    blend_q_four <= blend_of(middle_three, reference_q_three, form_three.long_q);
+    delta_four <= delta_of(form_three.chroma, line_three);
   end
 
-  // filter stage 4: long filter values, (32 (middle + reference + 1) + m (middle - reference)) / 64
-  function automatic pixel_t long_value(input blend_t blend, input logic [2:0] n, input int k);
-    logic signed [17:0] weighted;
-    logic signed [17:0] total;
-    weighted = 18'sd0;
-    case (k)
-      0: weighted = (n == 3'd3) ? 18'(blend.times21) : (n == 3'd5) ? 18'(blend.times13 <<< 1) : 18'(blend.times27);
-      1: weighted = (n == 3'd3) ? 18'sd0 : (n == 3'd5) ? 18'(blend.times13) : 18'(blend.times9 <<< 1);
-      2: weighted = (n == 3'd3) ? -18'(blend.times21) : (n == 3'd5) ? 18'sd0 : 18'(blend.times9);
-      3: weighted = (n == 3'd5) ? -18'(blend.times13) : 18'sd0;
-      4: weighted = (n == 3'd5) ? -18'(blend.times13 <<< 1) : -18'(blend.times9);
-      5: weighted = -18'(blend.times9 <<< 1);
-      6: weighted = -18'(blend.times27);
-      default: weighted = 18'sd0;
-    endcase
-    total = $signed({2'b00, blend.base, 5'd0}) + weighted;
-    return total[15:6];
+  assign line_four = ~line_four_inverted;
+
+  // filter stage 4: long filter values of one side by position k, (32 base + j step) / 64 with j = (n - 1) / 2 - k
+  function automatic logic [6:0][9:0] long_values(input blend_t blend, input logic [2:0] n);
+    logic signed [17:0] e;
+    logic signed [17:0] base;
+    logic [6:0][9:0]    value;
+    logic [6:0][9:0]    side;
+    e = 18'(blend.step);
+    base = $signed({2'b00, blend.base, 5'd0});
+    for (int j = 0; j < 7; j++) begin
+      logic signed [17:0] total;
+      case (j)
+        0: total = base - e - (e <<< 1);
+        1: total = base - (e <<< 1);
+        2: total = base - e;
+        3: total = base;
+        4: total = base + e;
+        5: total = base + (e <<< 1);
+        default: total = base + e + (e <<< 1);
+      endcase
+      value[j] = total[15:6];
+    end
+    side[0] = (n == 3'd7) ? value[6] : (n == 3'd5) ? value[5] : value[4];
+    side[1] = (n == 3'd7) ? value[5] : (n == 3'd5) ? value[4] : value[3];
+    side[2] = (n == 3'd7) ? value[4] : (n == 3'd5) ? value[3] : value[2];
+    side[3] = (n == 3'd7) ? value[3] : value[2];
+    side[4] = (n == 3'd7) ? value[2] : value[1];
+    side[5] = value[1];
+    side[6] = value[0];
+    return side;
   endfunction
 
+  logic [6:0][9:0]  long_p_next;
+  logic [6:0][9:0]  long_q_next;
   logic [13:0][9:0] long_next;
 
+  assign long_p_next = long_values(blend_p_four, form_four.long_p);
+  assign long_q_next = long_values(blend_q_four, form_four.long_q);
+
   for (genvar k = 0; k < 7; k++) begin : g_long
-    assign long_next[6 - k] = long_value(blend_p_four, shape_four.long_p, k);
-    assign long_next[7 + k] = long_value(blend_q_four, shape_four.long_q, k);
+    assign long_next[6 - k] = long_p_next[k];
+    assign long_next[7 + k] = long_q_next[k];
   end
 
-  // filter stage 4: tC of the line
+  // filter stage 4: multiples of tC that need an adder
   logic [8:0]  tc_four;
-  logic [11:0] cut_four;
+  logic [10:0] tc_triple;
+  logic [10:0] tc_quintuple;
+  multiples_t  multiples_next;
 
   assign tc_four = threshold.tc;
-  assign cut_four = 12'({tc_four, 3'b000}) + 12'({tc_four, 1'b0});
+  assign tc_triple = 11'(tc_four) + 11'({tc_four, 1'b0});
+  assign tc_quintuple = 11'(tc_four) + 11'({tc_four, 2'b00});
+  assign multiples_next.tc = tc_four;
+  assign multiples_next.three_half = 10'(tc_triple >> 1);
+  assign multiples_next.five_half = 10'(tc_quintuple >> 1);
+  assign multiples_next.three = tc_triple[10] ? 10'd1023 : tc_triple[9:0];
 
-  // filter stage 4: clip radius multiples of tC
-  multiples_t  times_next;
-  logic [10:0] tc_five;
-
-  assign tc_five = 11'(tc_four) + 11'({tc_four, 2'b00});
-  assign times_next[HALF] = 10'(tc_four[8:1]);
-  assign times_next[ONE] = 10'(tc_four);
-  assign times_next[THREE_HALF] = 10'(triple(tc_four) >> 1);
-  assign times_next[TWO] = 10'({tc_four, 1'b0});
-  assign times_next[FIVE_HALF] = 10'(tc_five >> 1);
-  assign times_next[THREE] = saturate(triple(tc_four));
-
-  // filter stage 4: normal filter values, saturated to the sample range
-  logic [10:0]        delta_magnitude;
-  logic               delta_high;
-  logic               delta_low;
+  // filter stage 4: normal filter values from the clipped delta
+  logic signed [10:0] delta_clipped;
+  logic signed [12:0] tc_ten;
+  logic               normal_pass;
   logic [3:0][9:0]    normal_next;
 
-  assign delta_magnitude = (delta_four < 0) ? 11'(-delta_four) : 11'(delta_four);
-  assign delta_high = delta_four > $signed({2'b00, tc_four});
-  assign delta_low = delta_four < -$signed({2'b00, tc_four});
+  assign delta_clipped = (delta_four > $signed({2'b00, tc_four})) ? $signed({2'b00, tc_four}) : (delta_four < -$signed({2'b00, tc_four})) ? -$signed({2'b00, tc_four}) : delta_four;
+  assign tc_ten = $signed({1'b0, tc_four, 3'b000}) + $signed({3'b000, tc_four, 1'b0});
+  assign normal_pass = (13'(delta_four) < tc_ten) & (13'(delta_four) > -tc_ten);
 
-  // The three sums for each second sample run beside the delta clip, which then only selects.
   always_comb begin
-    logic signed [12:0] second_p_plain;
-    logic signed [12:0] second_p_high;
-    logic signed [12:0] second_p_low;
-    logic signed [12:0] second_q_plain;
-    logic signed [12:0] second_q_high;
-    logic signed [12:0] second_q_low;
-    logic signed [12:0] second_p_sum;
-    logic signed [12:0] second_q_sum;
-    second_p_plain = $signed({2'b00, second_p_four}) + 13'(delta_four);
-    second_p_high = $signed({2'b00, second_p_four}) + $signed({4'b0000, tc_four});
-    second_p_low = $signed({2'b00, second_p_four}) - $signed({4'b0000, tc_four});
-    second_q_plain = $signed({2'b00, second_q_four}) - 13'(delta_four);
-    second_q_high = $signed({2'b00, second_q_four}) - $signed({4'b0000, tc_four});
-    second_q_low = $signed({2'b00, second_q_four}) + $signed({4'b0000, tc_four});
-    second_p_sum = delta_high ? second_p_high : delta_low ? second_p_low : second_p_plain;
-    second_q_sum = delta_high ? second_q_high : delta_low ? second_q_low : second_q_plain;
-    normal_next[0] = clip_pixel(second_p_sum >>> 1);
-    normal_next[1] = clip_pixel($signed({3'b000, p_of(line_four, 0)}) + 13'(delta_four));
-    normal_next[2] = clip_pixel($signed({3'b000, q_of(line_four, 0)}) - 13'(delta_four));
-    normal_next[3] = clip_pixel(second_q_sum >>> 1);
+    logic [10:0]        average_p;
+    logic [10:0]        average_q;
+    logic signed [13:0] second_p_sum;
+    logic signed [13:0] second_q_sum;
+    average_p = (11'(p_of(line_four, 2)) + 11'(p_of(line_four, 0)) + 11'd1) >> 1;
+    average_q = (11'(q_of(line_four, 2)) + 11'(q_of(line_four, 0)) + 11'd1) >> 1;
+    second_p_sum = $signed({4'd0, p_of(line_four, 1)}) + $signed({3'd0, average_p}) + 14'(delta_clipped);
+    second_q_sum = $signed({4'd0, q_of(line_four, 1)}) + $signed({3'd0, average_q}) - 14'(delta_clipped);
+    normal_next[0] = clip_pixel(13'(second_p_sum >>> 1));
+    normal_next[1] = clip_pixel($signed({3'b000, p_of(line_four, 0)}) + 13'(delta_clipped));
+    normal_next[2] = clip_pixel($signed({3'b000, q_of(line_four, 0)}) - 13'(delta_clipped));
+    normal_next[3] = clip_pixel(13'(second_q_sum >>> 1));
   end
 
-  // filter stage 4: strong filter values in the order p2 p1 p0 q0 q1 q2
-  function automatic logic [9:0] eighth(input logic [13:0] sum);
-    logic [13:0] rounded;
-    rounded = sum + 14'd4;
-    return rounded[12:3];
-  endfunction
+  // filter stage 4: strong filter values in the order p2 p1 p0 q0 q1 q2, luma and chroma sharing pair sums
+  line_t           folded;
+  logic [5:0][9:0] strong_next;
 
-  function automatic logic [9:0] quarter(input logic [13:0] sum);
-    logic [13:0] rounded;
-    rounded = sum + 14'd2;
-    return rounded[11:2];
-  endfunction
+  assign folded = fold(line_four, form_four.one_sided);
 
-  logic [5:0][9:0] luma_strong;
-  logic [5:0][9:0] chroma_strong;
-  line_t           c;
-
-  assign c = folded_four;
-
-  assign luma_strong[0] = eighth(2 * w(p_of(line_four, 3)) + 3 * w(p_of(line_four, 2)) + w(p_of(line_four, 1)) + w(p_of(line_four, 0)) + w(q_of(line_four, 0)));
-  assign luma_strong[1] = quarter(w(p_of(line_four, 2)) + w(p_of(line_four, 1)) + w(p_of(line_four, 0)) + w(q_of(line_four, 0)));
-  assign luma_strong[2] = eighth(w(p_of(line_four, 2)) + 2 * w(p_of(line_four, 1)) + 2 * w(p_of(line_four, 0)) + 2 * w(q_of(line_four, 0)) + w(q_of(line_four, 1)));
-  assign luma_strong[3] = eighth(w(p_of(line_four, 1)) + 2 * w(p_of(line_four, 0)) + 2 * w(q_of(line_four, 0)) + 2 * w(q_of(line_four, 1)) + w(q_of(line_four, 2)));
-  assign luma_strong[4] = quarter(w(p_of(line_four, 0)) + w(q_of(line_four, 0)) + w(q_of(line_four, 1)) + w(q_of(line_four, 2)));
-  assign luma_strong[5] = eighth(w(p_of(line_four, 0)) + w(q_of(line_four, 0)) + w(q_of(line_four, 1)) + 3 * w(q_of(line_four, 2)) + 2 * w(q_of(line_four, 3)));
-
-  assign chroma_strong[0] = eighth(3 * w(p_of(c, 3)) + 2 * w(p_of(c, 2)) + w(p_of(c, 1)) + w(p_of(c, 0)) + w(q_of(c, 0)));
-  assign chroma_strong[1] = eighth(2 * w(p_of(c, 3)) + w(p_of(c, 2)) + 2 * w(p_of(c, 1)) + w(p_of(c, 0)) + w(q_of(c, 0)) + w(q_of(c, 1)));
-  assign chroma_strong[2] = eighth(w(p_of(c, 3)) + w(p_of(c, 2)) + w(p_of(c, 1)) + 2 * w(p_of(c, 0)) + w(q_of(c, 0)) + w(q_of(c, 1)) + w(q_of(c, 2)));
-  assign chroma_strong[3] = eighth(w(p_of(c, 2)) + w(p_of(c, 1)) + w(p_of(c, 0)) + 2 * w(q_of(c, 0)) + w(q_of(c, 1)) + w(q_of(c, 2)) + w(q_of(c, 3)));
-  assign chroma_strong[4] = eighth(w(p_of(c, 1)) + w(p_of(c, 0)) + w(q_of(c, 0)) + 2 * w(q_of(c, 1)) + w(q_of(c, 2)) + 2 * w(q_of(c, 3)));
-  assign chroma_strong[5] = eighth(w(p_of(c, 0)) + w(q_of(c, 0)) + w(q_of(c, 1)) + 2 * w(q_of(c, 2)) + 3 * w(q_of(c, 3)));
+  always_comb begin
+    logic [10:0]      ends;
+    logic [10:0]      seconds;
+    logic [10:0]      outer_p;
+    logic [10:0]      outer_q;
+    logic [10:0]      inner_p;
+    logic [10:0]      inner_q;
+    logic [5:0][12:0] sum;
+    logic             chroma;
+    ends = 11'(p_of(folded, 0)) + 11'(q_of(folded, 0));
+    seconds = 11'(p_of(folded, 1)) + 11'(q_of(folded, 1));
+    outer_p = 11'(p_of(folded, 3)) + 11'(p_of(folded, 2));
+    outer_q = 11'(q_of(folded, 3)) + 11'(q_of(folded, 2));
+    inner_p = 11'(p_of(folded, 2)) + 11'(p_of(folded, 1));
+    inner_q = 11'(q_of(folded, 2)) + 11'(q_of(folded, 1));
+    chroma = form_four.chroma;
+    sum[0] = 13'({outer_p, 1'b0}) + 13'(ends) + 13'(chroma ? 11'(p_of(folded, 3)) : inner_p) + 13'(chroma ? p_of(folded, 1) : 10'd0);
+    sum[1] = 13'(inner_p) + 13'(ends) + 13'(chroma ? {p_of(folded, 3), 1'b0} : inner_p) + 13'(chroma ? seconds : ends);
+    sum[2] = 13'(seconds) + 13'(ends) + 13'(chroma ? outer_p : inner_p) + 13'(chroma ? 11'(p_of(folded, 0)) : ends) + 13'(chroma ? q_of(folded, 2) : 10'd0);
+    sum[3] = 13'(ends) + 13'(chroma ? outer_q : inner_q) + 13'(chroma ? inner_p : seconds) + 13'(chroma ? 11'(q_of(folded, 0)) : ends) + 13'(chroma ? q_of(folded, 1) : 10'd0);
+    sum[4] = 13'(inner_q) + 13'(ends) + 13'(chroma ? {q_of(folded, 3), 1'b0} : inner_q) + 13'(chroma ? seconds : ends);
+    sum[5] = 13'({outer_q, 1'b0}) + 13'(ends) + 13'(chroma ? 11'(q_of(folded, 3)) : inner_q) + 13'(chroma ? q_of(folded, 1) : 10'd0);
+    for (int j = 0; j < 6; j++)
+      strong_next[j] = 10'((sum[j] + 13'd4) >> 3);
+  end
 
   line_t            line_five;
   logic [13:0][9:0] long_five;
   logic [5:0][9:0]  strong_five;
   logic [3:0][9:0]  normal_five;
   logic             normal_pass_five;
-  multiples_t       times_five;
+  multiples_t       multiples;
 
   always_ff @(posedge lane_clk) begin
     line_five <= line_four;
     long_five <= long_next;
-    strong_five <= shape_four.chroma ? chroma_strong : luma_strong;
+    strong_five <= strong_next;
     normal_five <= normal_next;
-    normal_pass_five <= 12'(delta_magnitude) < cut_four;
-    times_five <= times_next;
+    normal_pass_five <= normal_pass;
+    multiples <= multiples_next;
   end
 
-  // filter stage 5: plan of the line
-  plan_t plan_five;
-  logic  quiet;
+  // filter stage 5: clip radius at side position k, zero where the sample stays
+  function automatic logic [9:0] radius_of(input select_t select, input multiples_t m, input int k);
+    logic [9:0] half;
+    logic [9:0] one;
+    logic [9:0] two;
+    half = 10'(m.tc[8:1]);
+    one = 10'(m.tc);
+    two = {m.tc, 1'b0};
+    case (k)
+      0: return ({10{select.first_three}} & m.three) | ({10{select.first_two}} & two) | ({10{select.first_one}} & one);
+      1: return ({10{select.second_five_half}} & m.five_half) | ({10{select.second_two}} & two) | ({10{select.second_one}} & one) | ({10{select.second_half}} & half);
+      2: return ({10{select.third_two}} & two) | ({10{select.third_one}} & one);
+      3: return {10{select.fourth_three_half}} & m.three_half;
+      4: return {10{select.fifth_one}} & one;
+      5: return {10{select.sixth_half}} & half;
+      default: return {10{select.seventh_half}} & half;
+    endcase
+  endfunction
 
-  assign plan_five = plan;
-  assign quiet = plan_five.luma_normal & ~normal_pass_five;
+  // filter stage 5: samples written at side position k
+  function automatic logic written_of(input select_t select, input int k);
+    case (k)
+      0: return select.first_three | select.first_two | select.first_one;
+      1: return select.second_five_half | select.second_two | select.second_one | select.second_half;
+      2: return select.third_two | select.third_one;
+      3: return select.fourth_three_half;
+      4: return select.fifth_one;
+      5: return select.sixth_half;
+      default: return select.seventh_half;
+    endcase
+  endfunction
 
   // filter stage 5: candidate and clip around the input sample
+  logic                        quiet;
   logic [LINE_PIXELS-1:0][9:0] candidate;
+  logic [LINE_PIXELS-1:0][9:0] radius;
+  logic [LINE_PIXELS-1:0]      written;
   line_t                       clipped;
+  select_t                     select_p;
+  select_t                     select_q;
+
+  assign quiet = plan.luma_normal & ~normal_pass_five;
+  assign select_p = quiet ? '0 : plan.select_p;
+  assign select_q = quiet ? '0 : plan.select_q;
 
   assign candidate[0] = line_five[0];
   assign candidate[15] = line_five[15];
+  assign radius[0] = 10'd0;
+  assign radius[15] = 10'd0;
+  assign written[0] = 1'b0;
+  assign written[15] = 1'b0;
 
+  for (genvar k = 0; k < 7; k++) begin : g_side
+    assign radius[7 - k] = radius_of(select_p, multiples, k);
+    assign radius[8 + k] = radius_of(select_q, multiples, k);
+    assign written[7 - k] = written_of(select_p, k);
+    assign written[8 + k] = written_of(select_q, k);
+  end
+
+  // Only the long filter reaches positions 1 to 4 and 11 to 14, so their radius alone decides.
   for (genvar x = 1; x < LINE_PIXELS - 1; x++) begin : g_candidate
     if ((x >= 6) && (x <= 9)) begin : g_inner
-      assign candidate[x] = plan_five.long_filter ? long_five[x - 1] : plan_five.strong_filter ? strong_five[x - 5] : normal_five[x - 6];
+      assign candidate[x] = plan.long_filter ? long_five[x - 1] : plan.strong_filter ? strong_five[x - 5] : normal_five[x - 6];
     end else if ((x == 5) || (x == 10)) begin : g_middle
-      assign candidate[x] = plan_five.long_filter ? long_five[x - 1] : plan_five.strong_filter ? strong_five[x - 5] : line_five[x];
+      assign candidate[x] = plan.long_filter ? long_five[x - 1] : strong_five[x - 5];
     end else begin : g_outer
-      assign candidate[x] = plan_five.long_filter ? long_five[x - 1] : line_five[x];
+      assign candidate[x] = long_five[x - 1];
     end
   end
 
   // Each bound test is the sign of one sum, so it runs beside the bound adders.
   for (genvar x = 0; x < LINE_PIXELS; x++) begin : g_clip
-    logic [9:0]         radius;
     logic signed [12:0] above_high;
     logic signed [12:0] below_low;
 
-    // select the multiple of the line's tC
-    always_comb begin
-      radius = 10'd0;
-      for (int j = 0; j < 6; j++)
-        radius = radius | ({10{plan_five.choice[x][j] & ~quiet}} & times_five[j]);
-    end
-
-    assign above_high = $signed({3'b000, candidate[x]}) - $signed({3'b000, line_five[x]}) - $signed({3'b000, radius}) - 13'sd1;
-    assign below_low = $signed({3'b000, candidate[x]}) - $signed({3'b000, line_five[x]}) + $signed({3'b000, radius});
-    assign clipped[x] = (below_low < 0) ? line_five[x] - radius : (above_high >= 0) ? line_five[x] + radius : candidate[x];
+    assign above_high = $signed({3'b000, candidate[x]}) - $signed({3'b000, line_five[x]}) - $signed({3'b000, radius[x]}) - 13'sd1;
+    assign below_low = $signed({3'b000, candidate[x]}) - $signed({3'b000, line_five[x]}) + $signed({3'b000, radius[x]});
+    assign clipped[x] = (below_low < 0) ? line_five[x] - radius[x] : (above_high >= 0) ? line_five[x] + radius[x] : candidate[x];
   end
 
   // output register
   logic [1:0]             line_index;
   logic [LINE_PIXELS-1:0] line_modified;
-  line_t                  line_pixels;
+  line_t                  line_pixels_inverted;
 
   always_ff @(posedge lane_clk) begin
     if (reset) begin
@@ -913,12 +892,12 @@ module dbf_edge_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    line_pixels <= clipped;
-    line_modified <= quiet ? '0 : plan_five.modify;
+    line_pixels_inverted <= ~clipped;
+    line_modified <= written;
   end
 
   assign line.index = line_index;
   assign line.modified = line_modified;
-  assign line.pixels = line_pixels;
+  assign line.pixels = ~line_pixels_inverted;
 
 endmodule

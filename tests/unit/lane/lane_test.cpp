@@ -228,6 +228,23 @@ void directed_segments(std::vector<dbf_segment_t> *list)
     }
   }
 
+  // gradients near the decision limits of the largest beta
+  for (int i = 0; i < 2000; i++) {
+    dbf_segment_t segment;
+
+    random_segment(&segment);
+    segment.enable = 1;
+    segment.field_a.bs = pick(1, 2);
+    segment.field_b.bs = pick(1, 2);
+    segment.field_a.qp = pick(45, 63);
+    segment.field_b.qp = pick(45, 63);
+    segment.beta_offset_div2 = pick(4, 15);
+    for (int l = 0; l < DBF_SEGMENT_LINES; l++) {
+      fill_line(segment.lines[l], pick(0, 2), pick(100, 900), pick(-8, 8), pick(-60, 60), pick(4, 30));
+    }
+    list->push_back(segment);
+  }
+
   // samples at 0 and 1023
   for (int i = 0; i < 400; i++) {
     dbf_segment_t segment;
