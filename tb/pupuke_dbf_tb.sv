@@ -206,6 +206,10 @@ module pupuke_dbf_tb;
   int ring_commit_trigger = 0;
   logic [1:0] spare_source = '0;
   bit plan_ring_idle = 1'b0;
+  bit plan_core_half = 1'b0;
+  int core_half_trigger = 0;
+  bit core_half_done = 1'b0;
+  bit retag_after_reset = 1'b0;
   int ring_idle_trigger = 0;
   bit ring_idle_done = 1'b0;
   bit plan_sweeps = 1'b0;
@@ -617,6 +621,7 @@ module pupuke_dbf_tb;
       "core_reset": begin
         core_reset_plan = 1;
         core_reset_needs_reads = 1'b1;
+        plan_core_half = 1'b1;
         ls_latency_min = 24;
         ls_latency_max = 64;
       end
@@ -652,6 +657,7 @@ module pupuke_dbf_tb;
     ring_idle_trigger = recon_count * random_between(8, 60, 70) / 100;
     ring_half_trigger = recon_count * random_between(8, 20, 30) / 100;
     ring_commit_trigger = recon_count * random_between(8, 55, 65) / 100;
+    core_half_trigger = recon_count * random_between(8, 20, 30) / 100;
     if (plan_both_resets || plan_sweeps) recon_prerelease = ctu_count > 1 ? ctu_first_block[1] : recon_count;
     if (plan_sweeps) param_prerelease = param_count < dbf_pkg::PARAM_WORDS_PER_STRIPE ? param_count : dbf_pkg::PARAM_WORDS_PER_STRIPE;
     if (plan_tag_error && case_tag_error_index >= 0) begin
@@ -965,6 +971,16 @@ module pupuke_dbf_tb;
       param_reload = 1'b1;
       if (retag_active) $display("core reset: settings set %0d is used again in place of set %0d", retag_from, retag_to);
       retag_active = 1'b0;
+
+      // Retag the restart picture's set onto a set that is only half written, so that its start waits for the commit.
+      if (retag_after_reset) begin
+        if (recon_lines[recon_start[picture]][175:174] != retag_from)
+          report_error($sformatf("core reset: picture %0d starts on set %0d, not on set %0d whose copy is half written", picture,
+                                 recon_lines[recon_start[picture]][175:174], retag_from));
+        retag_active = 1'b1;
+        retag_after_reset = 1'b0;
+        $display("core reset: traffic of set %0d now uses set %0d, which waits for its commit", retag_from, retag_to);
+      end
       if (core_reset_count > 1 && !quiet_resets)
         $display("core reset: sources restart at picture %0d (recon %0d, param %0d, filt %0d, lswr %0d)", picture, recon_index,
                  param_index, filt_index, lswr_index);
@@ -1414,6 +1430,68 @@ module pupuke_dbf_tb;
     ring_commit_done = 1'b1;
   endtask
 
+  // Write half of a set, reset the core alone with the ring running, then complete and commit the set
+  task automatic core_reset_half_written();
+    logic [1:0] source;
+    logic [1:0] spare;
+    logic [7:0] status;
+    int count_before;
+    int polls;
+    int half;
+    bit same;
+    source = recon_lines[recon_start[current_picture()]][175:174];
+    spare = 2'(free_set);
+    half = SETTING_REGISTERS / 2;
+
+    // write the first half
+    for (int index = 0; index < half; index++) ring_write(5'(index), committed_image[source][index]);
+
+    // A half-written image equal to a valid copy would hide a resend of the working registers.
+    for (int set = 0; set < 4; set++) begin
+      if (!ring_valid[set]) continue;
+      same = 1'b1;
+      for (int index = 0; index < SETTING_REGISTERS; index++)
+        if ((ring_registers[index] & register_mask(index)) !== (committed_image[set][index] & register_mask(index))) same = 1'b0;
+      if (same) report_error($sformatf("core reset: the half-written registers equal the copy of set %0d, so a resend of them is not seen", set));
+    end
+    $display("core reset alone after writing %0d of %0d registers of set %0d (a copy of set %0d) at ring cycle %0d (core cycle %0d)", half,
+             SETTING_REGISTERS, spare, source, ring_cycle, core_cycle);
+
+    // reset the core, reading STATUS meanwhile
+    retag_from = source;
+    retag_to = spare;
+    retag_from_commits = 1;
+    retag_after_reset = 1'b1;
+    count_before = core_reset_count;
+    core_reset_delay = 0;
+    core_reset_request = 1'b1;
+    while ((core_reset_count == count_before || !core_rst_n || core_high_edges <= RELEASE_EDGES) && !finished) begin
+      ring_read(REG_STATUS, status);
+      if (status[7:4] !== ring_valid)
+        report_error($sformatf("STATUS reads %h during the core reset, valid copies expected %b", status, ring_valid));
+    end
+
+    // wait for the resend of the valid copies
+    repeat (8) @(posedge ring_clk);
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || status[1]) && polls < BUSY_POLLS && !finished);
+    if (status[0] || status[1])
+      report_error($sformatf("STATUS reads %h %0d polls after the core reset: the valid copies were not all sent", status, polls));
+    if (status[7:4] !== ring_valid)
+      report_error($sformatf("STATUS reads %h after the core reset, valid copies expected %b", status, ring_valid));
+    $display("core reset: valid copies %b sent again by ring cycle %0d, set %0d still half written", ring_valid, ring_cycle, spare);
+
+    // complete and commit the set
+    for (int index = half; index < SETTING_REGISTERS; index++) ring_write(5'(index), committed_image[source][index]);
+    ring_commit(spare, 1'b0);
+    ring_wait_commit_idle();
+    $display("core reset: set %0d completed and committed at ring cycle %0d (core cycle %0d)", spare, ring_cycle, core_cycle);
+    core_half_done = 1'b1;
+  endtask
+
   // Events that the ring driver places between packets
   task automatic ring_plan_hooks();
     ring_check_pause();
@@ -1426,6 +1504,10 @@ module pupuke_dbf_tb;
     if (plan_both_resets && !both_resets_done && recon_index >= both_reset_trigger && traffic_active() && restart_safe(1'b1)
         && pending_sets.size() == 0)
       both_resets();
+    if (plan_core_half && !core_half_done && free_set >= 0 && core_resets_done >= core_reset_plan && !ring_pause_request && core_rst_n
+        && !core_reset_request && core_high_edges > RELEASE_EDGES && recon_index >= core_half_trigger && traffic_active()
+        && pending_sets.size() == 0 && restart_safe(1'b0))
+      core_reset_half_written();
     if (plan_ring_idle && !ring_idle_done && core_resets_done >= core_reset_plan && recon_index >= ring_idle_trigger
         && traffic_active() && pending_sets.size() == 0) begin
       ring_reset_alone("in mid-traffic with the ring idle", 1'b0);
@@ -1636,6 +1718,7 @@ module pupuke_dbf_tb;
     if (plan_ring_half && !ring_half_done) report_error("no half-written register set met traffic for the ring reset");
     if (plan_ring_commit && !ring_commit_done) report_error("no commit met traffic for the ring reset");
     if (plan_ring_idle && !ring_idle_done) report_error("the planned ring reset in mid-traffic found no place");
+    if (plan_core_half && !core_half_done) report_error("the core reset after a half-written set found no place in mid-traffic");
     if (plan_sweeps && !sweeps_done) report_error("the reset sweep found no commit");
     if (plan_tag_error && !tag_error_sent) report_error("the block with the wrong tag was never sent");
   endtask
