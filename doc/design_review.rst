@@ -3,8 +3,12 @@ Pupuke-DBF design review
 
 The plan was reviewed before design work began, by readers who had only the
 requirements and the plan and who worked concrete cases through it. Findings
-R1 to R11 come from that review, and S1 to S3 from a second review of the
-settings scheme. Each fix is in the design plan and the interface
+R1 to R11 come from that review, S1 to S3 from a second review of the
+settings scheme, and S4 from a review of the smaller output and input buffers
+and the narrower lane, by a reader who had no part in them. That review also
+worked bank-pair conflicts, resets in mid-transfer, picture ends and the
+lane's saturated decision values at the largest beta and tc, and found no
+other fault. Each fix is in the design plan and the interface
 specification. A covering run named in plain text below is a run of the
 top-level testbench, and its outcome is recorded in the run records. Where
 the cover is a specification statement, or a run that does not exist yet,
@@ -108,9 +112,10 @@ the table says so.
      - minor
      - Per-bank input queues and an output reorder buffer. The estimate is
        2,200 to 2,800 cycles per CTU and about 55,000 placed cells.
-     - workload (``FIGURE cycles_per_ctu`` 2,741). The first synthesis gave
-       196,778 cells, four times the estimate (see the run records); the
-       size is still open.
+     - workload (``FIGURE cycles_per_ctu`` 2,918 with the four-entry
+       reorder buffer). The first synthesis gave 196,778 cells, four times
+       the estimate, and the narrower lanes and smaller port buffers brought
+       it to 139,811 (see the run records).
    * - S1
      - HEVC with 64x64 CTBs and one slice per CTB row puts two slices in one
        128x128 CTU, which one settings set per CTU cannot represent.
@@ -134,3 +139,15 @@ the table says so.
      - The ring node keeps a committed copy and a valid bit per set, and a
        reload sends only the valid copies.
      - core_reset, ring_reset, both_resets
+   * - S4
+     - After the output reorder buffer shrank to four entries and ``filt_``
+       and the line-store write came to share one register, a line-store
+       write held by ``ls_wr_ready`` stops ``filt_`` as well, which the
+       interface specification did not state. Order, data and progress stay
+       correct.
+     - minor
+     - The interface specification's Block order out section states that
+       both ports are served in one order from one register.
+     - backpressure bench run; a copy of the output unit test with
+       ``filt_ready`` high 97% and ``ls_wr_ready`` 5% of the time was run
+       once for this review and is not kept

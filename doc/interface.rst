@@ -278,6 +278,12 @@ h = 0 to ``width8`` - 1 along the picture row):
 
 Every block that enters leaves exactly once.
 
+Line-store writes and ``filt_`` blocks are sent one at a time, in the order
+above, from one output register. A block that waits on ``ls_wr_ready``
+therefore holds back ``filt_`` too, and a block that waits on ``filt_ready``
+holds back the next line-store write. Neither port can deadlock the other,
+because the line-store return path does not wait on output progress.
+
 Edge parameters
 ---------------
 
