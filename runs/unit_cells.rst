@@ -85,6 +85,58 @@ unit's reorder buffer, the input writer's queues and the lane pipelines hold
 most of the 28,795 flops, and the rotations and the window merge are built
 from wide case selections that map to many small multiplexers.
 
+After the area changes
+----------------------
+
+Run on commit 669ce83, for the units that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flip-flops after
+     - Slack after (ps)
+   * - ``dbf_edge_lane`` (each of 4)
+     - 22,467
+     - 16,069
+     - 2,356
+     - 231.4
+   * - ``dbf_output_unit``
+     - 26,613
+     - 7,408
+     - 1,211
+     - 489.7
+   * - ``dbf_input_writer``
+     - 18,757
+     - 6,877
+     - 1,502
+     - 439.9
+   * - ``dbf_param_writer``
+     - 2,225
+     - 1,675
+     - 347
+     - 205.8
+
+The output unit keeps four reorder entries instead of 16 and sends
+``filt_`` blocks and line-store writes from one register. The input writer
+queues three blocks and has one write register per bank pair. The lane
+registers only the values that later stages read and shares one clip per
+pixel position between its filters. The flat synthesis of the whole design by
+the same script gave 139,386 cells and 21,778 flops, and the flow's own
+synthesis 139,811 cells (30,656 um2 with the macros), which the size check
+passes. ``cycles_per_ctu`` rose from 2,741 to 2,918.
+
+A smaller filter path (three-level rotations in place of one-hot selects,
+and a scheduler without its write-back table) gave a further 10,000 cells in
+the flat synthesis and passed the testbench, but its workload run failed in
+the coverage build of the same testbench: the first output blocks differed
+from the model. The cause was not found, and the change is not in the
+design. Its registers load on every cycle, and registers behind the lane and
+bank clock gates sample them, so a simulation race between free and gated
+clocks is suspected but not shown.
+
 Buffering by ABC
 ----------------
 
