@@ -13,7 +13,7 @@ RESULTS := $(WORK)/results/asap7/pupuke_dbf/$(FLOW_VARIANT)
 LOGS := $(WORK)/logs/asap7/pupuke_dbf/$(FLOW_VARIANT)
 REPORTS := $(WORK)/reports/asap7/pupuke_dbf/$(FLOW_VARIANT)
 STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -25,10 +25,27 @@ RTL := rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl flow/clock_gate_map.v flow/synth_scan.tcl flow/pupuke_dbf.sdc constraints/func.sdc
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v flow/config.mk flow/pupuke_dbf.sdc constraints/func.sdc flow/pupuke_dbf.pins \
   flow/floorplan_plan.tcl flow/floorplan_pins.tcl flow/macro_place.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk
-PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk
+GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_connect.tcl
+PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place_connect.tcl
+CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl \
+  flow/pupuke_dbf.sdc constraints/func.sdc
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
+FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/final_prepare.tcl flow/final_finish.tcl flow/stage_report.tcl
+VIEW_INPUTS := $(RESULTS)/6_final.odb flow/config.mk flow/write_views.tcl constraints/func.sdc
 
-.PHONY: all cases model bench pins synth floorplan global-place place place-checks place-report image early check ci-flow ci ir-place signoff clean FORCE
+# hand-off views
+VIEWS := $(ROOT)/build/views
+VIEW_FILES := $(VIEWS)/pupuke_dbf.gds $(VIEWS)/pupuke_dbf.lef $(VIEWS)/pupuke_dbf_slow.lib $(VIEWS)/pupuke_dbf_fast.lib \
+  $(VIEWS)/pupuke_dbf.v $(VIEWS)/pupuke_dbf_slow.spef $(VIEWS)/pupuke_dbf_fast.spef $(VIEWS)/pupuke_dbf.sdc
+
+# The project's own sign-off scripts, as make targets; scripts/checks.mk adds them to this list.
+FLOW_CHECKS := check
+SIGNOFF_CHECKS :=
+-include scripts/checks.mk
+
+.PHONY: all cases model bench pins synth floorplan global-place place cts grt route final gds views place-checks place-report \
+  image early check ci-flow ci ir-place signoff signoff-checks-listed clean FORCE
 
 all: place
 
@@ -47,9 +64,10 @@ pins:
 	tclsh scripts/pin_order.tcl doc/interface.rst flow/pupuke_dbf.pins
 
 # Renew a stage's stamp only when the content of its inputs or settings changed, so that a stage is redone for a change and never for a touch.
+# Paths are written relative to the checkout, so that a database copied from another checkout is taken as built.
 define stamp
 @mkdir -p $(STAMPS)
-@{ sha256sum $(2); echo '$(3)'; } > $@.new
+@{ sha256sum $(2) | sed 's| $(ROOT)/| |'; echo '$(3)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -64,6 +82,21 @@ $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
 
 $(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS),$(DONT_USE))
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS),$(DONT_USE))
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,grt,$(GRT_INPUTS),$(DONT_USE))
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,route,$(ROUTE_INPUTS),$(DONT_USE))
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,$(FINAL_INPUTS),$(DONT_USE))
+
+$(STAMPS)/views: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,views,$(VIEW_INPUTS),$(DONT_USE))
 
 # synthesis
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
@@ -91,6 +124,50 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb
+
+# clock tree, with setup and hold repair on the built tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+	grep "^cts_finish: " $(LOGS)/4_1_cts.log | tail -8
+
+cts: $(RESULTS)/4_cts.odb
+
+# global route, with repair on its parasitics
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+	grep "^grt_finish: " $(LOGS)/5_1_grt.log
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# detailed route and fill cells
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# extraction and the final report
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep "^final_finish: " $(LOGS)/6_report.log
+
+final: $(RESULTS)/6_final.odb
+
+# layout
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+gds: $(RESULTS)/6_final.gds
+
+# Write each corner's Liberty and SPEF in a session with that corner alone, because with both loaded the fast view takes the slow clock-to-output.
+$(VIEWS)/stamp: $(STAMPS)/views $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pupuke_dbf.gds
+	ls $(VIEW_FILES)
+	touch $@
+
+views: $(VIEWS)/stamp
 
 # Check the constraints, macros and supplies on the globally placed database.
 place-checks: $(RESULTS)/3_3_place_gp.odb
@@ -131,8 +208,20 @@ ir-place: $(RESULTS)/3_place.odb
 	  IR_DATABASE=$(RESULTS)/3_place.odb IR_REPORT_DIR=$(REPORTS) IR_BANK_MW=5.0 IR_PARAM_MW=4.0
 	grep -q "^ir_placed: passed" $(LOGS)/ir_placed.log
 
-signoff:
-	signoff run $(CONFIG)
+# Stop before the build where no own check is listed, because a check that can't run fails.
+signoff-checks-listed:
+	@if [ -z "$(strip $(SIGNOFF_CHECKS))" ]; then echo "signoff: no own checks listed in SIGNOFF_CHECKS"; exit 1; fi
+
+# Build to GDS and the views, then run the sign-off command and every own check, and fail where any fails.
+signoff: signoff-checks-listed views
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for target in $(FLOW_CHECKS) $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "signoff: exit $$status"; \
+	exit $$status
 
 clean:
-	rm -rf $(WORK)
+	rm -rf $(WORK) $(VIEWS)

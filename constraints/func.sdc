@@ -28,7 +28,8 @@ set ls_outputs [get_ports {ls_rd_valid ls_rd_addr[*] ls_rdata_ready ls_wr_valid 
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set ring_scan_output [get_ports {scan_out[7]}]
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 
 # drivers and loads
@@ -36,7 +37,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $recon_inputs $param_inputs $filt_inputs $ls_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports ring_clk] $ring_inputs $reset_inputs $scan_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
-set_load 5 [concat $recon_outputs $param_outputs $filt_outputs $ring_outputs $scan_outputs]
+set_load 5 [concat $recon_outputs $param_outputs $filt_outputs $ring_outputs $scan_outputs $ring_scan_output]
 set_load 10 $ls_outputs
 
 # on-chip variation
@@ -80,6 +81,17 @@ set_input_delay {*}$core_reference -max 445 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
 set_output_delay {*}$core_reference -max 445 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
+
+# chain 7 ends on the ring flops
+set_output_delay {*}$ring_reference -max 445 $ring_scan_output
+set_output_delay {*}$ring_reference -min 0 $ring_scan_output
+
+# scan lockup
+set lockup [get_cells scan_lockup_7]
+
+# Bound the shift path from the lockup latch into the ring flops to one core_clk period and drop its hold check: the ring flops read it only while scan_en is 1, which this mode holds at 0, and the two clocks have no common period here. The shift mode times it.
+set_max_delay -ignore_clock_latency -from $lockup -to [get_clocks ring_clk] 889
+set_false_path -hold -from $lockup -to [get_clocks ring_clk]
 
 # resets
 # Bound each reset pin to its first synchronizer stage within one core_clk period and drop the hold check: the pins are asynchronous to both clocks, and the input delay only gives the bound a start.

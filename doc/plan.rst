@@ -122,14 +122,14 @@ used only through their wrappers.
      - 10 + ``LANES``
      - One per bank, parameter macro and lane
 
-At ``LANES`` = 4 the estimate is about 47,000 cells and 8,000 um2 at
-synthesis. The named registers alone are about 10,900 flops (3,840 in the
-read, window and write registers, and per lane two 640-bit segment buffers
-and about 480 bits of filter stages). The synthesized design is about four
-times larger, as the run records show. Scan, the clock tree, the port buffers
-and hold repair add about 8,000 cells, among them one or two hold buffers on
-each of the 1,428 used SRAM input pins, so about 55,000 placed cells are
-expected. The synthesized figures are recorded in the run records.
+At ``LANES`` = 4 the first estimate was about 47,000 cells and 8,000 um2 at
+synthesis, from about 10,900 named flops. The first synthesis gave 196,778
+cells and 28,703 flops. Every flop of the kit is a DFFHQNx1, with no enable
+and only an inverted output, so a register with an enable costs about three
+cells, and the wide selections of the datapath map to many small gates. The
+frozen RTL, with narrower lanes and smaller port buffers, synthesizes to
+139,811 cells and 17,504.5 um2 of standard cells. The size check of sign-off
+allows 150,000. The cells of each unit are recorded in the run records.
 
 Pixel banks
 -----------
@@ -526,6 +526,27 @@ Reset opens every gate because flops are reset through their D input (ASAP7
 has no scan flop with an asynchronous reset), and a flop behind a closed gate
 would otherwise keep its old state.
 
+Clock tree
+----------
+
+Each clock has its own tree, built after placement. The root buffer is a
+BUFx16f, the trunks are BUFx12f and the leaf buffers BUFx8, with sink clusters
+of at most 20 registers within 40 um. The tree builder estimates clock wires
+on M5 (the platform's default RC is about 2.7 times higher), and the clock
+nets are routed on M4 to M7.
+
+The builder would put the ten SRAM clock pins on a tree of their own and
+clock them far from their registers. The flow therefore takes each macro's
+clock gate off the net before the tree is built, places it at its macro's
+clock pin with a BUFx8 after it (an ICGx1 alone gives about 390 ps of slew
+into the 25 fF pin), and afterwards hangs the gate one level above the nearest
+leaf of the register tree. The lane gates stay on the register tree, and the
+tree below each gate is built with the rest.
+
+After the tree the SDC is read again, so that the port budgets count from
+the mean clock arrival at the registers, and only then are setup and hold
+repaired.
+
 Resets
 ------
 
@@ -614,17 +635,23 @@ networks.
      - 8.36 x 42 um, 351.1 um2
    * - Macros, 8 banks and 2 parameter macros
      - 12,448.8 + 702.2 = 13,151 um2
-   * - Standard cells, estimated at synthesis
-     - 8,000 um2
-   * - Core area, (8,000 + 13,151) / 0.48
-     - 44,065 um2
-   * - Width, the square root of 44,065 / 1.25
-     - 188 um
-   * - Height, 1.25 x 188
-     - 235 um
+   * - Standard cells of the frozen synthesis, scan flops included
+     - 19,448.2 um2
+   * - Core area, (19,448.2 + 13,151.0) / 0.48
+     - 67,915 um2
+   * - Core width, the square root of 67,915 / 1.25, in 0.054 um sites
+     - 4,316 sites, 233.064 um
+   * - Core height, 1.25 x 233.09, in 0.27 um rows
+     - 1,079 rows, 291.33 um
+   * - Die, with a 1.08 um margin on every side
+     - 235.224 x 293.49 um, 69,036 um2
 
-The outline is fixed at RTL freeze from the synthesized cell area, which is
-recorded in the run records. Runs before freeze use the 8,000 um2 estimate.
+The outline was fixed at RTL freeze. The standard-cell area is that of the
+synthesized netlist after the scan flops replace the plain flops (17,504.5
+um2 before the swap), because those are the cells that the floorplan starts
+with. The core is 1.2500 times as high as it is wide and its starting
+utilization is 48.0%. With the margins the die is 1.2477 times as high as it
+is wide.
 
 Both macros have every pin on one long edge on M4, with the read outputs at
 one end, the write data in the middle and the address, enables and clock at
@@ -657,11 +684,21 @@ the west edge stays free of macros.
      - North to south in the order of the loop-filter spine: ``recon_``,
        ``param_``, ``ls_`` (read request, read return, write), ``filt_``.
        Each bus starts at bit 0, with its handshake first. Pins are on M4 and
-       M6. The 235 um edge has about six M4 tracks per pin.
+       M6. The 293 um edge has about seven M4 tracks per pin.
    * - South
      - 40
      - ``core_clk`` in the gap between the south bank pairs, and the ring,
        scan, reset, ``ring_clk`` and ``test_mode`` pins west of it
+
+RTL freeze
+----------
+
+The RTL was frozen as it stands at commit 03ef583, once the lanes and
+port buffers had been narrowed and the synthesized netlist (139,811 cells)
+passed the size check. The outline above and the pin order in
+``flow/pupuke_dbf.pins`` were frozen with it. From then on every RTL change
+must cite its reason (a report, a review finding or a failing test) in its
+commit, and line and branch coverage run in CI.
 
 Power grid
 ----------

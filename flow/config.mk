@@ -26,11 +26,14 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
+# reports
+# Skip the stock metrics after each stage: the stage scripts print their own figures, and each report takes minutes at this size.
+export SKIP_REPORT_METRICS = 1
+
 # floorplan
-# Size the core so that the synthesized cells and the macros fill 48% of it, until RTL freeze fixes the outline.
-export CORE_UTILIZATION = 48
-export CORE_ASPECT_RATIO = 1.25
-export CORE_MARGIN = 1.08
+# Frozen outline: the synthesized cells and the macros fill 48% of a 1.25:1 core, snapped to sites and rows.
+export DIE_AREA = 0 0 235.224 293.49
+export CORE_AREA = 1.08 1.08 234.144 292.41
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan_pins.tcl
 export PIN_ORDER_FILE = $(PROJECT_ROOT)/flow/pupuke_dbf.pins
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
@@ -49,10 +52,37 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 20
 
-# Connect the supplies of the buffers that each placement step adds.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_connect.tcl
+# Stitch the scan chains by location once the flops are placed, and connect the supplies of the buffers that each placement step adds.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_connect.tcl
 
-# routing
+# clock tree
+# Trunks are BUFx16f at the root and BUFx12f below it, leaves BUFx8, so that every clock pin stays under 60 ps at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -balance_levels -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx16f_ASAP7_75t_R -tree_buf BUFx12f_ASAP7_75t_R -sink_clustering_buffer BUFx8_ASAP7_75t_R \
+  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global route
+# Signals stay on M2 to M7 and clocks on M4 to M7, below the top's power on M8 and M9.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_finish.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Fill with filler cells only, because decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_finish.tcl
+# The kit's SRAMs have a LEF and no layout, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Flow runs through placement, in the order they were made. Slack is at the
-slow corner (setup) and the fast corner (hold) after detailed placement, with
-ideal clocks, placement parasitics, scan flops, clock gates, 5% derates and
-the specification's uncertainty. No run has reached global routing, so
-overflow and DRC counts do not exist yet. Area is the design area that the
-placer reports, macros included.
+Flow runs, in the order they were made. Slack is at the slow corner (setup)
+and the fast corner (hold) at the last stage reached, with scan flops, clock
+gates, 5% derates and the specification's uncertainty. Placement runs have
+ideal clocks and placement parasitics, tree runs a built tree, and the global
+route its own parasitics. No run has reached detailed routing, so DRC counts
+do not exist yet. Area is the design area that the placer reports, macros
+included.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,36 @@ placer reports, macros included.
      - not routed
      - 195,698
      - 40,303
+   * - tree 3
+     - 73edb78
+     - clock tree and repair
+     - -103.1
+     - -7.18
+     - +19.5
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - global route 1
+     - 73edb78
+     - global route and repair (on tree 3)
+     - -85.6
+     - -0.218
+     - +17.5
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - tree 5
+     - 73edb78
+     - clock tree and repair, chains stitched
+     - -68.8
+     - -1.146
+     - -4.56
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Records
 -------
@@ -69,3 +100,5 @@ Records
 * `First synthesis and the lane count <synthesis_lanes.rst>`_
 * `Placed timing closed to the 5% bar <placement_timing.rst>`_
 * `Static IR drop on the placed database <ir_placed.rst>`_
+* `Cells by unit <unit_cells.rst>`_
+* `Clock tree and global route on the unreduced design <clock_tree_trials.rst>`_

@@ -31,8 +31,8 @@ proc um {value} {
 }
 
 # flow settings
-check {$::env(CORE_UTILIZATION) == 48} "core utilization setting is 48% ($::env(CORE_UTILIZATION))"
-check {$::env(CORE_ASPECT_RATIO) == 1.25} "core aspect setting is 1.25 ($::env(CORE_ASPECT_RATIO))"
+check {$::env(DIE_AREA) eq "0 0 235.224 293.49"} "die area setting is the frozen outline ($::env(DIE_AREA))"
+check {$::env(CORE_AREA) eq "1.08 1.08 234.144 292.41"} "core area setting is the frozen core ($::env(CORE_AREA))"
 check {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"} \
   "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), within M1 to M7"
 
@@ -42,6 +42,8 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dy]) / [$die dx]}]
 check {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]} \
   "die aspect [format %.4f $aspect] (height over width) within $aspect_range"
+check {abs([um [$die dx]] - 235.224) < 0.001 && abs([um [$die dy]] - 293.49) < 0.001} \
+  "die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um is the frozen 235.224 x 293.49 um"
 
 # utilization: cells, taps and macros over the core
 set cell_area 0.0
@@ -253,6 +255,131 @@ check {$scan_flops > 0 && $plain_flops == 0} "every flop is a scan flop ($scan_f
 check {$loose_enables == 0} "every scan enable on scan_en ($loose_enables elsewhere)"
 set planned_gates [expr {8 + 2 + $lanes}]
 check {$gates >= $planned_gates} "$gates clock gates, at least $planned_gates for the banks, parameter macros and lanes"
+
+# scan chains
+set chains 8
+set balance_flops 4
+
+# List what a shift net reaches through buffers: shift inputs, lockup latches and scan outputs.
+proc shift_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] && $pin eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend sinks [list latch $inst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Follow a clock pin back through buffers and clock gates to its port.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Walk each chain from scan_in to its scan output.
+set lengths {}
+set chained 0
+set broken 0
+set wrong_end 0
+set bad_lockups 0
+set synchronizer_ends 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set length 0
+  set domain_changes {}
+  set domain core_clk
+  set end ""
+  set last ""
+  while {1} {
+    set sinks [shift_sinks $net]
+    if {[llength $sinks] != 1} {
+      puts "  chain $chain: a shift net after $length flops reaches [llength $sinks] chain inputs"
+      incr broken
+      break
+    }
+    lassign [lindex $sinks 0] kind target
+    if {$kind eq "port"} {
+      set end $target
+      break
+    }
+    if {$kind eq "latch"} {
+      lappend domain_changes latch
+      set net [[$target findITerm Q] getNet]
+      continue
+    }
+    set flop_domain [clock_port [$target findITerm CLK]]
+    if {$flop_domain ne $domain} {
+      lappend domain_changes $flop_domain
+      set domain $flop_domain
+    }
+    incr length
+    set last $target
+    set net [[$target findITerm QN] getNet]
+    if {$length > 100000} {
+      puts "  chain $chain loops"
+      incr broken
+      break
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+  if {$end ne "scan_out\[$chain\]"} {
+    puts "  chain $chain ends on '$end'"
+    incr wrong_end
+  }
+  set expected_changes [expr {$chain == 7 ? {latch ring_clk} : {}}]
+  if {$domain_changes ne $expected_changes} {
+    puts "  chain $chain changes clock as '$domain_changes', expected '$expected_changes'"
+    incr bad_lockups
+  }
+  if {$last ne "" && [string match *first_stage* [$last getName]]} {
+    puts "  chain $chain ends on the synchronizer stage [$last getName]"
+    incr synchronizer_ends
+  }
+  puts "  chain $chain: $length flops to '$end'"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+check {$broken == 0 && $wrong_end == 0} "$chains chains from scan_in to scan_out of the same index ($broken broken, $wrong_end ending elsewhere)"
+check {$chained == $scan_flops} "every scan flop on a chain ($chained chained of $scan_flops)"
+check {$longest - $shortest <= $balance_flops} "chain lengths $shortest to $longest, within $balance_flops flops"
+check {$bad_lockups == 0} "ring_clk flops close chain 7 behind a lockup latch and no other chain changes clock ($bad_lockups wrong)"
+check {$synchronizer_ends == 0} "no chain ends on a synchronizer first stage ($synchronizer_ends found)"
 
 puts "floorplan_check: $checks checks, $failures failed"
 if {$failures > 0} {

@@ -128,4 +128,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in layout"
+reason = "scan flops replace the plain flops after synthesis, and the eight chains are stitched by location after global placement, where scan_out loses its tie"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7, open while core_clk is low, between its core_clk flops and the ring_clk flops that close it"

@@ -1,0 +1,48 @@
+# Pupuke-DBF own sign-off checks
+
+# Vt mix and leakage at SS and TT, on the placed database as the baseline and on the final one
+vt-mix-placed: $(RESULTS)/3_place.odb
+	for corner in SS TT; do \
+	  VT_DATABASE=$< VT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/vt_mix.tcl \
+	    | tee $(LOGS)/vt_mix_3_place_$$corner.log; \
+	done
+
+vt-mix: $(RESULTS)/6_final.odb
+	for corner in SS TT; do \
+	  VT_DATABASE=$< VT_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/vt_mix.tcl \
+	    | tee $(LOGS)/vt_mix_6_final_$$corner.log; \
+	done
+
+# Measure skew, insertion and tree slew in one session for each mode and corner, with the extracted parasitics.
+clock-check: $(RESULTS)/6_final.odb $(VIEWS)/stamp
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_SPEF=$(VIEWS)/pupuke_dbf_$$corner.spef \
+	    openroad -no_splash -exit scripts/clock_check.tcl | tee $(LOGS)/clock_check_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# the same on the built tree, with placement parasitics
+clock-check-cts: $(RESULTS)/4_cts.odb
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -exit scripts/clock_check.tcl | tee $(LOGS)/clock_check_cts_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# four-state simulation of the synthesized and the final netlists
+four-state: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v
+	bash scripts/four_state.sh $(RESULTS)/1_2_yosys.v build/checks/four_state_synth
+	bash scripts/four_state.sh $(RESULTS)/6_final.v build/checks/four_state_final +shift_cycles=3700
+
+# shift through every chain of the final netlist
+scan-shift: $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/checks/scan_shift
+
+# netlist of the final database
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+	echo "read_db $<; write_verilog $@" > $(WORK)/write_final_netlist.tcl
+	openroad -no_splash -exit $(WORK)/write_final_netlist.tcl
+
+SIGNOFF_CHECKS += vt-mix clock-check four-state scan-shift
+.PHONY: vt-mix-placed vt-mix clock-check clock-check-cts four-state scan-shift

@@ -12,58 +12,65 @@ clock.
 
 ![Placed design: banks along the north and south edges, parameter macros west of the centre band, cell density](runs/images/placed.png)
 
-The design is **not signed off**. Its RTL passes every bench run and its
-placed timing is within the 5% bar, but it is about four times the planned
-size, and it has not been routed. The table and the status below say what is
-closed and what is open.
+The design is **not signed off**. Its RTL is frozen at 139,811 synthesized
+cells, passes every bench run, coverage and mutant bar, and has a frozen
+outline, but it has not been routed. The table and the status below say what
+is closed and what is open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,741 | bench `workload`, sign-off bench check | 3994aee |
-| Lanes | 4 to 8 | 4 | sign-off bench check | 3994aee |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 3994aee |
-| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 3994aee |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.1% branches | sign-off coverage check | 3994aee |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off mutants check | 3994aee |
-| Planned size | about 50,000 placed cells, ceiling 100,000 | 196,778 cells at synthesis (a6324ea), 195,698 placed | [synthesis and lane count](runs/synthesis_lanes.rst) | 73edb78 |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | a6324ea |
-| Die aspect | 1.25:1, west edge long | 259.5 x 323.9 um (1.248) | floorplan of place 4 | 73edb78 |
-| Setup at SS, placed, 5% OCV | WNS no worse than -45 ps | -41.6 ps, TNS -5.6 ns | [placed timing](runs/placement_timing.rst) | 73edb78 |
-| Hold at SS and FF, placed | no violation | +3.4 ps | [runs table](runs/index.rst) | 73edb78 |
-| Static IR drop | 3% per rail | 1.96% VDD, 1.74% VSS (estimate) | [placed IR](runs/ir_placed.rst) | 73edb78 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | 10.2% SLVT, 81.0% RVT after placement (no sign-off yet) | [runs table](runs/index.rst) | 73edb78 |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | 5f489a4 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | 5f489a4 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 5f489a4 |
+| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 5f489a4 |
+| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 5f489a4 |
+| Mutants, all modules / control | 85% / 70% | 29 of 30 / 18 of 20 | sign-off mutants check | 5f489a4 |
+| Size | about 50,000 placed cells, at most 150,000 synthesized | 139,811 cells at synthesis (size check passed) | [cells by unit](runs/unit_cells.rst) | 669ce83 |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | 669ce83 |
+| Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 1.250 | [plan, Floorplan](doc/plan.rst) | 03ef583 |
+| Setup at SS, 5% OCV | WNS 0 | -41.6 ps placed (unreduced RTL); -85.6 ps after global route of the unreduced RTL | [runs table](runs/index.rst) | 73edb78 |
+| Hold at SS and FF | no violation | +17.5 ps after global route of the unreduced RTL | [clock tree trials](runs/clock_tree_trials.rst) | 73edb78 |
+| Static IR drop | 3% per rail | 1.96% VDD, 1.74% VSS (estimate, unreduced RTL) | [placed IR](runs/ir_placed.rst) | 73edb78 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | 10.2% SLVT, 81.0% RVT after placement of the unreduced RTL, leakage 2.67 mW at SS (`make vt-mix-placed`) | [runs table](runs/index.rst) | 73edb78 |
 
 ## Status
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
-the C reference model with its self-test and vector generator, the full RTL at
-`LANES = 4`, the self-checking testbench with twelve runs, the constraints for
-the `func` and `shift` modes, and the flow through placement with its own
-floorplan, pin order, power grid and scan-flop swap.
+the C reference model with its self-test and vector generator, the RTL at
+`LANES = 4`, frozen as it stands at commit 03ef583 with its outline and pin
+order, the self-checking
+testbench with twelve runs, the constraints for the `func` and `shift` modes,
+the flow with its own floorplan, pin order, power grid, scan-flop swap, scan
+stitching, clock tree and routing hooks, and the project's own scan-shift,
+four-state, Vt-mix and clock scripts.
 
 Open:
 
-- Size: the synthesized netlist is 196,778 cells against the plan's 47,000,
-  above the 150,000 logic cells that the sign-off size check allows. The lanes
-  (about 17,000 cells each) and the rotation networks are most of it.
-- Timing: the placed run meets the 5% bar at -41.6 ps but not zero slack;
-  the worst path is the reset net into the core's settings sets.
-- Mutant survivors: the output unit's bank choice (costs only throughput),
-  bank 0's chip enable stuck at 1 (reads while idle), and the Cb end-of-stripe
-  compare of the input writer. None has a test that catches it yet.
-- Not started: scan stitching, clock tree, routing, GDS, the whole sign-off
-  run, gate-level simulation, equivalence, and the project's own scan-shift,
-  four-state, skew and Vt-mix scripts.
+- No routed database of the frozen RTL exists, so there is no whole sign-off
+  run, GDS, extracted timing, hand-off view or gate-level simulation yet. The
+  detailed-route, final-report and view stages of the flow have not been run.
+- Timing: the clock tree and global route of the unreduced RTL missed setup by
+  69 to 86 ps at the enables of the macro and lane clock gates, and spread the
+  register clock arrivals over about 260 ps.
+- Clock slew: on that tree, 9 register or SRAM clock pins and 74 other tree
+  pins were over 60 ps, the worst at the ring clock's root input.
+- Mutant survivors: the Cb end-of-stripe compare of the input writer and the
+  output unit's staged bank choice (control), and bank 0's chip enable stuck
+  at 1. None has a test that catches it yet.
+- A smaller filter path (about 10,000 fewer cells) passed the testbench but
+  failed its coverage build, and is not in the design
+  ([cells by unit](runs/unit_cells.rst)).
 
 The block is one flat level, so no separate flat-timing script applies.
 
 ## Running it
 
 Required tools: the sign-off command `signoff`, OpenROAD-flow-scripts with
-OpenROAD and Yosys (with `read_slang`), Verilator 5, GCC and Python 3, all as
+OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, GCC and
+Python 3, all as
 installed on the project's build machine, and the ASAP7 platform of
 OpenROAD-flow-scripts. Only `SIGNOFF PASS` from `signoff` counts as signed
 off.
@@ -76,8 +83,9 @@ It runs `signoff run signoff/pupuke_dbf.toml --only lock,design,bench,coverage,m
 the flow through global placement with its checks, `signoff run --early` on the
 placed database, and the floorplan and scan-target check, and ends with a
 line `N passed, N failed`. `.ci/run` installs any missing Debian package and
-then calls it. A clean-clone run took 2,056 s (34 minutes) on 8 cores, most of
-it global placement, against an aim of 20.
+then calls it. On the frozen RTL, `scripts/ci.sh` in a working checkout took
+1,602 s (27 minutes) on 8 cores and printed `4 passed, 0 failed`, against an
+aim of 20 minutes; global placement is most of it.
 
 Other targets:
 
@@ -89,6 +97,13 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow` |
 | `make place-report` | slack at both corners, Vt mix and worst paths after placement |
 | `make ir-place` | static IR drop on the placed database |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow after placement, by stage |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF for both corners, netlist, SDC) |
+| `make vt-mix-placed`, `make vt-mix` | Vt mix and leakage before and after recovery |
+| `make clock-check-cts`, `make clock-check` | clock skew, insertion delay and tree slew in every mode and corner |
+| `make four-state`, `make scan-shift` | the four-state netlist run and the shift through every scan chain |
+| `make signoff` | everything from a clean checkout to GDS and the views, `signoff run`, and the own checks; fails where any fails |
+| `scripts/unit_cells.sh` | synthesis of each unit alone, for its cell count |
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
 ## Repository
