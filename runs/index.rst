@@ -92,6 +92,16 @@ included.
      - not routed
      - not read
      - not read
+   * - tree 6
+     - 03ef583 (frozen)
+     - clock tree and repair, chains stitched
+     - -34.2
+     - -0.434
+     - -28.6
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Records
 -------
@@ -102,3 +112,4 @@ Records
 * `Static IR drop on the placed database <ir_placed.rst>`_
 * `Cells by unit <unit_cells.rst>`_
 * `Clock tree and global route on the unreduced design <clock_tree_trials.rst>`_
+* `Clock tree on the frozen RTL <frozen_tree.rst>`_

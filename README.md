@@ -30,10 +30,10 @@ is closed and what is open.
 | Size | about 50,000 placed cells, at most 150,000 synthesized | 139,811 cells at synthesis (size check passed) | [cells by unit](runs/unit_cells.rst) | 669ce83 |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | 669ce83 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 1.250 | [plan, Floorplan](doc/plan.rst) | 03ef583 |
-| Setup at SS, 5% OCV | WNS 0 | -41.6 ps placed (unreduced RTL); -85.6 ps after global route of the unreduced RTL | [runs table](runs/index.rst) | 73edb78 |
-| Hold at SS and FF | no violation | +17.5 ps after global route of the unreduced RTL | [clock tree trials](runs/clock_tree_trials.rst) | 73edb78 |
+| Setup at SS, 5% OCV | WNS 0 | -34.2 ps, TNS -0.43 ns after the clock tree and repair (placement parasitics, not signed off) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
+| Hold at SS and FF | no violation | -28.6 ps, TNS -1.02 ns after the clock tree and repair (scan shift paths) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
 | Static IR drop | 3% per rail | 1.96% VDD, 1.74% VSS (estimate, unreduced RTL) | [placed IR](runs/ir_placed.rst) | 73edb78 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | 10.2% SLVT, 81.0% RVT after placement of the unreduced RTL, leakage 2.67 mW at SS (`make vt-mix-placed`) | [runs table](runs/index.rst) | 73edb78 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery, after placement: 11.0% SLVT, 77.9% RVT of 146,415 cells, leakage 2.41 mW at SS with 1.29 mW of macros (`make vt-mix-placed`) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
 
 ## Status
 
@@ -52,11 +52,11 @@ Open:
 - No routed database of the frozen RTL exists, so there is no whole sign-off
   run, GDS, extracted timing, hand-off view or gate-level simulation yet. The
   detailed-route, final-report and view stages of the flow have not been run.
-- Timing: the clock tree and global route of the unreduced RTL missed setup by
-  69 to 86 ps at the enables of the macro and lane clock gates, and spread the
-  register clock arrivals over about 260 ps.
-- Clock slew: on that tree, 9 register or SRAM clock pins and 74 other tree
-  pins were over 60 ps, the worst at the ring clock's root input.
+- Timing: after the clock tree of the frozen RTL, setup misses by 34 ps at
+  the enables of the lane clock gates and hold by 29 ps on scan shift paths,
+  and the register clock arrivals spread over about 300 ps.
+- Clock slew: on that tree, 23 register or SRAM clock pins and 49 other tree
+  pins are over 60 ps, the worst (186 ps) at the ring clock's root input.
 - Mutant survivors: the Cb end-of-stripe compare of the input writer and the
   output unit's staged bank choice (control), and bank 0's chip enable stuck
   at 1. None has a test that catches it yet.
@@ -83,9 +83,10 @@ It runs `signoff run signoff/pupuke_dbf.toml --only lock,design,bench,coverage,m
 the flow through global placement with its checks, `signoff run --early` on the
 placed database, and the floorplan and scan-target check, and ends with a
 line `N passed, N failed`. `.ci/run` installs any missing Debian package and
-then calls it. On the frozen RTL, `scripts/ci.sh` in a working checkout took
-1,602 s (27 minutes) on 8 cores and printed `4 passed, 0 failed`, against an
-aim of 20 minutes; global placement is most of it.
+then calls it. On the frozen RTL (commit 6850dd4), `.ci/run` in a clean clone
+with an empty home took 1,529 s (25 minutes) at `NUM_CORES=6` and printed
+`4 passed, 0 failed`, against an aim of 20 minutes; global placement is most
+of it.
 
 Other targets:
 
