@@ -84,8 +84,51 @@ tree) counted 146,415 standard cells, taps, fill and macros left out::
 The macro leakage comes from the SRAMs' typical-only Liberty and is an
 estimate. No recovery has been run, so this is the baseline.
 
-Not run
--------
+Own checks on the tree
+----------------------
 
-The clock check script (``make clock-check-cts``) was not run on this
-database. Global routing followed in the same command.
+``make clock-check-cts`` read the tree in one session for each mode and
+corner, with placement parasitics, and failed, as the limits below say.
+Func and shift mode gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Insertion at the flops
+     - Skew
+     - Tree pins over 60 ps
+     - Worst slew
+   * - ``core_clk``, slow
+     - 446.7 to 666.1 ps
+     - 219.4 ps
+     - 79
+     - 214.7 ps at bank 4's macro gate clock pin
+   * - ``core_clk``, fast
+     - 288.3 to 445.9 ps
+     - 157.6 ps
+     - 58
+     - 213.7 ps at the same pin
+   * - ``ring_clk``, slow
+     - 274.3 to 287.9 ps
+     - 13.6 ps
+     - 2
+     - 215.6 ps at the root buffer input
+   * - ``ring_clk``, fast
+     - 157.9 to 169.4 ps
+     - 11.5 ps
+     - 1
+     - 164.8 ps at the root buffer input
+
+The macros' clock pins arrive at 599.5 to 696.4 ps at the slow corner. The
+script counts 23,766 ``core_clk`` tree pins, more than the flow's stage
+report, which reads only register and SRAM clock pins and the buffers'
+inputs, so the two counts of pins over 60 ps differ.
+
+The netlist of this database was written with ``write_verilog`` and
+``scripts/scan_shift.sh`` shifted through all eight chains at once (2,719 or
+2,720 flops each, chain 7 through the lockup latch), with no error in 2,820
+shift cycles. Four cell models that this netlist uses (AND4x2, AND5x2, OR4x2,
+OR5x2) were added to ``tb/asap7_cells.v`` for it.
+
+Global routing followed in the same command.
