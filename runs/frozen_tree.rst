@@ -131,4 +131,25 @@ The netlist of this database was written with ``write_verilog`` and
 shift cycles. Four cell models that this netlist uses (AND4x2, AND5x2, OR4x2,
 OR5x2) were added to ``tb/asap7_cells.v`` for it.
 
-Global routing followed in the same command.
+Global route
+------------
+
+Global routing followed in the same command, with the layer settings of
+``flow/grt_layers.tcl``. It ended with no overflow on any layer, 1,805,478 um
+of wire and 164,818 nets, the most used layers being M3 (49.4%) and M2
+(45.4%)::
+
+  M2              935716        424374           45.35%             0 /  0 /  0
+  M3             1778249        878863           49.42%             0 /  0 /  0
+  Total          8004912       2632612           32.89%             0 /  0 /  0
+
+Setup repair on the global-route parasitics took the slow corner from
+-33.5 ps (1,350 failing endpoints) to -4.9 ps, with an endpoint TNS of
+-8.5 ps at 4 endpoints::
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+      final |      14 |    1761 |      563 |     30 |   507 |    +0.2% |   -4.890 |     -840.4 |       -8.5 |      4 | g_lane\[0\].u_lane.delta_four\[9\]$_DFF_P_/D
+
+The hold repair that follows was still running when this record was
+written, at -29.2 ps on a scan input (``u_input_writer.pair_data[1][62]``),
+so the stage's final figures and its database are not recorded here.

@@ -102,6 +102,16 @@ included.
      - not routed
      - not read
      - not read
+   * - global route 2
+     - 03ef583 (frozen)
+     - global route, setup repair (hold repair not finished)
+     - -4.9
+     - -0.0085
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
 
 Records
 -------

@@ -30,7 +30,7 @@ is closed and what is open.
 | Size | about 50,000 placed cells, at most 150,000 synthesized | 139,811 cells at synthesis (size check passed) | [cells by unit](runs/unit_cells.rst) | 669ce83 |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | 669ce83 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 1.250 | [plan, Floorplan](doc/plan.rst) | 03ef583 |
-| Setup at SS, 5% OCV | WNS 0 | -34.2 ps, TNS -0.43 ns after the clock tree and repair (placement parasitics, not signed off) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
+| Setup at SS, 5% OCV | WNS 0 | -4.9 ps at 4 endpoints after global route and setup repair; -34.2 ps after the clock tree (not signed off) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
 | Hold at SS and FF | no violation | -28.6 ps, TNS -1.02 ns after the clock tree and repair (scan shift paths) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
 | Static IR drop | 3% per rail | 1.96% VDD, 1.74% VSS (estimate, unreduced RTL) | [placed IR](runs/ir_placed.rst) | 73edb78 |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery, after placement: 11.0% SLVT, 77.9% RVT of 146,415 cells, leakage 2.41 mW at SS with 1.29 mW of macros (`make vt-mix-placed`) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
@@ -49,11 +49,14 @@ four-state, Vt-mix and clock scripts.
 
 Open:
 
+- Global routing of the frozen RTL ended with no overflow; its hold repair
+  had not finished when this was written.
 - No routed database of the frozen RTL exists, so there is no whole sign-off
   run, GDS, extracted timing, hand-off view or gate-level simulation yet. The
   detailed-route, final-report and view stages of the flow have not been run.
-- Timing: after the clock tree of the frozen RTL, setup misses by 34 ps at
-  the enables of the lane clock gates and hold by 29 ps on scan shift paths,
+- Timing: after the clock tree of the frozen RTL, setup missed by 34 ps at
+  the enables of the lane clock gates (4.9 ps after global-route repair) and
+  hold by 29 ps on scan shift paths,
   and the register clock arrivals spread over about 300 ps.
 - Clock slew: on that tree, 23 register or SRAM clock pins and 49 other tree
   pins are over 60 ps, the worst (186 ps) at the ring clock's root input.
