@@ -134,3 +134,40 @@ reason = "scan flops replace the plain flops after synthesis, and the eight chai
 what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch of scan chain 7, open while core_clk is low, between its core_clk flops and the ring_clk flops that close it"
+
+# reserved tag bits
+[[allow]]
+what = "constant_output"
+names = ["filt_tag[15]"]
+reason = "filt_tag bit 15 is reserved and driven 0, as the interface specification's Tags section states"
+
+[[allow]]
+what = "unread_input"
+names = ["recon_tag[13]"]
+reason = "recon_tag bit 13 is reserved and not read, as the interface specification's Tags section states"
+
+# clock-domain crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.copy_request", "u_settings.ack", "u_settings.retired_gray", "u_settings.settings_needed", "u_settings.tag_error_sticky"]
+reason = "settings copy handshake (request and acknowledge), the Gray-coded retired count, and the status levels, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.copy_settings", "u_ring_node.copy_set_id"]
+to = ["u_settings.sets", "u_settings.set_valid"]
+reason = "the ring node holds the copied set and its number while the request is high, and the core loads them only on the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the core_clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous ring reset, asserted at once and released through the ring_clk reset synchroniser"
