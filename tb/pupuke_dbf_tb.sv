@@ -35,6 +35,9 @@ module pupuke_dbf_tb;
   localparam int MAX_ERRORS = 60;
   localparam int BUSY_POLLS = 1000;
 
+  // The specification allows one CTU in at most 16,384 cycles divided by the lanes
+  localparam int CTU_CYCLE_LIMIT = 16384 / dbf_pkg::LANES;
+
   // ring registers
   localparam logic [7:0] NODE = dbf_pkg::RING_NODE_ADDRESS;
   localparam logic [7:0] OTHER_NODE = 8'h12;
@@ -1729,6 +1732,10 @@ module pupuke_dbf_tb;
     int first;
     int count;
     longint span;
+    longint average;
+    longint interval;
+    longint worst;
+    int worst_ctu;
     best = 0;
     for (int picture = 1; picture < picture_count; picture++) if (ctus_in_picture[picture] > ctus_in_picture[best]) best = picture;
     first = ctus_before[best];
@@ -1737,8 +1744,26 @@ module pupuke_dbf_tb;
       report_error($sformatf("workload: picture %0d has %0d CTUs, too few for a steady-state figure", best, count));
     end else begin
       span = ctu_accept_cycle[first + count - 1] - ctu_accept_cycle[first + 1];
+      average = (span + longint'(count - 2) - 1) / longint'(count - 2);
       $display("workload: CTUs %0d to %0d of picture %0d entered over %0d core cycles", 1, count - 1, best, span);
-      $display("FIGURE cycles_per_ctu %0d", (span + longint'(count - 2) - 1) / longint'(count - 2));
+      $display("FIGURE cycles_per_ctu %0d", average);
+
+      // Hold every CTU of the picture to the rate bound, from one CTU's first block to the next
+      worst = 0;
+      worst_ctu = 0;
+      for (int ctu = 0; ctu + 1 < count; ctu++) begin
+        interval = ctu_accept_cycle[first + ctu + 1] - ctu_accept_cycle[first + ctu];
+        if (interval > worst) begin
+          worst = interval;
+          worst_ctu = ctu;
+        end
+      end
+      if (average > CTU_CYCLE_LIMIT || worst > CTU_CYCLE_LIMIT)
+        report_error($sformatf("workload: CTUs take %0d cycles on average and %0d at most (CTU %0d of picture %0d), over the %0d that %0d lanes allow",
+                               average, worst, worst_ctu, best, CTU_CYCLE_LIMIT, dbf_pkg::LANES));
+      else
+        $display("workload: CTUs take %0d cycles on average and %0d at most, within the %0d that %0d lanes allow", average, worst,
+                 CTU_CYCLE_LIMIT, dbf_pkg::LANES);
     end
     $display("FIGURE lanes %0d", dbf_pkg::LANES);
     $display("FIGURE read_to_write_cycles %0d", dbf_pkg::READ_TO_WRITE_CYCLES);
