@@ -87,7 +87,7 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts,$(CTS_INPUTS),$(DONT_USE))
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,grt,$(GRT_INPUTS),$(DONT_USE))
+	$(call stamp,grt,$(GRT_INPUTS),$(DONT_USE) $(GRT_SETTINGS))
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),$(DONT_USE))
@@ -133,8 +133,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global route, with repair on its parasitics
+# Repair in the hook instead of the stock step, whose hold repair stalled on shift-path endpoints: the worst stayed at -29.2 ps for over 60 iterations while buffers were still added.
+GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_ITERATIONS=300
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt $(GRT_SETTINGS)
 	grep "^grt_finish: " $(LOGS)/5_1_grt.log
 
 grt: $(RESULTS)/5_1_grt.odb
@@ -213,9 +215,10 @@ signoff-checks-listed:
 	@if [ -z "$(strip $(SIGNOFF_CHECKS))" ]; then echo "signoff: no own checks listed in SIGNOFF_CHECKS"; exit 1; fi
 
 # Build to GDS and the views, then run the sign-off command and every own check, and fail where any fails.
+SIGNOFF_ARGS ?=
 signoff: signoff-checks-listed views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(FLOW_CHECKS) $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \

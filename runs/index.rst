@@ -113,6 +113,17 @@ included.
      - not read
      - not read
 
+   * - tree 7
+     - 03ef583 (frozen)
+     - clock tree, setup repair; hold repair stalled and stopped
+     - -50.6
+     - -0.113
+     - -45.2
+     - not routed
+     - not routed
+     - not read
+     - not read
+
 Records
 -------
 
@@ -123,3 +134,4 @@ Records
 * `Cells by unit <unit_cells.rst>`_
 * `Clock tree and global route on the unreduced design <clock_tree_trials.rst>`_
 * `Clock tree on the frozen RTL <frozen_tree.rst>`_
+* `Clock tree with repeaters and balanced gated branches <clock_balance_trial.rst>`_

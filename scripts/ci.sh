@@ -25,11 +25,25 @@ step() {
 
 mkdir -p build/ci
 
-# lock, design, bench, coverage and mutants
-step bench signoff run signoff/pupuke_dbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+# Run the bench beside the flow, because neither reads the other's results and together they fill the machine.
+echo "ci: bench started in the background"
+bench_start=$SECONDS
+signoff run signoff/pupuke_dbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench \
+  > build/ci/bench.log 2>&1 &
+bench_process=$!
 
 # synthesis to global placement, then constraints, macros and supplies on the placed database
 step flow make ci-flow NUM_CORES=$NUM_CORES
+
+# lock, design, bench, coverage and mutants
+if wait "$bench_process"; then
+  passed=$((passed + 1))
+  echo "ci: bench passed in $((SECONDS - bench_start)) s"
+else
+  failed=$((failed + 1))
+  echo "ci: bench FAILED in $((SECONDS - bench_start)) s, last lines of build/ci/bench.log:"
+  tail -n 30 build/ci/bench.log
+fi
 
 # constraints and taps in every mode and corner
 step early signoff run signoff/pupuke_dbf.toml --early build/flow/results/asap7/pupuke_dbf/base/3_3_place_gp.odb \

@@ -1,5 +1,7 @@
 include = "signoff/pupuke_dbf.limits.toml"
 design = "design.json"
+# Give each tool three times its usual time-out: the block is one flat level of about 160,000 placed cells.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/pupuke_dbf/base/1_2_yosys.v"
