@@ -29,7 +29,7 @@ GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitc
 PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place_connect.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl \
   flow/pupuke_dbf.sdc constraints/func.sdc
-GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl flow/hold_mend.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/final_prepare.tcl flow/final_finish.tcl flow/stage_report.tcl
 VIEW_INPUTS := $(RESULTS)/6_final.odb flow/config.mk flow/write_views.tcl constraints/func.sdc
@@ -133,8 +133,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global route, with repair on its parasitics
-# Repair in the hook instead of the stock step, whose hold repair stalled on shift-path endpoints: the worst stayed at -29.2 ps for over 60 iterations while buffers were still added.
-GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_ITERATIONS=300
+# Repair in the hook instead of the stock step, whose hold repair stalled on shift-path endpoints: the worst stayed at -29.2 ps for over 600 iterations while buffers were still added.
+GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_BUFFER_PERCENT=0.4
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt $(GRT_SETTINGS)
 	grep "^grt_finish: " $(LOGS)/5_1_grt.log

@@ -1,7 +1,7 @@
 # Pupuke-DBF global routing completion
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 
-# Repair here rather than in the stock step, because its hold repair stalls on shift-path endpoints and never ends; an iteration limit bounds it.
+# Repair here rather than in the stock step, because its hold repair stalls on shift-path endpoints and never ends. A buffer budget bounds it, since it ignored an iteration limit.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
@@ -11,7 +11,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # setup, then hold
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_ITERATIONS)
+# Let hold repair stop at its buffer budget, which it reports as an error (RSZ-0060), and go on with the mending below.
+if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT)} message]} {
+  puts "grt_finish: hold repair stopped: $message"
+}
+
+# Mend the hold misses that repair leaves.
+source $::env(PROJECT_ROOT)/flow/hold_mend.tcl
+mend_hold -global_routing 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -62,7 +62,14 @@ Open:
   pins are over 60 ps, the worst (186 ps) at the ring clock's root input.
 - Mutant survivors: the Cb end-of-stripe compare of the input writer and the
   output unit's staged bank choice (control), and bank 0's chip enable stuck
-  at 1. None has a test that catches it yet.
+  at 1. A trace of every port in every cycle of all twelve bench runs showed
+  the chip-enable mutant identical to the design (its extra SRAM reads fall
+  only during core reset, into a read register that no consumer takes before
+  its own read), and the other two moving only `recon_ready` and
+  `filt_valid` timing (up to 17 and 84 cycles a run, 2,930 cycles per CTU at
+  worst), which the specification leaves free. No test can catch them without
+  restating the mutated line, so they stay as survivors. The sign-off
+  command's own proof of the first timed out.
 - A smaller filter path (about 10,000 fewer cells) passed the testbench but
   failed its coverage build, and is not in the design
   ([cells by unit](runs/unit_cells.rst)).
@@ -86,10 +93,11 @@ It runs `signoff run signoff/pupuke_dbf.toml --only lock,design,bench,coverage,m
 the flow through global placement with its checks, `signoff run --early` on the
 placed database, and the floorplan and scan-target check, and ends with a
 line `N passed, N failed`. `.ci/run` installs any missing Debian package and
-then calls it. On the frozen RTL (commit 6850dd4), `.ci/run` in a clean clone
-with an empty home took 1,529 s (25 minutes) at `NUM_CORES=6` and printed
-`4 passed, 0 failed`, against an aim of 20 minutes; global placement is most
-of it.
+then calls it. The bench, coverage and mutants run beside the flow. At
+commit 5cf7209, `.ci/run` in a clean clone with an empty home took 1,281 s
+(21 minutes) at `NUM_CORES=4`, beside a global-route run of 8 threads, and
+printed `4 passed, 0 failed`, against an aim of 20 minutes. The flow step
+(synthesis to global placement, 1,140 s) is most of it.
 
 Other targets:
 
