@@ -45,7 +45,7 @@ SIGNOFF_CHECKS :=
 -include scripts/checks.mk
 
 .PHONY: all cases model bench pins synth floorplan global-place place cts grt route final gds views place-checks place-report \
-  image early check ci-flow ci ir-place signoff signoff-checks-listed clean FORCE
+  image image-routed early check ci-flow ci ir-place signoff signoff-checks-listed clean FORCE
 
 all: place
 
@@ -185,6 +185,11 @@ place-report: $(RESULTS)/3_place.odb
 # layout picture of the placed database
 image: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/3_place.odb IMAGE_FILE=$(REPORTS)/placed.png \
+	  openroad -no_splash -exit scripts/layout_image.tcl
+
+# layout picture of the routed database
+image-routed: $(RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/6_final.odb IMAGE_FILE=$(REPORTS)/routed.png IMAGE_ROUTED=1 \
 	  openroad -no_splash -exit scripts/layout_image.tcl
 
 # constraints and taps on the placed database

@@ -5,8 +5,8 @@ Flow runs, in the order they were made. Slack is at the slow corner (setup)
 and the fast corner (hold) at the last stage reached, with scan flops, clock
 gates, 5% derates and the specification's uncertainty. Placement runs have
 ideal clocks and placement parasitics, tree runs a built tree, and the global
-route its own parasitics. No run has reached detailed routing, so DRC counts
-do not exist yet. Area is the design area that the placer reports, macros
+route its own parasitics. Route 1 gives the sign-off command's figures on the
+extracted layout. Area is the design area that the placer reports, macros
 included.
 
 .. list-table::
@@ -123,6 +123,26 @@ included.
      - not routed
      - not read
      - not read
+   * - global route 3
+     - 03ef583 (frozen)
+     - global route, setup and bounded hold repair, hold mending (on tree 6)
+     - -9.07
+     - -0.092
+     - +0.50
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - route 1
+     - 03ef583 (frozen)
+     - detailed route, final report, GDS, views, whole sign-off run
+     - -23.8
+     - -0.351
+     - -37.6
+     - 0
+     - 0 (router); sign-off DRC clean on 144 of 720 windows
+     - 164,613
+     - 21,804 cells, 13,151 macros
 
 Records
 -------
@@ -135,3 +155,4 @@ Records
 * `Clock tree and global route on the unreduced design <clock_tree_trials.rst>`_
 * `Clock tree on the frozen RTL <frozen_tree.rst>`_
 * `Clock tree with repeaters and balanced gated branches <clock_balance_trial.rst>`_
+* `Global and detailed route of the frozen RTL <frozen_route.rst>`_

@@ -13,9 +13,13 @@ clock.
 ![Placed design: banks along the north and south edges, parameter macros west of the centre band, cell density](runs/images/placed.png)
 
 The design is **not signed off**. Its RTL is frozen at 139,811 synthesized
-cells, passes every bench run, coverage and mutant bar, and has a frozen
-outline, but it has not been routed. The table and the status below say what
-is closed and what is open.
+cells and has been routed at the frozen outline. The whole sign-off run on
+that layout (commit 9c178c4) ended `SIGNOFF FAIL` with 24 checks passed
+(DRC, LVS, routing, IR, power, gate-level simulation and equivalence among
+them), slack open, and `rtl`, `clocks` and `electrical` failed; all four now
+stand in `signoff/pending`. The table and the status below give the figures.
+
+![Routed design: banks along the north and south edges, parameter macros west of the centre band](runs/images/routed.png)
 
 ## Targets and results
 
@@ -30,11 +34,14 @@ is closed and what is open.
 | Size | about 50,000 placed cells, at most 150,000 synthesized | 139,811 cells at synthesis (size check passed) | [cells by unit](runs/unit_cells.rst) | 669ce83 |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | 669ce83 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 1.250 | [plan, Floorplan](doc/plan.rst) | 03ef583 |
-| Setup at SS, 5% OCV | WNS 0 | -4.9 ps at 4 endpoints after global route and setup repair; -34.2 ps after the clock tree (not signed off) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
-| Hold at SS and FF | no violation | -28.6 ps, TNS -1.02 ns after the clock tree and repair (scan shift paths) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
-| Static IR drop | 3% per rail | 1.96% VDD, 1.74% VSS (estimate, unreduced RTL) | [placed IR](runs/ir_placed.rst) | 73edb78 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery, after placement: 11.0% SLVT, 77.9% RVT of 146,415 cells, leakage 2.41 mW at SS with 1.29 mW of macros (`make vt-mix-placed`) | [frozen tree](runs/frozen_tree.rst) | 7648d4d |
-
+| Setup at SS, 5% OCV | WNS 0 | -23.8 ps, 40 of 44,965 endpoints, TNS -0.351 ns (not signed off) | sign-off `slack`, [route](runs/frozen_route.rst) | 9c178c4 |
+| Hold at SS and FF | no violation | -37.6 ps at SS, -20.9 ps and 26 endpoints at FF, scan inputs (not signed off) | sign-off `slack` | 9c178c4 |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 56.7 ps at SS, 59 of 661 registers over (not signed off) | sign-off `clocks` | 9c178c4 |
+| Clock pin slew at TT | 60 ps | 110.8 ps at bank 0's read registers, 26 of 21,757 pins over (not signed off) | sign-off `clocks` | 9c178c4 |
+| Data slew | Liberty's 320 ps | 380.7 ps, 99 pins over at SS (not signed off) | sign-off `electrical` | 9c178c4 |
+| DRC, LVS, routing | clean | clean; DRC on 144 of 720 windows, 78,522 markers in 16 rules that stock blocks break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 9c178c4 |
+| Static IR drop | 3% per rail | 0.85% VDD, 0.80% VSS, from the M9 pins, at 82.5 mW | sign-off `ir`, `power` | 9c178c4 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery, routed: 10.9% SLVT, 78.9% RVT of 164,613 cells, leakage 2.55 mW at SS with 1.29 mW of macros (`make vt-mix`) | [route](runs/frozen_route.rst) | 9c178c4 |
 ## Status
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
@@ -45,21 +52,32 @@ order, the self-checking
 testbench with twelve runs, the constraints for the `func` and `shift` modes,
 the flow with its own floorplan, pin order, power grid, scan-flop swap, scan
 stitching, clock tree and routing hooks, and the project's own scan-shift,
-four-state, Vt-mix and clock scripts.
+four-state, Vt-mix and clock scripts. The frozen RTL is routed at its outline with
+no router or antenna violation, and `make signoff` builds it to GDS and the
+hand-off views, runs the whole sign-off command and then the own checks.
 
 Open:
 
-- Global routing of the frozen RTL ended with no overflow; its hold repair
-  had not finished when this was written.
-- No routed database of the frozen RTL exists, so there is no whole sign-off
-  run, GDS, extracted timing, hand-off view or gate-level simulation yet. The
-  detailed-route, final-report and view stages of the flow have not been run.
-- Timing: after the clock tree of the frozen RTL, setup missed by 34 ps at
-  the enables of the lane clock gates (4.9 ps after global-route repair) and
-  hold by 29 ps on scan shift paths,
-  and the register clock arrivals spread over about 300 ps.
-- Clock slew: on that tree, 23 register or SRAM clock pins and 49 other tree
-  pins are over 60 ps, the worst (186 ps) at the ring clock's root input.
+- Timing on the routed database: setup misses by 23.8 ps at the write
+  rotation's registers and hold by up to 37.6 ps on lane 3's scan inputs. No
+  repair or ECO has run on the routed database yet.
+- Data slew: 99 pins over Liberty's 320 ps at SS, which a `repair_design` on
+  the routed database should clear.
+- Clock tree: port registers sit up to 56.7 ps from the mean arrival at SS
+  (limit 44.45 ps), 26 clock pins behind bank 0's register gate have 110.8 ps
+  of slew at TT, and the own clock check (`make clock-check`) fails on skew
+  and slew. The gated bank branches and the ungated trunk differ by about
+  50 ps at SS and over 100 ps at FF
+  ([clock balance trial](runs/clock_balance_trial.rst)).
+- `rtl`: the final netlist is proved equal to the synthesized one (`equiv`),
+  and the bench passes on both netlists (`gatesim`), but the comparison with
+  the RTL finds 320 RTL registers without a partner, among them state
+  registers that carry the same names on both sides. Synthesis's state
+  recoding and merged constant bits are the suspected cause; listing the
+  registers under `[[retimed]]` did not help, and the synthesis settings that
+  keep register names have not been tried.
+- Vt recovery has not run: the routed design is 10.9% SLVT with 2.55 mW of
+  leakage at SS.
 - Mutant survivors: the Cb end-of-stripe compare of the input writer and the
   output unit's staged bank choice (control), and bank 0's chip enable stuck
   at 1. A trace of every port in every cycle of all twelve bench runs showed
