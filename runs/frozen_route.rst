@@ -169,3 +169,32 @@ layout then ends ``SIGNOFF OPEN`` has not been made. Not run or not judged: the 
 judged, LVS traced metal to cell pins without a device deck, power and IR
 drop take the SRAMs from their Liberty and ``[power]`` figures, and no
 ``[[fault]]`` is listed.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the same database.
+``make check`` (floorplan and chains) and ``make vt-mix`` passed. The Vt mix
+before any recovery::
+
+  vt_mix: SLVT     17968    10.9%  at most 35%
+  vt_mix: LVT      16695    10.1%
+  vt_mix: RVT     129950    78.9%  at least 35%
+  vt_mix: leakage total            2.551 mW (SS)
+  vt_mix: leakage macro            1.289 mW (SS)
+
+``make clock-check`` failed, as listed in ``signoff/pending``::
+
+  clock_check: core_clk 20673 flops, insertion delay 400.5 to 576.7 ps, mean 483.6 ps, skew 176.2 ps
+  clock_check: core_clk 100 pins over 60.0 ps
+  clock_check: ring_clk 1206 tree pins, 1083 sinks, port slew 101.1 ps, worst slew 145.1 ps at clkbuf_0_ring_clk/A
+
+``make four-state`` and ``make scan-shift`` first failed on the final
+netlist because the project's cell models lacked OR2x4 and OR3x2. With the two
+models added to ``tb/asap7_cells.v``, both passed when run again by hand on the
+same netlist::
+
+  four_state: scan_out 00110100 after 3700 shift cycles
+  four_state: passed
+  scan_shift: 100 bits checked per chain at least, 0 errors
+  scan_shift: passed
