@@ -31,7 +31,8 @@ CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/ct
   flow/pupuke_dbf.sdc constraints/func.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl flow/hold_mend.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
-ECO_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/grt_layers.tcl flow/stage_report.tcl
+ECO_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/extract.tcl flow/shift_hold.tcl flow/eco.tcl flow/eco_route.tcl flow/grt_layers.tcl \
+  flow/stage_report.tcl constraints/shift.sdc
 RECOVER_INPUTS := $(RESULTS)/5_4_eco.odb flow/config.mk flow/extract.tcl flow/vt_recover.tcl flow/stage_report.tcl
 FINAL_INPUTS := $(RESULTS)/5_5_recover.odb flow/config.mk flow/final_prepare.tcl flow/final_finish.tcl flow/stage_report.tcl
 VIEW_INPUTS := $(RESULTS)/6_final.odb flow/config.mk flow/write_views.tcl constraints/func.sdc constraints/shift.sdc
@@ -157,10 +158,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_route.odb
 
 # repair on the extracted routed database, with incremental routing of the nets it breaks; clock tree pins are held to 54 ps at the slow corner, 10% under the 60 ps bar
-ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_ROUTE_END_ITERATION=16
+# Port registers are held 10 ps inside the specification's 44.45 ps (5% of the period) from the mean clock arrival. Shift-mode hold misses are mended to a 10 ps margin, and each hand-placed hold buffer is counted as 10 ps, under the 12.8 ps that Liberty gives BUFx2 RVT at FF at its smallest slew and load.
+ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_ROUTE_END_ITERATION=16 \
+  ECO_PORT_SKEW=44.45 ECO_PORT_SKEW_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=10 ECO_HOLD_BUFFER_DELAY=10
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_DB=5_route.odb \
 	  EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_4_shift_hold $(ECO_SETTINGS)
+	grep "^shift_hold: " $(LOGS)/5_4_shift_hold.log
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
 	grep "^eco" $(LOGS)/5_4_eco.log | tail -20
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route $(ECO_SETTINGS)

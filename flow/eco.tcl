@@ -103,6 +103,7 @@ upsize_clock_drivers
 puts "eco: $resized_clock clock drivers resized"
 
 # Where a buffer at its largest drive still leaves loads over the target, give it a twin on the same input net for the half of its loads farther from it, so that those loads gain no buffer level and the branch stays balanced.
+# The twin stands beside the buffer, so that the net above gains a short stub only. Eco 6 placed it at the centre of its loads, and the wire from the bank 1 register gate to it left the gate's net at 83 ps at the slow corner, which the repair could not see, because that net's extracted wire did not reach the new pin.
 proc load_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
@@ -130,13 +131,6 @@ foreach net [$block getNets] {
   }
   set keyed [lsort -real -index 0 $keyed]
   set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $far {
-    lassign [load_xy $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
   incr cloned
   set twin [odb::dbInst_create $block [$inst getMaster] "eco_clock_twin_$cloned"]
   set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$cloned"]
@@ -148,8 +142,7 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  set x [expr {int($sum_x / [llength $far])}]
-  set y [expr {int($sum_y / [llength $far])}]
+  lassign [$inst getLocation] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
   puts [format "eco: %s, %d of %d loads moved to a twin of %s at (%.1f, %.1f), worst load slew now %.1f and %.1f ps" \
@@ -224,6 +217,109 @@ foreach net [$block getNets] {
   puts [format "eco: %s, %d far sinks buffered at (%.1f, %.1f)" [$net getName] [llength $loads] $x $y]
 }
 
+# Port registers: the specification holds each register behind a port to within 5% of the period of the mean register clock arrival, so that the top can budget its ports from one latency. Follow each data port through logic to its registers, as the sign-off does, and move the clock pin of each one that arrives more than the limit less a margin after the mean at the slow corner to the input net of its buffer, which skips that buffer's delay. In eco 6, the head of scan chain 4 sat on a leaf of 20 loads behind a split buffer, 47.3 ps after the mean.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(core_clk|ring_clk|scan_en|test_mode|core_rst_n|ring_rst_n)$} $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set front [list $net]
+  set seen [dict create]
+  for {set depth 0} {[llength $front] && $depth < 40} {incr depth} {
+    set next {}
+    foreach n $front {
+      if {[dict exists $seen [$n getName]]} continue
+      dict set seen [$n getName] 1
+      foreach iterm [$n getITerms] {
+        set inst [$iterm getInst]
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[is_register $inst]} {
+          dict set port_registers [string map {\\ {}} [$inst getName]] [list $name $inst]
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] eq "CLOCK"} continue
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+set port_limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_PORT_SKEW_MARGIN)}]
+set moved_pins {}
+foreach clock [all_clocks] {
+  set arrivals {}
+  set candidates {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set key [string map {\\ {}} [get_full_name $cell]]
+    if {[dict exists $port_registers $key]} {
+      lassign [dict get $port_registers $key] port inst
+      lappend candidates [list $inst $arrival $port]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set worst 0.0
+  foreach candidate $candidates {
+    lassign $candidate inst arrival port
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+    if {$mean - $arrival > $port_limit} {
+      puts [format "eco: port register %s of %s at %.1f ps, %.1f ps before the mean, left as it is" \
+        [$inst getName] [get_property $clock name] $arrival [expr {$mean - $arrival}]]
+      continue
+    }
+    if {$arrival - $mean <= $port_limit} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      puts [format "eco: port register %s at %.1f ps, %.1f ps after the mean, has no buffer to skip" \
+        [$inst getName] $arrival [expr {$arrival - $mean}]]
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set parent_arrival [get_property [sta_pin [[$driver getInst] findITerm A]] arrival_max_rise]
+    if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK" || $mean - $parent_arrival > $port_limit} {
+      puts [format "eco: port register %s at %.1f ps, %.1f ps after the mean, its buffer's input at %.1f ps is no better" \
+        [$inst getName] $arrival [expr {$arrival - $mean}] $parent_arrival]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend moved_pins [list $inst $arrival $mean]
+    puts [format "eco: port register %s of %s (%s) at %.1f ps, %.1f ps after the mean %.1f ps, clock moved above %s (input at %.1f ps)" \
+      [$inst getName] [get_property $clock name] $port $arrival [expr {$arrival - $mean}] $mean \
+      [[$driver getInst] getName] $parent_arrival]
+  }
+  puts [format "eco: %s, %d port registers, farthest %.1f ps from the mean %.1f ps before the moves" \
+    [get_property $clock name] [llength $candidates] $worst $mean]
+}
+puts "eco: [llength $moved_pins] port register clock pins moved, of [dict size $port_registers] port registers"
+if {[llength $moved_pins]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  foreach moved $moved_pins {
+    lassign $moved inst arrival mean
+    set now [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
+    puts [format "eco: port register %s now at %.1f ps, %.1f ps from the mean (was %.1f ps), its net's extracted wire not counted to the new pin" \
+      [$inst getName] $now [expr {$now - $mean}] $arrival]
+  }
+}
+
 # slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
@@ -241,12 +337,19 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer
 set mended 0
 set misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] func]
 }
+# The shift-mode misses come from a session of their own (shift_hold.tcl), since this session times the flow's constraints, which drop the reset pins' hold check. Each gets buffers for its miss and that mode's margin, which also covers the later clock arrival that this repair's tree edits gave the reset synchronizer in eco 6 (5 ps).
+set shift_list [open $::env(RESULTS_DIR)/5_4_shift_hold.txt]
+foreach line [split [read $shift_list] "\n"] {
+  if {![regexp {^(\S+)\s+(\S+)$} $line -> pin_name slack]} continue
+  lappend misses [list $pin_name [expr {$slack - $::env(ECO_SHIFT_HOLD_MARGIN)}] shift]
+}
+close $shift_list
 foreach miss $misses {
-  lassign $miss pin_name slack
+  lassign $miss pin_name slack mode
   set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin_name]] 0] slack]
-  set count [expr {int(ceil(-$slack / 10.0))}]
+  set count [expr {int(ceil(-$slack / $::env(ECO_HOLD_BUFFER_DELAY)))}]
   if {$setup < 20.0 * $count} {
     puts [format "eco: %s hold %.1f ps, setup %.1f ps leaves no room" $pin_name $slack $setup]
     continue
@@ -256,7 +359,8 @@ foreach miss $misses {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
       -buffer_name "eco_hold_$mended" -net_name "eco_hold_net_$mended"
   }
-  puts [format "eco: %s hold %.1f ps, setup %.1f ps, %d buffers" $pin_name $slack $setup $count]
+  puts [format "eco: %s hold %.1f ps%s, setup %.1f ps, %d buffers" $pin_name $slack \
+    [expr {$mode eq "shift" ? " in shift mode, less its margin" : ""}] $setup $count]
 }
 puts "eco: $mended hold buffers put in by hand"
 
