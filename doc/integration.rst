@@ -9,12 +9,15 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below come from route 1 of the run records: the routed
-layout of the frozen RTL at commit 9c178c4 and the whole sign-off run on it,
-before any repair on the routed database and before Vt recovery. That layout
-is not signed off. Each table names the run that its figures come from, and
-the tables will be measured again on the final design. Figures that rest on
-the SRAM models are estimates, because the kit's SRAM views are typical only.
+The measured figures below come from the run "eco 6, recovery 2" of the run
+records and the whole sign-off run on it. That layout is the rebuilt design
+(the frozen RTL with the synthesis that keeps every register and the
+balanced clock tree), repaired on its routed database and recovered to RVT
+by the flow of commit 7baa76d. It is not signed off. Its sign-off run ended
+open, and what it left open is stated below where it applies. Each table
+names the run that its figures come from, and the tables will be measured
+again on the signed-off design. Figures that rest on the SRAM models are
+estimates, because the kit's SRAM views are typical only.
 
 Outline and pins
 ----------------
@@ -45,34 +48,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -80,12 +83,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, LEF view
 
 Clocks
 ------
@@ -128,85 +131,73 @@ latch.
      - Run
    * - ``core_clk``
      - SS
-     - 20,674
-     - 371.7
-     - 449.1
-     - 537.1
-     - route 1, 9c178c4, sign-off timing
+     - 21,019
+     - 319.7
+     - 367.5
+     - 421.8
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``core_clk``
      - TT
-     - 20,674
-     - 274.0
-     - 327.6
-     - 404.1
-     - route 1, 9c178c4, sign-off timing
+     - 21,019
+     - 254.0
+     - 290.9
+     - 338.7
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``core_clk``
      - FF
-     - 20,674
-     - 220.6
-     - 259.9
-     - 327.3
-     - route 1, 9c178c4, sign-off timing
+     - 21,019
+     - 219.7
+     - 251.5
+     - 296.7
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``ring_clk``
      - SS
-     - 1,083
-     - 209.8
-     - 217.7
-     - 227.0
-     - route 1, 9c178c4, sign-off timing
+     - 1,046
+     - 143.7
+     - 149.1
+     - 154.4
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``ring_clk``
      - TT
-     - 1,083
-     - 143.4
-     - 149.8
-     - 156.8
-     - route 1, 9c178c4, sign-off timing
+     - 1,046
+     - 113.4
+     - 118.9
+     - 123.5
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``ring_clk``
      - FF
-     - 1,083
-     - 107.1
-     - 112.9
-     - 118.8
-     - route 1, 9c178c4, sign-off timing
-
-The rebuilt design (eco 6: the same RTL with the synthesis that keeps every
-register, the balanced tree, the routed repair and Vt recovery, flow of
-commit 26a1df8) has a shorter tree. Its whole sign-off run gives these mean
-register arrivals; the minimum and maximum were not read from it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 42
-
-   * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-     - Run
-   * - ``core_clk``
-     - 367.5
-     - 290.8
-     - 251.5
-     - eco 6, 26a1df8, sign-off timing
-   * - ``ring_clk``
-     - 149.1
-     - 118.9
+     - 1,046
+     - 97.7
      - 103.1
-     - eco 6, 26a1df8, sign-off timing
-
-On eco 6 the port registers of ``core_clk`` lie within 44.45 ps of the mean
-in every mode and corner but one: at SS in ``func``, 2 of 662 are over, the
-farthest 47.3 ps after the mean (the head of scan chain 4). Eco 6 is not
-signed off either.
+     - 108.2
+     - eco 6, recovery 2, 7baa76d, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
-corner (449.1 ps at SS and 259.9 ps at FF on ``core_clk``), so that a
+corner (367.5 ps at SS and 251.5 ps at FF on ``core_clk``), so that a
 neighbour's register and this block's registers see the same edge. The
-block's port registers lie within 5% of the period (44.45 ps) of the mean in
-the specification's target. Route 1 misses that at SS, where the farthest
-port register is 56.7 ps from the mean and 59 of 661 are beyond 44.45 ps,
-and at TT (46.7 ps). At FF it is 40.9 ps.
+specification's target puts the block's port registers within 5% of the
+period (44.45 ps) of the mean. The farthest of the 662 ``core_clk`` port
+registers in mode ``func`` is 40.8 ps from the mean at TT and 38.2 ps at FF,
+and the 853 ``ring_clk`` port registers are all within 5.5 ps of their mean
+at every corner.
+
+At SS the target is open on the 7baa76d run. In mode ``func`` 2 of the 662
+``core_clk`` port registers lie beyond 44.45 ps, the farthest
+(``u_read_rotate.window[433]``, the head of scan chain 4) 47.3 ps after the
+mean.
+
+The slew at the register clock pins is at most 49.8 ps at TT, against the
+kit's 60 ps. The block's own clock check (``scripts/clock_check.tcl``) reads
+every pin of both trees with the hand-off SPEF in both modes. At FF the
+worst pin of ``core_clk`` has 55.7 ps and that of ``ring_clk`` 54.6 ps, and
+at SS the ``ring_clk`` tree reaches 55.6 ps.
+
+At SS the clock slew is open on the 7baa76d run. The own clock check fails
+there in both modes on 3 pins of the ``core_clk`` tree, all on the output
+net of bank 1's register clock gate: 83.4 ps at ``eco_clock_twin_1/A``,
+83.2 ps at ``clkbuf_0_g_bank[1].u_bank.register_clk/A`` and 83.1 ps at
+``g_bank[1].u_bank.u_register_gate/GCLK``.
 
 Port budgets
 ------------
@@ -236,47 +227,54 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 178.6 / 290.6
-     - 13.3 / 87.0
-     - route 1, 9c178c4, sign-off timing
+     - 194.8 / 232.7
+     - 19.1 / 109.5
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - 0.5 / 139.7
-     - 40.2 / 76.2
-     - route 1, 9c178c4, sign-off timing
+     - 13.5 / 126.6
+     - 29.7 / 78.4
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 129.3 / 220.1
-     - 15.1 / 95.3
-     - route 1, 9c178c4, sign-off timing
+     - 167.2 / 200.1
+     - 17.5 / 95.5
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 51.7 / 36.8
-     - 26.2 / 67.3
-     - route 1, 9c178c4, sign-off timing
+     - 12.2 / 33.5
+     - 12.3 / 71.8
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,493.6 / 1,901.1
-     - 25.5 / 68.5
-     - route 1, 9c178c4, sign-off timing
+     - 1,377.4 / 1,908.8
+     - 25.8 / 69.3
+     - eco 6, recovery 2, 7baa76d, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 28.3 / 52.3
-     - -20.9 / 88.3
-     - route 1, 9c178c4, sign-off timing
+     - 83.5 / 10.5
+     - 14.5 / 94.7
+     - eco 6, recovery 2, 7baa76d, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
-output pin, both in mode ``func``. ``filt_ready`` has only 0.5 ps left at
-SS, so an input that arrives later than 355 ps after the mean clock edge
-fails there. The scan inputs miss hold in route 1 (-37.6 ps at SS, -20.9 ps
-at FF, from ``scan_in[5]``), which is an open item of sign-off.
+output pin, both in mode ``func``. ``ls_wr_ready`` and ``filt_ready`` have
+the least margin, 12.2 ps and 13.5 ps at SS, so either fails there if it
+arrives more than that after its budget. Every port meets hold in mode
+``func`` at every corner.
+
+In mode ``shift`` hold is open on the 7baa76d run at one endpoint, from
+``core_rst_n`` to the first stage of its synchronizer
+(``u_core_reset.u_sync.first_stage``), by 13.7 ps at FF and 4.2 ps at TT.
+Until it is closed, a change of ``core_rst_n`` while you shift must reach the
+pin at least 13.7 ps after the mean ``core_clk`` edge, where the shift
+constraints allow 0.
 
 Resets
 ------
@@ -395,7 +393,7 @@ Power and IR drop
 
 The power was computed by the sign-off command at the typical corner (TT,
 0.7 V) in mode ``func``, with the activity of the testbench's sustained
-workload run (19,817 ns, 1,634.9 nJ) and the extracted parasitics. Glitch
+workload run (19,817 ns, 1,670.2 nJ) and the extracted parasitics. Glitch
 power is left out. Each bank is charged 2.0 mW and each parameter macro
 0.8 mW on top of what its Liberty gives, as the specification requires.
 
@@ -406,30 +404,31 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
    * - Power on the workload
      - mW
      - Run
-   * - Total (118 mA at 0.7 V)
-     - 82.5
-     - route 1, 9c178c4, sign-off power
+   * - Total (120 mA at 0.7 V)
+     - 84.3
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Clock tree
-     - 11.8
-     - route 1, 9c178c4, sign-off power
+     - 13.7
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Flops and latches
-     - 22.3
-     - route 1, 9c178c4, sign-off power
+     - 22.6
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Combinational cells
-     - 18.4
-     - route 1, 9c178c4, sign-off power
+     - 17.9
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Eight banks (10.5 from Liberty, 16.0 added)
      - 26.5
-     - route 1, 9c178c4, sign-off power
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Two parameter macros (1.9 from Liberty, 1.6 added)
      - 3.5
-     - route 1, 9c178c4, sign-off power
+     - eco 6, recovery 2, 7baa76d, sign-off power
    * - Leakage, included above
      - 1.5
-     - route 1, 9c178c4, sign-off power
-   * - Leakage at SS, of which 1.29 in the macros
-     - 2.55
-     - route 1, 9c178c4, ``scripts/vt_mix.tcl``
+     - eco 6, recovery 2, 7baa76d, sign-off power
+   * - Leakage at SS, of which 1.29 in the macros and 1.05 in the standard
+       cells (6.9% SLVT, 1.2% LVT, 91.9% RVT)
+     - 2.34
+     - eco 6, recovery 2, 7baa76d, ``scripts/vt_mix.tcl``
 
 The drop is static, with that power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
@@ -445,16 +444,17 @@ top's mesh, measured to the block's M9 pins.
      - Left to the top of the 3% (21 mV)
      - Run
    * - VDD
-     - 5.96 mV (0.85%)
-     - 15.0 mV (2.15%)
-     - route 1, 9c178c4, sign-off ir
+     - 5.48 mV (0.78%)
+     - 15.5 mV (2.22%)
+     - eco 6, recovery 2, 7baa76d, sign-off ir
    * - VSS
-     - 5.62 mV (0.80%)
-     - 15.4 mV (2.20%)
-     - route 1, 9c178c4, sign-off ir
+     - 5.30 mV (0.76%)
+     - 15.7 mV (2.24%)
+     - eco 6, recovery 2, 7baa76d, sign-off ir
 
-The worst point of both rails is a clock buffer at (46.9, 249.2) um, in the
-channel between banks 0 and 1.
+The worst points of both rails are ``core_clk`` tree buffers beside the two
+parameter macros, ``clkbuf_6_14_0_core_clk_regs`` at (52.1, 155.8) um on VDD
+and ``clkbuf_4_3_0_core_clk_regs`` at (38.4, 142.6) um on VSS.
 
 Scan
 ----
@@ -462,7 +462,7 @@ Scan
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Drive ``ring_clk`` in phase with ``core_clk`` while you
 shift, because the shift mode is timed that way. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,720 shift cycles.
+``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,758 shift cycles.
 Chain 7 ends with the ring flops, behind a lockup latch that is transparent
 while ``core_clk`` is low.
 
@@ -475,28 +475,23 @@ while ``core_clk`` is low.
      - Clock
      - Content
      - Run
-   * - 0 to 3
-     - 2,720
+   * - 0 to 6
+     - 2,758
      - ``core_clk``
      - Core flops of one strip of the die each
-     - route 1, 9c178c4
-   * - 4 to 6
-     - 2,719
-     - ``core_clk``
-     - Core flops of one strip of the die each
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, final netlist
    * - 7
-     - 2,719
+     - 2,758
      - ``core_clk``, then ``ring_clk``
-     - 1,636 core flops, the lockup latch ``scan_lockup_7``, then 1,083
+     - 1,712 core flops, the lockup latch ``scan_lockup_7``, then 1,046
        ``ring_clk`` flops
-     - route 1, 9c178c4
+     - eco 6, recovery 2, 7baa76d, final netlist
 
-The chains hold all 21,756 flops. The lengths were counted in the routed
-database by following each chain back from its ``scan_out`` pin through the
-buffers that repair added, and they match the stitching log of the same
-build. ``scripts/scan_shift.sh`` shifted through every chain of the final
-netlist of route 1 with no error.
+The chains hold all 22,064 flops. The lengths were counted in the final
+netlist by following each chain back from its ``scan_out`` pin through the
+buffers and inverters that repair added, and they match the stitching list
+of the same build. ``scripts/scan_shift.sh`` shifted 2,858 cycles through
+every chain of that netlist with no error.
 
 Physical hand-off
 -----------------
