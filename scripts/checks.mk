@@ -38,10 +38,15 @@ four-state: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v
 scan-shift: $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt build/checks/scan_shift
 
+# RTL bench from random starts: the reset runs and settings_order, four seeds each
+BENCH_RANDOM_DIR ?= build/checks/bench_random
+bench-random:
+	bash scripts/bench_random.sh $(BENCH_RANDOM_DIR)
+
 # netlist of the final database
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	echo "read_db $<; write_verilog $@" > $(WORK)/write_final_netlist.tcl
 	openroad -no_splash -exit $(WORK)/write_final_netlist.tcl
 
-SIGNOFF_CHECKS += vt-mix clock-check four-state scan-shift
-.PHONY: vt-mix-placed vt-mix vt-mix-database clock-check clock-check-cts four-state scan-shift
+SIGNOFF_CHECKS += vt-mix clock-check four-state scan-shift bench-random
+.PHONY: vt-mix-placed vt-mix vt-mix-database clock-check clock-check-cts four-state scan-shift bench-random

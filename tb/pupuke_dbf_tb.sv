@@ -32,6 +32,11 @@ module pupuke_dbf_tb;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real DEFAULT_CORE_PERIOD_NS = 0.889;
 
+  // A random start holds the design's assertions off until the core pin has been low for this many
+  // edges. The synchronized reset has then acted on four of them, so flops behind the clock gates
+  // have taken their reset values too.
+  localparam int ASSERTION_HOLD_EDGES = ASSERT_EDGES + 4;
+
   // bench limits
   localparam int WATCHDOG_IDLE_CYCLES = 100000;
   localparam int DRAIN_CYCLES = 2000;
@@ -354,6 +359,12 @@ module pupuke_dbf_tb;
   logic [1:0] pending_sets [$];
   int last_committed_set = 0;
 
+  // random start
+  bit random_start = 1'b0;
+  bit assertions_held = 1'b0;
+  bit core_reset_acted = 1'b0;
+  bit ring_reset_acted = 1'b0;
+
   // errors and the verdict
   task automatic report_error(input string text);
     if (finished) return;
@@ -368,6 +379,11 @@ module pupuke_dbf_tb;
     $display("run %s (case %s): recon %0d/%0d, param %0d/%0d, filt %0d/%0d, lswr %0d/%0d, core cycles %0d, errors %0d", test_name,
              case_name, recon_index, recon_count, param_index, param_count, filt_index, filt_count, lswr_index, lswr_count, core_cycle,
              error_count);
+    // Count this error here rather than through report_error, which calls this task
+    if (assertions_held) begin
+      error_count++;
+      $display("ERROR [core cycle %0d] random start: the design's assertions were never turned on", core_cycle);
+    end
     finished = 1'b1;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -701,9 +717,32 @@ module pupuke_dbf_tb;
              seed, core_period_ns, RING_PERIOD_NS, ls_latency_min, ls_latency_max, stall_note);
   endtask
 
+  // Hold the design's assertions off from a random start. Several of them judge flops before reset has
+  // acted, and one reads a synchronized reset that is itself random until its synchronizer has filled.
+  // The scope argument is ignored by Verilator 5.046, which switches every assertion. The bench has
+  // none of its own, so that is harmless.
   initial begin
+    random_start = $test$plusargs("random_start");
+    if (random_start) begin
+      $assertoff(0, dut);
+      assertions_held = 1'b1;
+      $display("random start: design assertions held off until both resets have acted");
+    end
     configure_run();
   end
+
+  // Turn the assertions on once both synchronized resets have acted
+  task automatic release_assertions();
+    if (!assertions_held) return;
+    if (!core_rst_n && core_low_edges >= ASSERTION_HOLD_EDGES) core_reset_acted = 1'b1;
+    if (!ring_rst_n && ring_low_edges > ASSERT_EDGES) ring_reset_acted = 1'b1;
+    if (core_reset_acted && ring_reset_acted) begin
+      $asserton(0, dut);
+      assertions_held = 1'b0;
+      $display("random start: design assertions on at core cycle %0d, core reset edge %0d, ring reset edge %0d", core_cycle,
+               core_low_edges, ring_low_edges);
+    end
+  endtask
 
   // Generate the core clock from +period_ns
   initial begin : core_clock
@@ -741,6 +780,7 @@ module pupuke_dbf_tb;
     if (case_loaded && !finished) begin
       core_cycle++;
       track_core_reset();
+      release_assertions();
       check_core_levels();
       check_first_cycle();
       take_core_transfers();
