@@ -56,8 +56,9 @@ the table says so.
      - serious
      - The synchronized reset opens every functional clock gate, and the
        minimum reset length covers the pipeline.
-     - core_reset, both_resets. The four-state Icarus reset run does not
-       exist yet.
+     - core_reset, both_resets, ``make four-state`` on both netlists, and
+       ``make bench-random``, in which the flops behind the gates start
+       random.
    * - R5
      - The row flush is an H pass with no V pass, so no transfer carried its
        words, while the first H(0) of a row had dead words.
@@ -229,13 +230,14 @@ bench run that makes it.
        the valid copies are sent again, and traffic moved onto the spare set
        waits for its commit.
    * - Resets from a random start state
-     - none on the RTL
-     - Bench runs start from zeros. The sign-off gatesim check runs every
-       bench run on both netlists from three random starts and from all
-       ones. On the RTL a random start stops at the first edge on the read
-       rotation's lane check, which has no reset qualifier, or on the window
-       merge's line check while the synchronized reset is still random.
-       Both are RTL assertions, so the RTL runs stay open.
+     - core_reset, ring_reset, both_resets, reset_first_cycle, tag_error,
+       settings_order, each from four random starts (``make bench-random``)
+     - Every flop and bench variable starts random (seeds 1 to 4), and each
+       memory with one random value in every word.
+       The testbench holds the design's assertions off until both
+       synchronized resets have acted, because two of them judge flops that
+       only the reset sets. The sign-off gatesim check runs every bench run
+       on both netlists from three random starts and from all ones.
    * - Resets with the synchronizers bypassed
      - tag_error
      - ``test_mode`` is 1 and the power-up resets follow the pins.

@@ -59,7 +59,9 @@ order, the self-checking
 testbench with twelve runs, the constraints for the `func` and `shift` modes,
 the flow with its own floorplan, pin order, power grid, scan-flop swap, scan
 stitching, clock tree and routing hooks, and the project's own scan-shift,
-four-state, Vt-mix and clock scripts. The frozen RTL is routed at its outline with
+four-state, Vt-mix and clock scripts. The RTL bench also runs its reset cases
+from random starts, with the design's assertions held off until both resets
+have acted ([reset tests](runs/reset_tests.rst)). The frozen RTL is routed at its outline with
 no router or antenna violation, and `make signoff` builds it to GDS and the
 hand-off views, runs the whole sign-off command and then the own checks.
 
@@ -100,11 +102,6 @@ Open:
   other two move only the timing of `recon_ready` and `filt_valid`, which
   the interface specification leaves free. See the survivor table in the
   [design review](doc/design_review.rst).
-- The RTL bench cannot start from a random state: the read rotation's lane
-  check and the window merge's line check judge flops before the core reset
-  has acted, and stop the run at the first edge. Random starts are covered
-  only by the sign-off gatesim check on the netlists
-  ([reset tests](runs/reset_tests.rst)).
 - A smaller filter path (about 10,000 fewer cells) passed the testbench but
   failed its coverage build, because its rotations read an `always_comb`
   loop's later stage before writing it, and is not in the design
@@ -154,6 +151,7 @@ Other targets:
 | `make vt-mix-database VT_DATABASE=...` | the same report on any database |
 | `make clock-check-cts`, `make clock-check` | clock skew, insertion delay and tree slew in every mode and corner |
 | `make four-state`, `make scan-shift` | the four-state netlist run and the shift through every scan chain |
+| `make bench-random` | the reset runs and `settings_order` of the RTL bench from four random starts each, in about 2 minutes |
 | `make signoff` | everything from a clean checkout to GDS and the views, `signoff run`, and the own checks; fails where any fails |
 | `scripts/unit_cells.sh` | synthesis of each unit alone, for its cell count |
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
