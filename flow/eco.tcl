@@ -37,7 +37,9 @@ foreach net [$block getNets] {
 }
 
 # Take out the fillers, which the new cells need room from, and let the global router follow every change from here on, so that only the changed nets get new guides and the detailed router keeps the other wires.
+# Give the incremental route the flow's layers. Without them the guides of the changed clock nets ran on M2 and M3: the split net that took two port registers in eco 7 came back with 116 resistor segments and 5.9 kohm against 58 and 3.8 kohm on its first route, and 66.3 ps of slew at the slow corner.
 remove_fillers
+source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
 global_route -start_incremental
 
 # Clock tree pins over the target slew at the slow corner: give the driver the next drive strength in SLVT, up to three steps, and where the port itself drives the tree, put a buffer at the pin.
@@ -102,64 +104,107 @@ set resized_clock 0
 upsize_clock_drivers
 puts "eco: $resized_clock clock drivers resized"
 
+# Give a clock net whose pins change here a new name. Its extracted wire no longer fits its pins, so under its old name the SPEF read below would give it that wire and hide the new branches (in eco 7, 66.3 ps at the slow corner on the split net that took two port registers, where the repair had read 51.7 ps). Under a new name it keeps the placement estimate, and the router gives it a new wire in any case.
+set renewed 0
+proc renew_net {net} {
+  global block renewed
+  if {[llength [$net getBTerms]]} {
+    return $net
+  }
+  incr renewed
+  set fresh [odb::dbNet_create $block "eco_clock_net_$renewed"]
+  $fresh setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+# Estimate every net from placement again and read the extracted wires back, so that only the new and renamed nets keep estimates. The database edits also leave the estimator with nets to update that the repair commands refuse (EST-0104).
+proc refresh_parasitics {} {
+  global spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Where a buffer at its largest drive still leaves loads over the target, give it a twin on the same input net for the half of its loads farther from it, so that those loads gain no buffer level and the branch stays balanced.
-# The twin stands beside the buffer, so that the net above gains a short stub only. Eco 6 placed it at the centre of its loads, and the wire from the bank 1 register gate to it left the gate's net at 83 ps at the slow corner, which the repair could not see, because that net's extracted wire did not reach the new pin.
+# The twin stands beside the buffer, so that the net above gains a short stub only. Eco 6 placed it at the centre of its loads, and the wire from the bank 1 register gate to it left the gate's net at 83 ps at the slow corner.
 proc load_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list $x $y]
 }
 set cloned 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-  if {[clock_net_worst $net] <= $clock_target} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+proc twin_buffers {} {
+  global block clock_target cloned
+  set count 0
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^BUF} $master] || [next_drive $master $::buffer_steps] ne ""} continue
+    if {[clock_net_worst $net] > $clock_target} {
+      lappend over [$net getName]
     }
   }
-  if {[llength $loads] < 2} continue
-  lassign [load_xy $driver] driver_x driver_y
-  set keyed {}
-  foreach iterm $loads {
-    lassign [load_xy $iterm] x y
-    lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+
+  # Look the nets up by name, since renaming a net above destroys the old one.
+  foreach name $over {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [load_xy $driver] driver_x driver_y
+    set keyed {}
+    foreach iterm $loads {
+      lassign [load_xy $iterm] x y
+      lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
+    incr cloned
+    incr count
+    set twin [odb::dbInst_create $block [$inst getMaster] "eco_clock_twin_$cloned"]
+    set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$cloned"]
+    $twin_net setSigType CLOCK
+    set input [renew_net [[$inst findITerm A] getNet]]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    set net [renew_net $net]
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts [format "eco: %s, %d of %d loads moved to a twin of %s at (%.1f, %.1f)" \
+      [$net getName] [llength $far] [llength $loads] [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
-  set keyed [lsort -real -index 0 $keyed]
-  set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
-  incr cloned
-  set twin [odb::dbInst_create $block [$inst getMaster] "eco_clock_twin_$cloned"]
-  set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$cloned"]
-  $twin_net setSigType CLOCK
-  set input [[$inst findITerm A] getNet]
-  [$twin findITerm A] connect $input
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  lassign [$inst getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  puts [format "eco: %s, %d of %d loads moved to a twin of %s at (%.1f, %.1f), worst load slew now %.1f and %.1f ps" \
-    [$net getName] [llength $far] [llength $loads] [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-    [clock_net_worst $net] [clock_net_worst $twin_net]]
+  global_connect
+  return $count
 }
-global_connect
-puts "eco: $cloned clock buffers twinned"
 
-# The twins load the nets above them, so look at every clock driver again.
-upsize_clock_drivers
-puts "eco: $resized_clock clock drivers resized after twinning"
-
-# The swaps and twins above are edits of the database, which leave the estimator with nets to update that the repair commands below refuse (EST-0104). Estimate every net again and read the extracted wires back, so that only the new nets keep estimates. A net that lost loads to a twin keeps its extracted wire to them, which counts a little more wire than it has.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Twin, estimate the changed nets and step their drivers up, twice, since a twin's own net can be over the target too.
+for {set round 1} {$round <= 2} {incr round} {
+  set twinned [twin_buffers]
+  refresh_parasitics
+  set resized_clock 0
+  upsize_clock_drivers
+  puts "eco: round $round, $twinned clock buffers twinned, then $resized_clock clock drivers resized on the estimated nets"
+  if {$twinned == 0} break
 }
 
 # A clock port whose own net is over the target gets a buffer where it enters the block.
@@ -296,8 +341,11 @@ foreach clock [all_clocks] {
         [$inst getName] $arrival [expr {$arrival - $mean}] $parent_arrival]
       continue
     }
+    set parent [renew_net $parent]
+    set leaf [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
+    renew_net $leaf
     lappend moved_pins [list $inst $arrival $mean]
     puts [format "eco: port register %s of %s (%s) at %.1f ps, %.1f ps after the mean %.1f ps, clock moved above %s (input at %.1f ps)" \
       [$inst getName] [get_property $clock name] $port $arrival [expr {$arrival - $mean}] $mean \
@@ -308,14 +356,14 @@ foreach clock [all_clocks] {
 }
 puts "eco: [llength $moved_pins] port register clock pins moved, of [dict size $port_registers] port registers"
 if {[llength $moved_pins]} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  refresh_parasitics
+  set resized_clock 0
+  upsize_clock_drivers
+  puts "eco: $resized_clock clock drivers resized after the moves"
   foreach moved $moved_pins {
     lassign $moved inst arrival mean
     set now [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
-    puts [format "eco: port register %s now at %.1f ps, %.1f ps from the mean (was %.1f ps), its net's extracted wire not counted to the new pin" \
+    puts [format "eco: port register %s now at %.1f ps, %.1f ps from the mean (was %.1f ps), on its net's placement estimate" \
       [$inst getName] $now [expr {$now - $mean}] $arrival]
   }
 }
