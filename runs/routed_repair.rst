@@ -268,6 +268,61 @@ checkout. Its figures are in ``runs/signoff.csv``. The own checks that
 ``clock-check`` passed at the fast corner and failed at the slow corner in
 both modes, on the same 3 tree pins as eco 6; ``make signoff`` exited 1.
 
+Eco 7: shift-mode hold, port registers and the clock layers
+-----------------------------------------------------------
+
+Eco 7 (flow 7fac2bf) added three steps to the routed repair, each at the
+cause that eco 6's whole run had named.
+
+* Hold in ``shift`` mode. ``flow/shift_hold.tcl`` loads the routed database
+  with the ``shift`` constraints and the extracted SPEF in a session of its
+  own, as the extraction does, and writes each endpoint whose hold slack is
+  under a 10 ps margin at either corner. The repair session reads that list
+  and puts ceil((margin - slack) / 10 ps) buffers before each such endpoint
+  (a BUFx2 in RVT gives at least 12.8 ps at FF in its Liberty table). On
+  eco 7 it listed 2 endpoints of the core clock and 1 of the ring clock.
+* Port register skew. The repair traces every data port to the registers
+  that it reaches with no register between (662 of the core clock, 853 of
+  the ring clock) and, for each one whose clock arrives more than 34.45 ps
+  (the specification's 44.45 ps less a 10 ps margin) after the mean arrival
+  at SS, moves its clock pin to the input net of its leaf buffer. On eco 7
+  it moved two: ``u_read_rotate.window[116]`` and ``u_read_rotate.window[433]``
+  (the head of scan chain 4, 47.3 ps after the mean in eco 6's run).
+* The twin of a buffer at its largest drive now stands at the original's
+  location, so that the net above gains a short stub only.
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` built eco 7 to its views
+and started the whole sign-off run. The recovery stage read +5.1 ps of setup
+before its swaps and +5.3 ps of hold. The sign-off run had passed ``lock``,
+``design``, ``size``, ``structure``, ``bench``, ``coverage``, ``crossings``,
+``placement``, ``equiv``, ``mutants``, ``rtl`` and ``gatesim`` when the
+machine was shut down; its later checks and its record were lost with it.
+
+Before that, the project's clock script read the final database at SS:
+4 tree pins over 60 ps, worst 66.3 ps at ``clkload19/A`` on
+``clock_split_net_745565`` (the net that took the two moved port
+registers) and 61.7 ps on ``eco_clock_twin_net_1``. The repair session had
+read 51.7 ps on the split net. Two causes, both read off that database:
+
+* The incremental global route ran without the flow's layer settings
+  (``flow/grt_layers.tcl``, which puts clock nets on M4 to M7), so the
+  changed clock nets were guided onto the lower layers. The split net came
+  back with 168 wire segments on M2 and 147 on M3, where its first route had
+  run on M4 (63) and M5 (46); its extracted resistance rose from 3.8 kohm in
+  58 resistor segments to 5.9 kohm in 116.
+* The repair session reads the extracted SPEF of the route over placement
+  estimates. A net whose pins the repair changes keeps its old extracted
+  wire under its old name, which does not reach the new pins, so the session
+  judged the split net on a wire that was too short.
+
+The flow of commit 2f73b53 sources the layer settings before the
+incremental route, gives each clock net whose pins the repair changes a new
+name (so that it is judged on its placement estimate, and routed anew in
+any case), and twins and resizes in up to two rounds on those estimates.
+A repair session of that flow without the layer fix, run on eco 7's routed
+database, read +6.3 ps setup and +5.8 ps hold, and put the moved port
+registers 12.5 ps before the mean arrival.
+
 Why the repairs broke the wires
 -------------------------------
 

@@ -130,7 +130,9 @@ then calls it. The bench, coverage and mutants run beside the flow. At
 commit 7e75b64, `.ci/run` in a clean clone with an empty home took 943 s
 (15.7 minutes) at `NUM_CORES=8` and printed `4 passed, 0 failed`, against an
 aim of 20 minutes; at commit 4cc092d it took 1,159 s (19.3 minutes) at
-`NUM_CORES=4`, with the same result. The flow step (synthesis to global placement) is most of
+`NUM_CORES=4`, with the same result; at commit 2f73b53 it took 1,317 s
+(22.0 minutes) at `NUM_CORES=8` beside a `make signoff` run at 8 threads on
+the same 15 cores, with the same result. The flow step (synthesis to global placement) is most of
 it.
 
 Other targets:
