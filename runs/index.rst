@@ -203,6 +203,36 @@ included.
      - 0 (router); sign-off DRC, LVS and routing clean
      - 166,293
      - not read
+   * - eco 7
+     - 03ef583 with the new synthesis settings (flow 7fac2bf)
+     - routed repair with the shift-mode hold step and the port register moves, recovery, final report, GDS, views; the whole sign-off run was cut off by a machine shutdown after ``gatesim``
+     - +5.1 before recovery (recovery stage's log); final figures lost
+     - 0
+     - +5.3 (recovery stage's log)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - eco 8
+     - 03ef583 with the new synthesis settings (flow 2f73b53)
+     - clean rebuild on a new machine: routed repair with the shift-mode hold step and the port register moves, Vt recovery, final report, GDS, views, whole sign-off run (SIGNOFF FAIL on two stale pending rows only)
+     - +6.39 (flow's final report); +6.4 at SS (sign-off)
+     - 0
+     - +5.06 (flow's final report, func); +5.1, met in func and shift at every corner (sign-off)
+     - 0
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 166,300
+     - 22,025 cells (sign-off)
+   * - eco 9
+     - 03ef583 with the new synthesis settings (trial flow, not in main)
+     - eco 8's route with the repair's changed nets routed on M4 to M7, recovery, final report; stopped while writing the views
+     - +4.82 (flow's final report)
+     - 0
+     - +5.95 (flow's final report, func)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

@@ -323,6 +323,108 @@ A repair session of that flow without the layer fix, run on eco 7's routed
 database, read +6.3 ps setup and +5.8 ps hold, and put the moved port
 registers 12.5 ps before the mean arrival.
 
+Eco 8: the clock layer settings are not enough
+----------------------------------------------
+
+Eco 8 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 2f73b53 on a new machine, every stage built again. Its
+repair session ended on the same figures as the trial session of that flow
+on eco 7's routed database (below), which suggests that the stages before it
+repeated; their databases were not compared. The repair session:
+
+* moved the same two port registers, each 52.5 ps and 52.7 ps after the
+  mean arrival of 406.5 ps at SS before the move and 12.5 ps before it on
+  the placement estimate after; the farthest of the 853 ``ring_clk`` port
+  registers was 6.1 ps from its mean;
+* resized 10 clock drivers, twinned 3 buffers at their largest drive in
+  the first round and none in the second, and buffered the ``core_clk``
+  port, whose own net reached its loads at 86.1 ps;
+* put 2 buffers before ``u_core_reset.u_sync.first_stage`` and 1 before
+  ``u_ring_reset.u_sync.first_stage``, which the ``shift``-mode step had
+  listed at -8.7 ps and +3.6 ps of hold against its 10 ps margin;
+* ended with 42 new or resized cells, wires taken off 28 nets, and +6.3 ps
+  setup and +5.8 ps hold on its estimates.
+
+The detailed router routed those nets with no violation in 12 minutes 42
+seconds. The recovery swapped 23,238 cells towards RVT and put back 9,369,
+after 226 swaps to SLVT for setup, and ended at +6.4 ps setup and +5.1 ps
+hold; the final report read +6.39 ps and +5.06 ps. Register clock arrival at
+SS spread from 155.3 to 454.2 ps (mean 383.4 ps), and no register or SRAM
+clock pin was over 60 ps (worst 52.8 ps). Tree pins still were: 4 over
+60 ps at SS, worst 62.2 ps at ``clkload19/A`` on ``eco_clock_net_9`` (the
+renamed split net with the two moved port registers), and 61.7 ps on
+``eco_clock_twin_net_1``.
+
+The layer settings had reached the router, but the changed clock nets were
+still guided below the clock layers: ``eco_clock_net_9`` had 47.9 um of M2
+and 62.7 um of M3 guides in ``5_4_eco_edit.odb``, and 24.8 um of M2 and
+55.3 um of M3 wire after the detailed route, where its first route ran on M4
+(75.6 um), M5 (65.4 um) and M6 (14.9 um). A probe on ``5_route.odb`` that
+moved the same two clock pins to that net inside an incremental global
+route gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer ranges during the incremental route
+     - Guides of the split net after it (um)
+   * - the flow's: signal M2 to M7, clock M4 to M7
+     - M2 48.5, M3 40.5, M4 6.8, M5 36.5, M6 54.7
+   * - signal M4 to M7
+     - M4 41.0, M5 75.8, M6 66.7; M1 to M3 6.8 each (pin access)
+
+So the incremental global route applies only the signal range to the nets
+that it routes, clock nets included. A trial of the flow (eco 9, below, not
+in ``main``) set the signal range to the clock's M4 to M7 for the repair's
+incremental route (the few data nets that the repair changes then also run
+on M4 to M7, with M1 to M3 for pin access), set the flow's ranges back after
+it, and wrote each changed clock net's guides by layer to the log. In its
+repair session every
+changed clock net was guided on M4 and above beyond pin access:
+``eco_clock_net_9`` on M4 61.0 um, M5 76.4 um and M6 41.6 um, with 6.8 um
+on each of M1 to M3.
+
+Eco 9: clock layers in the repair, and the slew that remains
+-----------------------------------------------------------
+
+Eco 9 ran that trial from the repair stage on, with eco 8's stages up to
+the route linked in unchanged. Its repair made
+the same edits as eco 8's and ended at +6.4 ps setup and +5.8 ps hold on
+its estimates. The detailed router took 17 minutes 27 seconds for 79 open
+nets and ended with no violation. The recovery made 189 swaps to SLVT for
+setup and ended at +4.8 ps setup and +5.9 ps hold; the final report read
++4.82 ps and +5.95 ps. The run was stopped while it wrote the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final report, slow corner
+     - Eco 8 (2f73b53)
+     - Eco 9 (trial)
+   * - Worst setup / hold (ps)
+     - +6.39 / +5.06
+     - +4.82 / +5.95
+   * - Register clock arrival (ps)
+     - 155.3 to 454.2, mean 383.4
+     - 157.6 to 452.6, mean 380.8
+   * - Tree pins over 60 ps, worst
+     - 4, 62.2 ps at ``clkload19/A``
+     - 6, 68.9 ps at ``clkbuf_4_6_0_g_bank[1].u_bank.register_clk/A``
+
+The clock layers did not lower the worst pin. ``eco_clock_net_9`` now runs
+on M4 to M6 (46.2, 68.7 and 41.5 um of wire), and its far load,
+``clkload19/A`` 31 um north of the driver, still reads 62.2 ps at SS, with
+36.0 ps at the driver's output (BUFx16f). ``eco_clock_twin_net_1`` got a
+different route and reads 67.5 ps at the farthest of its 8 loads, 18 um
+from a BUFx24 whose output has 27.2 ps. Both nets are short, yet the wire
+adds 25 to 40 ps of slew, and the repair had judged each under its 54 ps
+target on its placement estimate. The gap between that estimate and the
+extraction for changed clock nets, not the layers, is what leaves the slew
+over the limit. A second repair round on the extracted wires (resize or
+twin the drivers of the few pins still over, then an incremental route)
+would close it; it has not been written. The layer change is not in
+``main``, since the worst pin got worse on this run and setup lost 1.6 ps.
+
 Why the repairs broke the wires
 -------------------------------
 
@@ -391,18 +493,14 @@ that wrote eco 5's database had extracted it first (see above).
 Open
 ----
 
-* Hold in ``shift`` mode: ``core_rst_n`` to ``u_core_reset.u_sync.first_stage``
-  misses by 14.1 ps at FF. The repair session times ``func`` only. A step
-  that reads the ``shift`` constraints in a session of its own and hands the
-  misses to the repair session, as the extraction does, has not been
+* Clock tree slew at SS (the project's own clock check): 4 tree pins over
+  60 ps on eco 8, worst 62.2 ps. The repair judges its changed clock nets on
+  placement estimates that read them about 10 ps faster than the
+  extraction; a second repair round on the extracted wires has not been
   written.
-* Port skew at SS in ``func``: ``u_read_rotate.window[433]``, the head of scan
-  chain 4, is 47.3 ps after the mean arrival, and one more port register is
-  over 44.45 ps. A head register near the pin, or a chain head chosen by
-  clock arrival, has not been tried.
-* The twin for the bank 1 register gate's load was placed at the centre of
-  the far half of the loads, so the gate's output net now reaches 83 ps at
-  the slow corner. A twin beside the original would keep that net short;
-  that has not been tried.
-* Why the repair session read +8.4 ps where the extracted result read
-  -25.9 ps has not been found.
+* The incremental global route applies only the signal layer range, so the
+  repair's changed clock nets are routed on M2 and M3 in ``main``'s flow
+  (see eco 8 and eco 9).
+* Why the repair session read +8.4 ps where eco 6's extracted result read
+  -25.9 ps has not been found. Eco 8's repair read +6.3 ps and its sign-off
+  +6.4 ps.

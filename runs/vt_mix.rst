@@ -166,3 +166,44 @@ slew-guarded recovery), the database of the ``SIGNOFF OPEN`` run:
 
 Against eco 6 before recovery, standard-cell leakage at SS fell from 1.531
 to 1.051 mW and the total from 2.820 to 2.340 mW; macros stay at 1.289 mW.
+
+Eco 8, before recovery
+----------------------
+
+``make vt-mix-database`` on ``5_4_eco.odb`` of eco 8, the clean rebuild of
+the flow of commit 2f73b53, before the recovery stage (SHA-256 of the
+database 2a9eb340...):
+
+::
+
+  vt_mix: classified 166300 standard cells and 10 macros
+  vt_mix: group            cells   share  bar              SS mW     TT mW
+  vt_mix: SLVT             19310   11.6%  at most 35%      1.157     0.189
+  vt_mix: LVT              17192   10.3%                   0.191     0.020
+  vt_mix: RVT             129798   78.1%  at least 35%     0.184     0.014
+  vt_mix: standard cells   166300  100.0%                   1.531     0.222
+  vt_mix: macros              10                           1.289     1.289
+  vt_mix: total                                            2.820     1.511
+  vt_mix: passed
+
+The database has 7 cells more than eco 6's before recovery; the shares
+and the leakage are the same to the digits shown.
+
+Eco 8 after recovery
+--------------------
+
+``make vt-mix`` inside ``make signoff`` on eco 8's final database (SHA-256
+ad9dd9cd...), the database of the whole sign-off run of commit 2f73b53:
+
+::
+
+  vt_mix: SLVT             11498    6.9%  at most 35%      0.812     0.133
+  vt_mix: LVT               1963    1.2%                   0.021     0.002
+  vt_mix: RVT             152839   91.9%  at least 35%     0.217     0.016
+  vt_mix: standard cells   166300  100.0%                   1.050     0.151
+  vt_mix: total                                            2.339     1.440
+  vt_mix: passed
+
+Recovery took standard-cell leakage at SS from 1.531 to 1.050 mW and the
+total from 2.820 to 2.339 mW. The macros stay at 1.289 mW at both corners,
+from their typical-only Liberty.

@@ -1,0 +1,109 @@
+Release 1.0
+===========
+
+Release 1.0 of Pupuke-DBF has not been made. It is the frozen RTL (commit
+03ef583) hardened flat on ASAP7 at 1.125 GHz, and it is held back by one
+open item: the clock tree slew at the slow corner, which the project's own
+clock check measures and which fails on 4 tree pins.
+
+Candidate
+---------
+
+The candidate is run eco 8: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean checkout of commit 2f73b53 on a new machine, which rebuilt
+every stage, wrote the views and ran the whole sign-off command and the own
+checks. Every sign-off check that judges the design passed (26 checks).
+The run ended ``SIGNOFF FAIL`` only because the pending list still held two
+rows, ``slack`` and ``clocks``, under which nothing failed any more. Those
+rows were removed in the next commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Eco 8
+   * - Worst setup slack, both modes, SS to FF
+     - 0 or more
+     - +6.4 ps (``func``, SS)
+   * - Worst hold slack, both modes, SS to FF
+     - 0 or more
+     - +5.1 ps (FF)
+   * - Port registers from the mean clock arrival
+     - at most 44.45 ps
+     - 39.3 ps (SS)
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 50.0 ps
+   * - Clock tree slew at SS (own check)
+     - at most 60 ps
+     - 62.2 ps, 4 pins over (open)
+   * - Data slew at SS
+     - at most 320 ps
+     - 318.4 ps
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.78% VDD, 0.76% VSS
+   * - Power on the workload
+     - no limit given
+     - 84.3 mW
+   * - Vt mix after recovery
+     - SLVT at most 35%, RVT at least 35%
+     - 6.9% SLVT, 91.9% RVT
+   * - Placed cells
+     - planned about 165,000
+     - 166,300
+   * - DRC, LVS, routing
+     - clean
+     - clean
+
+Views
+-----
+
+``make views`` wrote these into ``build/views`` from eco 8's final
+database. They are build results and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``pupuke_dbf.gds``
+   * - Abstract (826 pins on the west and south edges, obstructions through M7, VDD and VSS on M8 and M9)
+     - ``pupuke_dbf.lef``
+   * - Netlist with scan
+     - ``pupuke_dbf.v``
+   * - Parasitics at the slow and fast corners
+     - ``pupuke_dbf_slow.spef``, ``pupuke_dbf_fast.spef``
+   * - Timing models at SS and FF, one session each, from an SDC without driving cells
+     - ``pupuke_dbf_slow.lib``, ``pupuke_dbf_fast.lib``
+   * - Constraints of each mode
+     - ``pupuke_dbf_func.sdc``, ``pupuke_dbf_shift.sdc``
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Clock tree slew at SS
+     - The routed repair judges the clock nets that it changes on placement
+       estimates, which read them about 10 ps faster than the extraction.
+       Two of its nets end at 62.2 ps and 61.7 ps. A second repair round on
+       the extracted wires has not been written.
+   * - Changed clock nets routed below the clock layers
+     - The repair's incremental global route applies only the signal layer
+       range. Routing them on M4 to M7 (trial eco 9) did not lower the worst
+       pin, so the change is not in the flow.
+   * - ``signoff run --release``
+     - Not yet recorded on eco 8's results. It cannot pass while an item is
+       open.
+   * - Three mutant survivors
+     - Each changes nothing that the interface specification constrains
+       (see the design review's survivor table).
+
+The run records are in ``runs/``: the run table, the routed repair record
+(eco 7 to eco 9) and the Vt mix record.

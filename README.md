@@ -13,88 +13,81 @@ clock.
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
 The design is **not signed off**. Its RTL is frozen (commit 03ef583) and is
-now synthesized with settings that keep every RTL register (141,703 cells).
-The last whole sign-off run (eco 6 with its recovery built again, flow of
-commit 7baa76d) ended `SIGNOFF OPEN` with 25 checks passed and two open,
-both on the pending list: one hold miss in `shift` mode (`core_rst_n` to its
-synchronizer, -4.2 ps at TT and -13.7 ps at FF) and the port skew of 2 of
-662 port registers at SS in `func` (47.3 ps against 44.45 ps, at the head
-of scan chain 4). Setup is met in both modes at every corner (+4.6 ps at
-SS), and `rtl`, `lvs`, `drc`, `routing`, `parasitics`, `electrical`,
-equivalence, gate-level simulation, crossings, IR and power pass. The own
-clock check still fails at the slow corner on 3 tree pins (83 ps). The run
-before it (flow 26a1df8) is described in the [routed repair
-record](runs/routed_repair.rst), with the faults that it found.
+synthesized with settings that keep every RTL register (141,693 cells). The
+last whole build, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
+clean checkout of commit 2f73b53 on a new machine (run "eco 8" in the [run
+table](runs/index.rst)), built the design to GDS and the hand-off views and
+ran the whole sign-off command. Every sign-off check that judges the design
+passed, 26 in all: setup and hold in `func` and `shift` at SS, TT and FF
+(worst setup +6.4 ps at SS, worst hold +5.1 ps at FF), port skew (39.3 ps
+against 44.45 ps), clock pin slew, data slew and capacitance, DRC, LVS,
+routing, parasitics, the RTL and netlist benches, equivalence, crossings,
+IR drop and power. The run still ended `SIGNOFF FAIL`, because two rows of
+the pending list (`slack` and `clocks`) had nothing left failing under them,
+and sign-off fails a stale row. Those rows are removed. The project's own
+clock check fails at the slow corner: 4 clock tree pins are over the SDC's
+60 ps clock-path slew, the worst at 62.2 ps. That item stays open in
+`signoff/pending`, so release 1.0 has not been made ([release
+notes](doc/release.rst)).
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
+Figures are from eco 8 (flow of commit 2f73b53, sign-off run recorded in
+`runs/signoff.csv`) unless the row names another run.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | cdf61bf |
-| Lanes | 4 to 8 | 4 | sign-off bench check | cdf61bf |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | cdf61bf |
-| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | cdf61bf |
-| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | cdf61bf |
-| Mutants, all modules / control | 85% / 70% | 29 of 30 / 18 of 20 | sign-off mutants check | cdf61bf |
-| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 139,811 at synthesis (size check passed), 164,613 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 669ce83, 9c178c4 |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | floorplan | 669ce83 |
-| Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 1.250 | [plan, Floorplan](doc/plan.rst) | 03ef583 |
-| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +4.6 ps at SS (eco 6 with recovery 2, sign-off `slack`); route 1 missed by 23.8 ps | sign-off `slack`, [routed repair](runs/routed_repair.rst) | 7baa76d, 9c178c4 |
-| Hold at SS and FF | no violation | met in `func`; in `shift`, `core_rst_n` to its synchronizer misses by 4.2 ps at TT and 13.7 ps at FF (eco 6 with recovery 2, open); route 1 missed by 37.6 ps on scan inputs | sign-off `slack`, [routed repair](runs/routed_repair.rst) | 7baa76d, 9c178c4 |
-| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 47.3 ps at SS in `func`, 2 of 662 registers over, at the head of scan chain 4; passed in every other mode and corner (eco 6, not signed off); route 1 56.7 ps | sign-off `clocks` | 26a1df8, 9c178c4 |
-| Clock pin slew at TT | 60 ps | passed (eco 6); route 1 110.8 ps | sign-off `clocks`, [routed repair](runs/routed_repair.rst) | 26a1df8, 9c178c4 |
-| Data slew | Liberty's 320 ps | passed (eco 6 with recovery 2); the first recovery of eco 6 left 95 pins over, worst 440.5 ps; route 1 99 pins | sign-off `electrical`, [routed repair](runs/routed_repair.rst) | 7baa76d, 26a1df8, 9c178c4 |
-| DRC, LVS, routing | clean | clean (eco 6 with recovery 2); DRC on 144 of 720 windows, markers in rules that stock blocks break not judged; the first recovery of eco 6 left 55 nets open; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 7baa76d, 26a1df8, 9c178c4 |
-| Static IR drop | 3% per rail | 0.85% VDD, 0.80% VSS, from the M9 pins, at 82.5 mW | sign-off `ir`, `power` | 9c178c4 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | eco 6 before recovery: 11.6% SLVT, 78.1% RVT of 166,293 cells, 2.82 mW at SS (1.53 mW in standard cells); after recovery: 6.9% SLVT, 91.9% RVT, 2.34 mW at SS (1.05 mW in standard cells) (26a1df8); before recovery, route 1: 10.9% SLVT, 78.9% RVT of 164,613 cells, leakage 2.55 mW at SS (1.26 mW in standard cells); after recovery, eco 5: 6.2% SLVT, 92.4% RVT of 164,772 cells, 2.08 mW at SS (0.79 mW in standard cells); macros 1.29 mW in both (`make vt-mix`) | [Vt mix](runs/vt_mix.rst) | 26a1df8, 9c178c4, 0140bbd |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | 2f73b53 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | 2f73b53 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 2f73b53 |
+| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 2f73b53 |
+| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 2f73b53 |
+| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | sign-off mutants check | 2f73b53 |
+| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (132,866 counted by the size check, buffers and ties aside, passed), 166,300 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 2f73b53 |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 2f73b53 |
+| Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, 2f73b53 |
+| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.4 ps at SS in `func` | sign-off `slack` | 2f73b53 |
+| Hold at SS and FF | no violation | met in both modes at every corner, worst +5.1 ps at FF (the `shift`-mode reset miss of eco 6 is mended by the routed repair) | sign-off `slack`, [routed repair](runs/routed_repair.rst) | 2f73b53 |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 39.3 ps at SS, 36.2 ps at TT, 35.4 ps at FF (`core_clk`, 662 port registers); 5.5 ps on `ring_clk` | sign-off `clocks` | 2f73b53 |
+| Clock pin slew at TT | 60 ps | 50.0 ps, 0 of 22,065 pins over | sign-off `clocks` | 2f73b53 |
+| Clock tree slew at every corner (own check) | 60 ps, the SDC's clock-path limit | 4 tree pins over at SS, worst 62.2 ps (open); register and SRAM clock pins at most 52.8 ps at SS | `make clock-check`, flow final report | 2f73b53 |
+| Data slew | Liberty's 320 ps | 0 pins over, worst 318.4 ps at SS | sign-off `electrical` | 2f73b53 |
+| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 2f73b53 |
+| Static IR drop | 3% per rail | 0.78% VDD, 0.76% VSS, from the M9 pins, at 84.3 mW | sign-off `ir`, `power` | 2f73b53 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery: 11.6% SLVT, 78.1% RVT of 166,300 cells, 2.82 mW at SS (1.53 mW in standard cells); after recovery: 6.9% SLVT, 91.9% RVT, 2.34 mW at SS (1.05 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [Vt mix](runs/vt_mix.rst) | 2f73b53 |
+
 ## Status
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
 the C reference model with its self-test and vector generator, the RTL at
 `LANES = 4`, frozen as it stands at commit 03ef583 with its outline and pin
-order, the self-checking
-testbench with twelve runs, the constraints for the `func` and `shift` modes,
-the flow with its own floorplan, pin order, power grid, scan-flop swap, scan
-stitching, clock tree and routing hooks, and the project's own scan-shift,
-four-state, Vt-mix and clock scripts. The RTL bench also runs its reset cases
-from random starts, with the design's assertions held off until both resets
-have acted ([reset tests](runs/reset_tests.rst)). The frozen RTL is routed at its outline with
-no router or antenna violation, and `make signoff` builds it to GDS and the
-hand-off views, runs the whole sign-off command and then the own checks.
+order, the self-checking testbench, the constraints for the `func` and
+`shift` modes, the flow with its own floorplan, pin order, power grid,
+scan-flop swap, scan stitching, clock tree, routing hooks, routed repair and
+Vt recovery, and the project's own scan-shift, four-state, Vt-mix and clock
+scripts. The RTL bench also runs its reset cases from random starts, with
+the design's assertions held off until both resets have acted ([reset
+tests](runs/reset_tests.rst)). `make signoff` builds the design to GDS and
+the hand-off views, runs the whole sign-off command and then the own checks.
 
 Open:
 
-- Routed repair: it now routes only the changed nets. The cause of the
-  earlier failures was the extraction, which rewrites the wires that it
-  reads: each repair session had extracted and then written its database.
-  Extraction now runs in a session of its own that writes only a SPEF, and
-  eco 6 routed its 68 changed nets in 14 minutes with every other wire kept
-  ([routed repair record](runs/routed_repair.rst)).
-- Eco 6's whole run: the recovery's setup step (`repair_timing` with VT
-  swaps) removed the wires of 55 nets, which failed `lvs` and
-  `parasitics`, and its RVT swaps pushed 95 pins over the slew limit. The
-  step is now a loop of database swaps, and a recovered cell must keep its
-  loads 10% under the limit. The whole run of that flow (7baa76d) ended
-  `SIGNOFF OPEN` with `lvs`, `parasitics` and `electrical` passing.
-- Hold in `shift` mode: the flow repairs hold in `func` mode only, where the
-  reset pins have no hold check, so `core_rst_n` to its synchronizer misses
-  by 13.7 ps at FF in `shift`.
-- Port skew at SS: the head of scan chain 4 is clocked 47.3 ps after the mean
-  (limit 44.45 ps). The chain heads were chosen by distance to their pins.
-- Clock tree slew (`make clock-check`): passes at the fast corner; at the slow
-  corner the bank 1 register gate's output reaches 83 ps at 3 pins. The gate
-  now drives its BUFx24 and a twin that the routed repair placed at the
-  centre of the far half of the loads, not beside the original.
-- `rtl` passes on eco 6's layout; its pending row is removed.
-- Wire RC at placement and global route was compared with extraction
-  ([record](runs/parasitic_correlation.rst)). The fitted values remove the
-  bias by net class but predict routed slack no better, so they are not in
-  the flow.
-- Release 1.0 has not been made: it needs one `make signoff` from a clean
-  checkout with nothing open.
+- Clock tree slew at SS (`make clock-check`): 4 tree pins over 60 ps, the
+  worst 62.2 ps at `clkload19/A` on the split net to which the routed repair
+  moved two port registers, and 61.7 ps on the twin of bank 1's
+  register-clock buffer. The repair judges the clock nets that it changes
+  on placement estimates, which read them about 10 ps faster than the
+  extraction does. A second repair round on the extracted wires has not
+  been written ([routed repair record](runs/routed_repair.rst)).
+- The incremental global route of the routed repair routes the changed
+  clock nets in the signal layer range (M2 and M3), not on the clock layers.
+  A trial that routed them on M4 to M7 (eco 9) left the worst tree pin at
+  68.9 ps, so the change is not in the flow.
+- Release 1.0 needs a whole sign-off run with nothing open and every own
+  check passing.
 - Mutant survivors: bank 0's chip enable stuck at 1 at the macro pin, the
   Cb row compare of the input writer's picture-end hold, and the output
   unit's staged bank choice. The first changes nothing at the ports in any
@@ -106,6 +99,10 @@ Open:
   failed its coverage build, because its rotations read an `always_comb`
   loop's later stage before writing it, and is not in the design
   ([event order](runs/bench_clock_gate_race.rst)).
+- Wire RC at placement and global route was compared with extraction
+  ([record](runs/parasitic_correlation.rst)). The fitted values remove the
+  bias by net class but predict routed slack no better, so they are not in
+  the flow.
 
 The block is one flat level, so no separate flat-timing script applies.
 
@@ -159,14 +156,14 @@ Other targets:
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
 The last hand-off views were written by `make views` (inside `make signoff`)
-from the final database of eco 6 with recovery 2 (flow of commit 7baa76d),
-which is not signed off: the GDS, the LEF abstract (826 pins on the west and south edges,
-obstructions through M7, VDD and VSS on M8 and M9), the netlist with scan,
-the SPEF of each corner (identical, since the kit has one extraction rule
-file), the Liberty timing model at SS and FF, each written in a session of
-its own from the `func` constraints without driving cells, and the SDC of
-the `func` and `shift` modes as read on the layout. That database has the 55
-open nets described above.
+from the final database of eco 8 (flow of commit 2f73b53), which is not
+signed off because of the open clock-slew item above. They lie in
+`build/views`: the GDS, the LEF abstract (826 pins on the west and south
+edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
+scan, the SPEF of each corner (identical, since the kit has one extraction
+rule file), the Liberty timing model at SS and FF, each written in a session
+of its own from the `func` constraints without driving cells, and the SDC
+of the `func` and `shift` modes as read on the layout.
 
 ## Repository
 
