@@ -9,15 +9,19 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below come from the run "eco 6, recovery 2" of the run
-records and the whole sign-off run on it. That layout is the rebuilt design
-(the frozen RTL with the synthesis that keeps every register and the
-balanced clock tree), repaired on its routed database and recovered to RVT
-by the flow of commit 7baa76d. It is not signed off. Its sign-off run ended
-open, and what it left open is stated below where it applies. Each table
-names the run that its figures come from, and the tables will be measured
-again on the signed-off design. Figures that rest on the SRAM models are
-estimates, because the kit's SRAM views are typical only.
+The measured figures below come from the run "eco 8" of the run records and
+the whole sign-off run on it. That layout is a clean rebuild of the frozen
+RTL by the flow of commit 2f73b53, repaired on its routed database and
+recovered to RVT. It is not yet signed off. Its sign-off run passed 26
+checks, with setup, hold and port skew met in both modes at every corner,
+and it ended with a fail only because the list of pending misses still named
+the slack and clock checks, under which nothing failed any more. The block's
+own clock check still fails on the slew of the ``core_clk`` tree, as stated
+under Clocks. Each table names
+the run that its figures come from. The few figures that the 2f73b53 run
+did not measure again keep the name of the earlier run "eco 6, recovery 2"
+(commit 7baa76d). Figures that rest on the SRAM models are estimates,
+because the kit's SRAM views are typical only.
 
 Outline and pins
 ----------------
@@ -48,34 +52,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -83,12 +87,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - eco 6, recovery 2, 7baa76d, LEF view
+     - eco 8, 2f73b53, LEF view
 
 Clocks
 ------
@@ -134,70 +138,89 @@ latch.
      - 21,019
      - 319.7
      - 367.5
-     - 421.8
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 423.9
+     - eco 8, 2f73b53, sign-off timing
    * - ``core_clk``
      - TT
      - 21,019
-     - 254.0
+     - 253.9
      - 290.9
-     - 338.7
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 340.9
+     - eco 8, 2f73b53, sign-off timing
    * - ``core_clk``
      - FF
      - 21,019
      - 219.7
-     - 251.5
-     - 296.7
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 251.6
+     - 299.1
+     - eco 8, 2f73b53, sign-off timing
    * - ``ring_clk``
      - SS
      - 1,046
      - 143.7
      - 149.1
      - 154.4
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - eco 8, 2f73b53, sign-off timing
    * - ``ring_clk``
      - TT
      - 1,046
      - 113.4
      - 118.9
      - 123.5
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - eco 8, 2f73b53, sign-off timing
    * - ``ring_clk``
      - FF
      - 1,046
      - 97.7
      - 103.1
      - 108.2
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - eco 8, 2f73b53, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
-corner (367.5 ps at SS and 251.5 ps at FF on ``core_clk``), so that a
+corner (367.5 ps at SS and 251.6 ps at FF on ``core_clk``), so that a
 neighbour's register and this block's registers see the same edge. The
 specification's target puts the block's port registers within 5% of the
-period (44.45 ps) of the mean. The farthest of the 662 ``core_clk`` port
-registers in mode ``func`` is 40.8 ps from the mean at TT and 38.2 ps at FF,
-and the 853 ``ring_clk`` port registers are all within 5.5 ps of their mean
-at every corner.
+period (44.45 ps) of the mean, and every port register meets it on the
+2f73b53 run. The farthest of the 662 ``core_clk`` port registers in mode
+``func`` (``u_output_unit.filt_data[140]``) is 39.3 ps after the mean at SS,
+36.2 ps at TT and 35.4 ps at FF, and the 853 ``ring_clk`` port registers are
+all within 5.5 ps of their mean at every corner.
 
-At SS the target is open on the 7baa76d run. In mode ``func`` 2 of the 662
-``core_clk`` port registers lie beyond 44.45 ps, the farthest
-(``u_read_rotate.window[433]``, the head of scan chain 4) 47.3 ps after the
-mean.
+The slew at the register clock pins is at most 50.0 ps at TT on the 2f73b53
+run, against the kit's 60 ps. The block's own clock check
+(``scripts/clock_check.tcl``) reads every pin of both trees with the
+hand-off SPEF in both modes. On the 2f73b53 run the two modes give the same
+figures, and the ``ring_clk`` tree reaches 55.6 ps at SS and 54.6 ps at FF.
 
-The slew at the register clock pins is at most 49.8 ps at TT, against the
-kit's 60 ps. The block's own clock check (``scripts/clock_check.tcl``) reads
-every pin of both trees with the hand-off SPEF in both modes. At FF the
-worst pin of ``core_clk`` has 55.7 ps and that of ``ring_clk`` 54.6 ps, and
-at SS the ``ring_clk`` tree reaches 55.6 ps.
+The clock slew is open on the 2f73b53 run. In both modes the own clock
+check fails on 4 pins of the ``core_clk`` tree at SS and on 2 at FF, against
+the kit's 60 ps. Three of them are buffer inputs on bank 1's register clock.
 
-At SS the clock slew is open on the 7baa76d run. The own clock check fails
-there in both modes on 3 pins of the ``core_clk`` tree, all on the output
-net of bank 1's register clock gate: 83.4 ps at ``eco_clock_twin_1/A``,
-83.2 ps at ``clkbuf_0_g_bank[1].u_bank.register_clk/A`` and 83.1 ps at
-``g_bank[1].u_bank.u_register_gate/GCLK``.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Pin of the ``core_clk`` tree
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - ``clkload19/A``
+     - 62.2
+     - under 60
+     - eco 8, 2f73b53, own clock check
+   * - ``clkbuf_4_5_0_g_bank[1].u_bank.register_clk/A``
+     - 61.7
+     - 61.8
+     - eco 8, 2f73b53, own clock check
+   * - ``clkbuf_4_4_0_g_bank[1].u_bank.register_clk/A``
+     - 61.6
+     - 61.7
+     - eco 8, 2f73b53, own clock check
+   * - ``clkbuf_4_6_0_g_bank[1].u_bank.register_clk/A``
+     - 60.2
+     - under 60
+     - eco 8, 2f73b53, own clock check
 
 Port budgets
 ------------
@@ -227,54 +250,53 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 194.8 / 232.7
-     - 19.1 / 109.5
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 196.1 / 231.3
+     - 18.5 / 110.1
+     - eco 8, 2f73b53, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - 13.5 / 126.6
-     - 29.7 / 78.4
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 15.7 / 129.3
+     - 29.1 / 79.0
+     - eco 8, 2f73b53, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 167.2 / 200.1
-     - 17.5 / 95.5
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 168.5 / 198.7
+     - 17.0 / 96.0
+     - eco 8, 2f73b53, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 12.2 / 33.5
-     - 12.3 / 71.8
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 103.3 / 31.9
+     - 11.8 / 72.3
+     - eco 8, 2f73b53, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,377.4 / 1,908.8
-     - 25.8 / 69.3
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 1,376.7 / 1,908.7
+     - 25.7 / 69.3
+     - eco 8, 2f73b53, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 83.5 / 10.5
-     - 14.5 / 94.7
-     - eco 6, recovery 2, 7baa76d, sign-off timing
+     - 72.7 / 11.8
+     - 13.9 / 95.2
+     - eco 8, 2f73b53, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
-output pin, both in mode ``func``. ``ls_wr_ready`` and ``filt_ready`` have
-the least margin, 12.2 ps and 13.5 ps at SS, so either fails there if it
-arrives more than that after its budget. Every port meets hold in mode
-``func`` at every corner.
-
-In mode ``shift`` hold is open on the 7baa76d run at one endpoint, from
-``core_rst_n`` to the first stage of its synchronizer
-(``u_core_reset.u_sync.first_stage``), by 13.7 ps at FF and 4.2 ps at TT.
-Until it is closed, a change of ``core_rst_n`` while you shift must reach the
-pin at least 13.7 ps after the mean ``core_clk`` edge, where the shift
-constraints allow 0.
+output pin, both in mode ``func``. ``filt_ready`` has the least margin,
+15.7 ps at SS, so it fails there if it arrives more than that after its
+budget. The ``ls_`` figure does not cover ``ls_wr_ready``. Its paths end at
+output-unit registers whose worst paths at SS start inside the block, and
+its own margin at SS is not reported. At TT its path to
+``u_output_unit.filt_data[159]`` is the worst path of the block, with
+130.9 ps.
+Every port meets hold in both modes at every corner. In mode ``shift`` the
+least hold margin at a pin is that of ``core_rst_n`` at the first stage of
+its synchronizer, 8.9 ps at FF.
 
 Resets
 ------
@@ -393,7 +415,7 @@ Power and IR drop
 
 The power was computed by the sign-off command at the typical corner (TT,
 0.7 V) in mode ``func``, with the activity of the testbench's sustained
-workload run (19,817 ns, 1,670.2 nJ) and the extracted parasitics. Glitch
+workload run (19,817 ns, 1,670.3 nJ) and the extracted parasitics. Glitch
 power is left out. Each bank is charged 2.0 mW and each parameter macro
 0.8 mW on top of what its Liberty gives, as the specification requires.
 
@@ -406,29 +428,29 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
      - Run
    * - Total (120 mA at 0.7 V)
      - 84.3
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Clock tree
-     - 13.7
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - 13.8
+     - eco 8, 2f73b53, sign-off power
    * - Flops and latches
      - 22.6
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Combinational cells
      - 17.9
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Eight banks (10.5 from Liberty, 16.0 added)
      - 26.5
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Two parameter macros (1.9 from Liberty, 1.6 added)
      - 3.5
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Leakage, included above
      - 1.5
-     - eco 6, recovery 2, 7baa76d, sign-off power
+     - eco 8, 2f73b53, sign-off power
    * - Leakage at SS, of which 1.29 in the macros and 1.05 in the standard
        cells (6.9% SLVT, 1.2% LVT, 91.9% RVT)
      - 2.34
-     - eco 6, recovery 2, 7baa76d, ``scripts/vt_mix.tcl``
+     - eco 8, 2f73b53, ``scripts/vt_mix.tcl``
 
 The drop is static, with that power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
@@ -446,11 +468,11 @@ top's mesh, measured to the block's M9 pins.
    * - VDD
      - 5.48 mV (0.78%)
      - 15.5 mV (2.22%)
-     - eco 6, recovery 2, 7baa76d, sign-off ir
+     - eco 8, 2f73b53, sign-off ir
    * - VSS
      - 5.30 mV (0.76%)
      - 15.7 mV (2.24%)
-     - eco 6, recovery 2, 7baa76d, sign-off ir
+     - eco 8, 2f73b53, sign-off ir
 
 The worst points of both rails are ``core_clk`` tree buffers beside the two
 parameter macros, ``clkbuf_6_14_0_core_clk_regs`` at (52.1, 155.8) um on VDD
@@ -479,19 +501,20 @@ while ``core_clk`` is low.
      - 2,758
      - ``core_clk``
      - Core flops of one strip of the die each
-     - eco 6, recovery 2, 7baa76d, final netlist
+     - eco 8, 2f73b53, final netlist
    * - 7
      - 2,758
      - ``core_clk``, then ``ring_clk``
      - 1,712 core flops, the lockup latch ``scan_lockup_7``, then 1,046
        ``ring_clk`` flops
-     - eco 6, recovery 2, 7baa76d, final netlist
+     - eco 8, 2f73b53, final netlist
 
 The chains hold all 22,064 flops. The lengths were counted in the final
-netlist by following each chain back from its ``scan_out`` pin through the
-buffers and inverters that repair added, and they match the stitching list
-of the same build. ``scripts/scan_shift.sh`` shifted 2,858 cycles through
-every chain of that netlist with no error.
+netlist of the 2f73b53 run by following each chain back from its
+``scan_out`` pin through the buffers and inverters that repair added, and
+they match the stitching list of the same build. ``scripts/scan_shift.sh``
+has not been run on that netlist. On the netlist of the 7baa76d run it
+shifted 2,858 cycles through every chain with no error.
 
 Physical hand-off
 -----------------

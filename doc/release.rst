@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 of Pupuke-DBF has not been made. It is the frozen RTL (commit
 03ef583) hardened flat on ASAP7 at 1.125 GHz, and it is held back by one
-open item: the clock tree slew at the slow corner, which the project's own
-clock check measures and which fails on 4 tree pins.
+open item: the clock tree slew, which the project's own clock check holds
+to the kit's 60 ps clock-pin limit at every corner, and which is over on 4
+tree pins at SS and 2 at FF.
 
 Candidate
 ---------
@@ -35,9 +36,9 @@ rows were removed in the next commit.
    * - Clock pin slew at TT
      - at most 60 ps
      - 50.0 ps
-   * - Clock tree slew at SS (own check)
+   * - Clock tree slew, own check
      - at most 60 ps
-     - 62.2 ps, 4 pins over (open)
+     - 62.2 ps at SS (4 pins over) and 61.8 ps at FF (2 pins over), open
    * - Data slew at SS
      - at most 320 ps
      - 318.4 ps
@@ -89,7 +90,7 @@ Open items
 
    * - Item
      - Reason
-   * - Clock tree slew at SS
+   * - Clock tree slew at SS and FF
      - The routed repair judges the clock nets that it changes on placement
        estimates, which read them about 10 ps faster than the extraction.
        Two of its nets end at 62.2 ps and 61.7 ps. A second repair round on

@@ -425,6 +425,45 @@ twin the drivers of the few pins still over, then an incremental route)
 would close it; it has not been written. The layer change is not in
 ``main``, since the worst pin got worse on this run and setup lost 1.6 ps.
 
+What would close the slew
+-------------------------
+
+A what-if session on eco 8's final database with its hand-off SPEF at SS
+(``replace_cell`` in timing only, wires unchanged) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``clkload19/A`` (ps)
+     - Worst load of the twin (ps)
+     - Twin input (ps)
+   * - none (eco 8)
+     - 62.2
+     - 61.7
+     - 58.0
+   * - split buffer BUFx16f to BUFx24
+     - 59.9
+     - 61.7
+     - 58.0
+   * - and bank 1's register gate ICGx1 to ICGx2
+     - 59.9
+     - 60.7
+     - 30.9
+   * - and ICGx3 in its place
+     - 59.9
+     - 60.5
+     - 22.9
+
+Upsizing alone leaves no margin. The twin stands at the original buffer's
+place, (77.7, 229.1), east of all its 8 loads, which lie between x = 57 and
+72 um, so the twin shortens no wire: its farthest load is 28 um away and
+reads 60.5 ps even with a 27 ps edge at the twin's output. The twin must
+stand near its own loads, as eco 6 had placed it, with the gate upsized so
+that the longer stub to it stays fast (eco 6's stub reached 83 ps behind an
+ICGx1), and the result must be judged on extracted wires. That is the
+second repair round named under Open.
+
 Why the repairs broke the wires
 -------------------------------
 
@@ -493,8 +532,9 @@ that wrote eco 5's database had extracted it first (see above).
 Open
 ----
 
-* Clock tree slew at SS (the project's own clock check): 4 tree pins over
-  60 ps on eco 8, worst 62.2 ps. The repair judges its changed clock nets on
+* Clock tree slew (the project's own clock check): on eco 8, 4 tree pins
+  over 60 ps at SS (worst 62.2 ps) and 2 at FF (61.8 ps, on the twin's
+  net). The repair judges its changed clock nets on
   placement estimates that read them about 10 ps faster than the
   extraction; a second repair round on the extracted wires has not been
   written.

@@ -25,8 +25,9 @@ routing, parasitics, the RTL and netlist benches, equivalence, crossings,
 IR drop and power. The run still ended `SIGNOFF FAIL`, because two rows of
 the pending list (`slack` and `clocks`) had nothing left failing under them,
 and sign-off fails a stale row. Those rows are removed. The project's own
-clock check fails at the slow corner: 4 clock tree pins are over the SDC's
-60 ps clock-path slew, the worst at 62.2 ps. That item stays open in
+clock check, which holds every clock tree pin to the kit's 60 ps clock-pin
+limit at every corner, fails: 4 tree pins are over at SS (worst 62.2 ps) and
+2 at FF (worst 61.8 ps). That item stays open in
 `signoff/pending`, so release 1.0 has not been made ([release
 notes](doc/release.rst)).
 
@@ -52,7 +53,7 @@ Figures are from eco 8 (flow of commit 2f73b53, sign-off run recorded in
 | Hold at SS and FF | no violation | met in both modes at every corner, worst +5.1 ps at FF (the `shift`-mode reset miss of eco 6 is mended by the routed repair) | sign-off `slack`, [routed repair](runs/routed_repair.rst) | 2f73b53 |
 | Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 39.3 ps at SS, 36.2 ps at TT, 35.4 ps at FF (`core_clk`, 662 port registers); 5.5 ps on `ring_clk` | sign-off `clocks` | 2f73b53 |
 | Clock pin slew at TT | 60 ps | 50.0 ps, 0 of 22,065 pins over | sign-off `clocks` | 2f73b53 |
-| Clock tree slew at every corner (own check) | 60 ps, the SDC's clock-path limit | 4 tree pins over at SS, worst 62.2 ps (open); register and SRAM clock pins at most 52.8 ps at SS | `make clock-check`, flow final report | 2f73b53 |
+| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 4 tree pins over at SS, worst 62.2 ps, and 2 at FF, worst 61.8 ps (open); register and SRAM clock pins at most 52.8 ps at SS | `make clock-check`, flow final report | 2f73b53 |
 | Data slew | Liberty's 320 ps | 0 pins over, worst 318.4 ps at SS | sign-off `electrical` | 2f73b53 |
 | DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 2f73b53 |
 | Static IR drop | 3% per rail | 0.78% VDD, 0.76% VSS, from the M9 pins, at 84.3 mW | sign-off `ir`, `power` | 2f73b53 |
@@ -75,10 +76,10 @@ the hand-off views, runs the whole sign-off command and then the own checks.
 
 Open:
 
-- Clock tree slew at SS (`make clock-check`): 4 tree pins over 60 ps, the
+- Clock tree slew (`make clock-check`): 4 tree pins over 60 ps at SS, the
   worst 62.2 ps at `clkload19/A` on the split net to which the routed repair
   moved two port registers, and 61.7 ps on the twin of bank 1's
-  register-clock buffer. The repair judges the clock nets that it changes
+  register-clock buffer; 2 pins of that twin's net are over at FF (61.8 ps). The repair judges the clock nets that it changes
   on placement estimates, which read them about 10 ps faster than the
   extraction does. A second repair round on the extracted wires has not
   been written ([routed repair record](runs/routed_repair.rst)).
