@@ -512,9 +512,9 @@ while ``core_clk`` is low.
 The chains hold all 22,064 flops. The lengths were counted in the final
 netlist of the 2f73b53 run by following each chain back from its
 ``scan_out`` pin through the buffers and inverters that repair added, and
-they match the stitching list of the same build. ``scripts/scan_shift.sh``
-has not been run on that netlist. On the netlist of the 7baa76d run it
-shifted 2,858 cycles through every chain with no error.
+they match the stitching list of the same build. ``make scan-shift``
+shifted 2,858 cycles through every chain of that netlist with no error
+(eco 8, 2f73b53, inside ``make signoff``).
 
 Physical hand-off
 -----------------

@@ -13,10 +13,12 @@ Candidate
 The candidate is run eco 8: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
 from a clean checkout of commit 2f73b53 on a new machine, which rebuilt
 every stage, wrote the views and ran the whole sign-off command and the own
-checks. Every sign-off check that judges the design passed (26 checks).
-The run ended ``SIGNOFF FAIL`` only because the pending list still held two
-rows, ``slack`` and ``clocks``, under which nothing failed any more. Those
-rows were removed in the next commit.
+checks. Every item of every sign-off check that ran passed. The run ended
+``SIGNOFF FAIL`` (26 checks passed, ``slack`` and ``clocks`` failed) only
+because the pending list still held those two rows, under which nothing
+failed any more. The rows were removed in the next commit. Of the own
+checks, the clock check failed and the floorplan, Vt mix, four-state, scan
+shift and random-start reset runs passed.
 
 .. list-table::
    :header-rows: 1

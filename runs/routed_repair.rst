@@ -355,6 +355,16 @@ clock pin was over 60 ps (worst 52.8 ps). Tree pins still were: 4 over
 renamed split net with the two moved port registers), and 61.7 ps on
 ``eco_clock_twin_net_1``.
 
+The whole sign-off run ended ``SIGNOFF FAIL pupuke_dbf (not signed off): 26
+passed; failed: slack, clocks``. Every item under both passed (setup +6.4 ps
+at SS, hold +5.1 ps at FF in both modes, port skew 39.3 ps at SS), and each
+failed only on its pending row, which had nothing left under it. The own
+checks that ``make signoff`` then ran: ``check`` (54 floorplan checks),
+``vt-mix``, ``four-state`` on both netlists, ``scan-shift`` (8 chains of
+2,758 flops, 2,858 cycles, no error) and ``bench-random`` (24 of 24 runs)
+passed. ``clock-check`` failed in both modes, with 4 tree pins over 60 ps at
+SS and 2 at FF (61.8 ps on the twin's net); ``make signoff`` exited 1.
+
 The layer settings had reached the router, but the changed clock nets were
 still guided below the clock layers: ``eco_clock_net_9`` had 47.9 um of M2
 and 62.7 um of M3 guides in ``5_4_eco_edit.odb``, and 24.8 um of M2 and

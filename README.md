@@ -17,18 +17,21 @@ synthesized with settings that keep every RTL register (141,693 cells). The
 last whole build, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
 clean checkout of commit 2f73b53 on a new machine (run "eco 8" in the [run
 table](runs/index.rst)), built the design to GDS and the hand-off views and
-ran the whole sign-off command. Every sign-off check that judges the design
-passed, 26 in all: setup and hold in `func` and `shift` at SS, TT and FF
+ran the whole sign-off command. Every item of every sign-off check that
+ran passed, among them setup and hold in `func` and `shift` at SS, TT and FF
 (worst setup +6.4 ps at SS, worst hold +5.1 ps at FF), port skew (39.3 ps
 against 44.45 ps), clock pin slew, data slew and capacitance, DRC, LVS,
 routing, parasitics, the RTL and netlist benches, equivalence, crossings,
-IR drop and power. The run still ended `SIGNOFF FAIL`, because two rows of
-the pending list (`slack` and `clocks`) had nothing left failing under them,
-and sign-off fails a stale row. Those rows are removed. The project's own
+IR drop and power. The run still ended `SIGNOFF FAIL` (26 checks passed,
+`slack` and `clocks` failed), because two rows of the pending list had
+nothing left failing under them, and sign-off fails a stale row. Those rows are removed. The project's own
 clock check, which holds every clock tree pin to the kit's 60 ps clock-pin
 limit at every corner, fails: 4 tree pins are over at SS (worst 62.2 ps) and
-2 at FF (worst 61.8 ps). That item stays open in
-`signoff/pending`, so release 1.0 has not been made ([release
+2 at FF (worst 61.8 ps). The other own checks of
+`make signoff` passed (floorplan, Vt mix, four-state, scan shift through the
+8 chains, and the random-start reset runs), and `make signoff` exited 1 on
+the clock check. That item stays open in `signoff/pending`, so release 1.0
+has not been made ([release
 notes](doc/release.rst)).
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
