@@ -233,6 +233,16 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - eco 10
+     - 03ef583 with the new synthesis settings (trial flow, not in main)
+     - eco 9 with each clock twin at the centre of its loads; stopped during recovery
+     - +5.1 (recovery's first setup round)
+     - 0
+     - +5.9 (recovery's first setup round)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

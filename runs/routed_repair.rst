@@ -474,6 +474,20 @@ that the longer stub to it stays fast (eco 6's stub reached 83 ps behind an
 ICGx1), and the result must be judged on extracted wires. That is the
 second repair round named under Open.
 
+Eco 10: the twin at its loads
+-----------------------------
+
+Eco 10 was a trial on top of eco 9: each twin placed at the centre of the
+loads that it takes, with the driver above judged on its placement estimate
+in the next round. The repair put the twin of bank 1's register-clock
+buffer at (63.8, 227.9) and read the gate's output net at 50.0 ps after
+stepping the gate from ICGx1 in RVT to SLVT. Extracted after the route, that
+net read 82.5 ps at ``eco_clock_twin_1/A``, the worst of 4 tree pins over
+60 ps at SS, as eco 6 had found with the same placement. The trial was
+stopped during its recovery. The placement estimate of that short net from
+a weak gate is 30 ps fast, which again points at a second repair round on
+the extracted wires rather than at a better placement of the twin alone.
+
 Why the repairs broke the wires
 -------------------------------
 
