@@ -215,7 +215,7 @@ included.
      - not read
    * - eco 8
      - 03ef583 with the new synthesis settings (flow 2f73b53)
-     - clean rebuild on a new machine: routed repair with the shift-mode hold step and the port register moves, Vt recovery, final report, GDS, views, whole sign-off run (SIGNOFF FAIL on two stale pending rows only)
+     - clean rebuild on a new machine: routed repair with the shift-mode hold step and the port register moves, Vt recovery, final report, GDS, views, whole sign-off run (SIGNOFF FAIL on two stale pending rows only), then the release run on the same results (SIGNOFF PASS, 29 checks)
      - +6.39 (flow's final report); +6.4 at SS (sign-off)
      - 0
      - +5.06 (flow's final report, func); +5.1, met in func and shift at every corner (sign-off)

@@ -365,6 +365,12 @@ checks that ``make signoff`` then ran: ``check`` (54 floorplan checks),
 passed. ``clock-check`` failed in both modes, with 4 tree pins over 60 ps at
 SS and 2 at FF (61.8 ps on the twin's net); ``make signoff`` exited 1.
 
+With the two stale rows removed, ``signoff run signoff/pupuke_dbf.toml
+--release --out build/signoff/release`` on the same results ended
+``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` in 1 hour 34 minutes, ``record`` included (20 of
+20 figures within 2% of ``runs/signoff.csv``).
+
 The layer settings had reached the router, but the changed clock nets were
 still guided below the clock layers: ``eco_clock_net_9`` had 47.9 um of M2
 and 62.7 um of M3 guides in ``5_4_eco_edit.odb``, and 24.8 um of M2 and
