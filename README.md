@@ -12,11 +12,13 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-The sign-off command signs the design off: `signoff run
-signoff/pupuke_dbf.toml --release` on the results of the last whole build
-ended `SIGNOFF PASS pupuke_dbf: 29 passed` (release bars, nothing open on
-the sign-off checks). One of the project's own checks still fails, the clock
-tree slew described below, so the block is handed over with that item open.
+The block is not signed off. The design is signed off only when one `make
+signoff` from a clean checkout gives `SIGNOFF PASS` and every one of the
+project's own checks passes, and the last whole build exited 1 because the
+own clock check found clock tree pins over the kit's 60 ps limit (below).
+The sign-off command itself passed on that build's results: `signoff run
+signoff/pupuke_dbf.toml --release` ended `SIGNOFF PASS pupuke_dbf: 29
+passed`.
 Its RTL is frozen (commit 03ef583) and is
 synthesized with settings that keep every RTL register (141,693 cells). The
 last whole build, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
