@@ -277,15 +277,20 @@ ir-place: $(RESULTS)/3_place.odb
 signoff-checks-listed:
 	@if [ -z "$(strip $(SIGNOFF_CHECKS))" ]; then echo "signoff: no own checks listed in SIGNOFF_CHECKS"; exit 1; fi
 
-# Build to GDS and the views, then run the sign-off command and every own check, and fail where any fails.
+# Build to GDS and the views, then run the sign-off command and every own check side by side, and fail where any fails.
+# The own checks write only under build/checks and the flow's logs and reports, and the sign-off command only under its own folder, so they share no file; the command's output goes to its log and is shown when it ends.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOG := build/signoff_run.log
 signoff: signoff-checks-listed views
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	echo "signoff: sign-off command started (process $$signoff_pid, log $(SIGNOFF_LOG))"; \
 	for target in $(FLOW_CHECKS) $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	wait $$signoff_pid || { echo "signoff: the sign-off command failed"; status=1; }; \
+	cat $(SIGNOFF_LOG); \
 	echo "signoff: exit $$status"; \
 	exit $$status
 
