@@ -28,10 +28,12 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v flow/config.mk flow/pupuke_dbf.sdc co
 GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_connect.tcl
 PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place_connect.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl \
+  flow/clock_wire_rc.tcl flow/port_registers.tcl \
   flow/pupuke_dbf.sdc constraints/func.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl flow/hold_mend.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/extract.tcl flow/shift_hold.tcl flow/eco.tcl flow/eco_route.tcl flow/grt_layers.tcl \
+  flow/eco_clock.tcl flow/clock_drive.tcl flow/port_registers.tcl \
   flow/stage_report.tcl constraints/shift.sdc
 RECOVER_INPUTS := $(RESULTS)/5_4_eco.odb flow/config.mk flow/extract.tcl flow/vt_recover.tcl flow/stage_report.tcl
 FINAL_INPUTS := $(RESULTS)/5_5_recover.odb flow/config.mk flow/final_prepare.tcl flow/final_finish.tcl flow/stage_report.tcl
@@ -88,7 +90,7 @@ $(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS),$(DONT_USE))
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,cts,$(CTS_INPUTS),$(DONT_USE))
+	$(call stamp,cts,$(CTS_INPUTS),$(DONT_USE) $(CTS_SETTINGS))
 
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS),$(DONT_USE) $(GRT_SETTINGS))
@@ -136,8 +138,12 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(RESULTS)/3_place.odb
 
 # clock tree, with setup and hold repair on the built tree
+# Every clock net is held to CTS_CLOCK_SLEW at the slow corner on the clock wire estimate, which leaves room for the spread between that estimate and the extraction (doc/plan.rst, Clock tree).
+# Port registers are hung on a clock net of their own branch within CTS_PORT_REACH_UM where they lie farther than the specification's 44.45 ps (5% of the period) less CTS_PORT_SKEW_MARGIN from the mean register arrival.
+CTS_CLOCK_SLEW := 48
+CTS_SETTINGS := CTS_CLOCK_SLEW=$(CTS_CLOCK_SLEW) CTS_PORT_SKEW=44.45 CTS_PORT_SKEW_MARGIN=3 CTS_PORT_REACH_UM=60
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts do-4_cts $(CTS_SETTINGS)
 	grep "^cts_finish: " $(LOGS)/4_1_cts.log | tail -8
 
 cts: $(RESULTS)/4_cts.odb
@@ -159,7 +165,7 @@ route: $(RESULTS)/5_route.odb
 
 # repair on the extracted routed database, with incremental routing of the nets it breaks; clock tree pins are held to 54 ps at the slow corner, 10% under the 60 ps bar
 # Port registers are held 10 ps inside the specification's 44.45 ps (5% of the period) from the mean clock arrival. Shift-mode hold misses are mended to a 10 ps margin, and each hand-placed hold buffer is counted as 10 ps, under the 12.8 ps that Liberty gives BUFx2 RVT at FF at its smallest slew and load.
-ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_ROUTE_END_ITERATION=16 \
+ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_CLOCK_LIMIT=60 ECO_ROUTE_END_ITERATION=16 \
   ECO_PORT_SKEW=44.45 ECO_PORT_SKEW_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=10 ECO_HOLD_BUFFER_DELAY=10
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_DB=5_route.odb \
@@ -170,6 +176,21 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	grep "^eco" $(LOGS)/5_4_eco.log | tail -20
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route $(ECO_SETTINGS)
 	grep -q "^eco_route: done" $(LOGS)/5_4_eco_route.log
+	rm -f $(RESULTS)/5_4_eco_clock_edit.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract EXTRACT_DB=5_4_eco.odb \
+	  EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock ECO_CLOCK_ROUND=1 \
+	  ECO_CLOCK_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS)
+	grep "^eco_clock: " $(LOGS)/5_4_eco_clock.log
+	if [ -f $(RESULTS)/5_4_eco_clock_edit.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_route ECO_ROUTE_DB=5_4_eco_clock_edit.odb \
+	    $(ECO_SETTINGS) && grep -q "^eco_route: done" $(LOGS)/5_4_eco_clock_route.log && \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract_2 EXTRACT_DB=5_4_eco.odb \
+	    EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef && \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_2 ECO_CLOCK_ROUND=2 \
+	    ECO_CLOCK_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS) && \
+	  grep "^eco_clock: " $(LOGS)/5_4_eco_clock_2.log; \
+	fi
 
 eco: $(RESULTS)/5_4_eco.odb
 

@@ -37,47 +37,16 @@ foreach net [$block getNets] {
 }
 
 # Take out the fillers, which the new cells need room from, and let the global router follow every change from here on, so that only the changed nets get new guides and the detailed router keeps the other wires.
-# Give the incremental route the flow's layers. Without them the guides of the changed clock nets ran on M2 and M3: the split net that took two port registers in eco 7 came back with 116 resistor segments and 5.9 kohm against 58 and 3.8 kohm on its first route, and 66.3 ps of slew at the slow corner.
+# Give the incremental route the flow's layers and adjustments. The incremental route applies only the signal range to the nets it routes, clock nets included, so the changed clock nets are still guided on M2 and M3 (eco 8: 47.9 um of M2 on the split net that took two port registers); the clock check on the extracted wires after routing (flow/eco_clock.tcl) judges them.
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
 global_route -start_incremental
 
 # Clock tree pins over the target slew at the slow corner: give the driver the next drive strength in SLVT, up to three steps, and where the port itself drives the tree, put a buffer at the pin.
 set clock_target $::env(ECO_CLOCK_SLEW)
-set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-proc next_drive {master steps} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master all base flavor]} {
-    return ""
-  }
-  set index [lsearch -exact $steps $base]
-  if {$index < 0} {
-    return ""
-  }
-  if {$flavor ne "SL"} {
-    return "${base}_ASAP7_75t_SL"
-  }
-  if {$index + 1 >= [llength $steps]} {
-    return ""
-  }
-  return "[lindex $steps [expr {$index + 1}]]_ASAP7_75t_SL"
-}
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc clock_net_worst {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
+source $::env(PROJECT_ROOT)/flow/clock_drive.tcl
 proc upsize_clock_drivers {} {
-  global block clock_target buffer_steps gate_steps resized_clock
+  global block clock_target resized_clock
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
     set worst [clock_net_worst $net]
@@ -87,8 +56,7 @@ proc upsize_clock_drivers {} {
     set inst [$driver getInst]
     set from [[$inst getMaster] getName]
     for {set step 0} {$step < 3 && $worst > $clock_target} {incr step} {
-      set master [[$inst getMaster] getName]
-      set target [next_drive $master [expr {[regexp {^ICG} $master] ? $gate_steps : $buffer_steps}]]
+      set target [next_clock_drive [[$inst getMaster] getName]]
       if {$target eq ""} break
       $inst swapMaster [[ord::get_db] findMaster $target]
       set worst [clock_net_worst $net]
@@ -263,43 +231,8 @@ foreach net [$block getNets] {
 }
 
 # Port registers: the specification holds each register behind a port to within 5% of the period of the mean register clock arrival, so that the top can budget its ports from one latency. Follow each data port through logic to its registers, as the sign-off does, and move the clock pin of each one that arrives more than the limit less a margin after the mean at the slow corner to the input net of its buffer, which skips that buffer's delay. In eco 6, the head of scan chain 4 sat on a leaf of 20 loads behind a split buffer, 47.3 ps after the mean.
-proc is_register {inst} {
-  return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
-}
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(core_clk|ring_clk|scan_en|test_mode|core_rst_n|ring_rst_n)$} $name]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set front [list $net]
-  set seen [dict create]
-  for {set depth 0} {[llength $front] && $depth < 40} {incr depth} {
-    set next {}
-    foreach n $front {
-      if {[dict exists $seen [$n getName]]} continue
-      dict set seen [$n getName] 1
-      foreach iterm [$n getITerms] {
-        set inst [$iterm getInst]
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        if {[is_register $inst]} {
-          dict set port_registers [string map {\\ {}} [$inst getName]] [list $name $inst]
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} continue
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [$other_net getSigType] eq "CLOCK"} continue
-          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend next $other_net
-          }
-        }
-      }
-    }
-    set front $next
-  }
-}
+source $::env(PROJECT_ROOT)/flow/port_registers.tcl
+set port_registers [find_port_registers $block]
 set port_limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_PORT_SKEW_MARGIN)}]
 set moved_pins {}
 foreach clock [all_clocks] {

@@ -11,15 +11,17 @@ proc stage_report {stage} {
   foreach pin $sram_pins {
     dict set srams [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[dict exists $srams [get_full_name $pin]]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      if {[dict exists $srams [get_full_name $pin]]} continue
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "%s: %s register clock arrival %.1f to %.1f ps, mean %.1f ps, at the slow corner" \
+      $stage [get_name $clock] [lindex $arrivals 0] [lindex $arrivals end] $mean]
   }
-  set arrivals [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "%s: register clock arrival %.1f to %.1f ps, mean %.1f ps, at the slow corner" \
-    $stage [lindex $arrivals 0] [lindex $arrivals end] $mean]
   set sram_arrivals [lsort -real [dict values $srams]]
   puts [format "%s: SRAM clock arrival %.1f to %.1f ps, at the slow corner" \
     $stage [lindex $sram_arrivals 0] [lindex $sram_arrivals end]]

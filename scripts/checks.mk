@@ -17,16 +17,26 @@ clock-check: $(RESULTS)/6_final.odb $(VIEWS)/stamp
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
-	    CLOCK_SPEF=$(VIEWS)/pupuke_dbf_$$corner.spef \
+	    CLOCK_SPEF=$(VIEWS)/pupuke_dbf_$$corner.spef CLOCK_PIN_FILE=$(REPORTS)/clock_pins_final_$${mode}_$$corner.txt \
 	    openroad -no_splash -exit scripts/clock_check.tcl | tee $(LOGS)/clock_check_$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
-# the same on the built tree, with placement parasitics
+# the same on the built tree, with the tree step's clock wire estimates and held to its target
 clock-check-cts: $(RESULTS)/4_cts.odb
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_TRUNK_LAYER=M5 CLOCK_LEAF_RC=flow/clock_wire_rc.tcl CLOCK_LIMIT=$(CTS_CLOCK_SLEW) CLOCK_PIN_FILE=$(REPORTS)/clock_pins_cts_$${mode}_$$corner.txt \
 	    openroad -no_splash -exit scripts/clock_check.tcl | tee $(LOGS)/clock_check_cts_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# the same on the global route, with its guides' parasitics and the 60 ps limit
+clock-check-grt: $(RESULTS)/5_1_grt.odb
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_TREE_BUILT=1 FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_PARASITICS=global_routing CLOCK_PIN_FILE=$(REPORTS)/clock_pins_grt_$${mode}_$$corner.txt \
+	    openroad -no_splash -exit scripts/clock_check.tcl | tee $(LOGS)/clock_check_grt_$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
 # four-state simulation of the synthesized and the final netlists
@@ -49,4 +59,4 @@ $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	openroad -no_splash -exit $(WORK)/write_final_netlist.tcl
 
 SIGNOFF_CHECKS += vt-mix clock-check four-state scan-shift bench-random
-.PHONY: vt-mix-placed vt-mix vt-mix-database clock-check clock-check-cts four-state scan-shift bench-random
+.PHONY: vt-mix-placed vt-mix vt-mix-database clock-check clock-check-cts clock-check-grt four-state scan-shift bench-random

@@ -43,14 +43,23 @@ if {[regexp -line {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]} $s
   puts "clock_check: scan_en released from its case value of 1 for the tree measurement"
 }
 
-# parasitics
+# parasitics: extracted, from the global route's guides, or estimated from placement with the platform's wire figures or those of a given file (the tree step's clock estimate)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(CLOCK_TRUNK_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_TRUNK_LAYER)
+  puts "clock_check: clock wires estimated on $::env(CLOCK_TRUNK_LAYER)"
+}
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
   puts "clock_check: parasitics from $::env(CLOCK_SPEF)"
-} else {
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+  puts "clock_check: parasitics estimated from the global route"
+} elseif {![info exists ::env(CLOCK_PARASITICS)] || $::env(CLOCK_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
   puts "clock_check: parasitics estimated from placement"
+} else {
+  error "CLOCK_PARASITICS is $::env(CLOCK_PARASITICS), expected placement or global_routing"
 }
 
 # Take the limit from the SDC's clock-path max transition, else the kit's clock-pin limit.
@@ -67,7 +76,21 @@ foreach line [split $sdc_text "\n"] {
   }
   set limit_source "the SDC's clock-path max transition"
 }
+# A stage before the extraction is held to a tighter target of its own, given as CLOCK_LIMIT.
+if {[info exists ::env(CLOCK_LIMIT)]} {
+  if {![string is double -strict $::env(CLOCK_LIMIT)] || $::env(CLOCK_LIMIT) <= 0 || $::env(CLOCK_LIMIT) > $limit_ps} {
+    error "CLOCK_LIMIT is $::env(CLOCK_LIMIT), expected a number of ps above 0 and at most $limit_ps"
+  }
+  set limit_ps $::env(CLOCK_LIMIT)
+  set limit_source "the stage's target"
+}
 puts [format "clock_check: slew limit %.1f ps (%s)" $limit_ps $limit_source]
+
+# Every tree pin's slew and every sink's arrival can be written to a file, to compare one stage with another.
+set pin_file ""
+if {[info exists ::env(CLOCK_PIN_FILE)]} {
+  set pin_file [open $::env(CLOCK_PIN_FILE) w]
+}
 
 # Collect a clock's tree from its port down to the clock pins of registers and macros.
 proc tree_pins {port_name} {
@@ -178,14 +201,51 @@ foreach clock [all_clocks] {
   }
 
   # slew at every pin of the tree
+  # On placement, a net that reaches registers or macros can be judged with the figure of its own layers (CLOCK_LEAF_RC), since the global router routes such nets on the signal layers and the trunks on the clock layers.
+  set slews [dict create]
+  foreach pin_name [concat $stages [lmap sink $sinks {lindex $sink 0}]] {
+    dict set slews $pin_name [get_property [get_pins $pin_name] slew_max]
+  }
+  if {[info exists ::env(CLOCK_LEAF_RC)]} {
+    source $::env(CLOCK_LEAF_RC)
+    estimate_parasitics -placement
+    set leaf_pins 0
+    foreach pin_name [dict keys $slews] {
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] ne "input"} continue
+      set net [get_nets -of_objects $pin]
+      set leaf 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_memory] || [regexp {^(DFF|SDF|DHL|DLL)} [get_property $cell ref_name]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {$leaf} {
+        dict set slews $pin_name [get_property $pin slew_max]
+        incr leaf_pins
+      }
+    }
+    if {[info exists ::env(CLOCK_TRUNK_LAYER)]} {
+      set_wire_rc -clock -layer $::env(CLOCK_TRUNK_LAYER)
+    } else {
+      source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    }
+    estimate_parasitics -placement
+    puts "clock_check: $clock_name $leaf_pins pins on nets that reach registers or macros judged with $::env(CLOCK_LEAF_RC)"
+  }
   set worst 0.0
   set worst_pin ""
   set over {}
   set pins [concat $stages [lmap sink $sinks {lindex $sink 0}]]
   foreach pin_name $pins {
-    set slew [get_property [get_pins $pin_name] slew_max]
+    set slew [dict get $slews $pin_name]
     if {![string is double -strict $slew]} {
       error "no slew at $pin_name"
+    }
+    if {$pin_file ne ""} {
+      puts $pin_file [format "%s %s %.2f %.2f" $clock_name $pin_name $slew [get_property [get_pins $pin_name] arrival_max_rise]]
     }
     if {$slew > $worst} {
       set worst $slew
@@ -210,6 +270,9 @@ foreach clock [all_clocks] {
   }
 }
 
+if {$pin_file ne ""} {
+  close $pin_file
+}
 if {$failed} {
   puts "clock_check: failed"
   exit 1
