@@ -101,10 +101,10 @@ proc tree_pins {port_name} {
   }
   set stages {}
   set sinks {}
-  set nets [list [$port getNet]]
+  set nets [list [list [$port getNet] ungated]]
   set seen [dict create]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net branch
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
@@ -124,7 +124,7 @@ proc tree_pins {port_name} {
         if {[string tolower $terminal] ne "clk"} {
           error "$port_name reaches the data pin $pin_name"
         }
-        lappend sinks [list $pin_name $master_name]
+        lappend sinks [list $pin_name $master_name $branch]
         continue
       }
 
@@ -133,10 +133,11 @@ proc tree_pins {port_name} {
         error "$port_name reaches $pin_name of $master_name, which is no buffer, inverter, clock gate or register"
       }
       lappend stages $pin_name
+      set below [expr {[regexp {^ICG} $master_name] ? [$inst getName] : $branch}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend stages "[$inst getName]/[[$output getMTerm] getName]"
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] $below]
         }
       }
     }
@@ -161,8 +162,9 @@ foreach clock [all_clocks] {
   set arrivals {}
   set macro_arrivals {}
   set latch_pins {}
+  set branches [dict create]
   foreach sink $sinks {
-    lassign $sink pin_name master_name
+    lassign $sink pin_name master_name branch
     set pin [get_pins $pin_name]
     if {[regexp {^(DHL|DLL)} $master_name]} {
       lappend latch_pins $pin_name
@@ -176,6 +178,7 @@ foreach clock [all_clocks] {
       lappend macro_arrivals $arrival
     } else {
       lappend arrivals [list $arrival $pin_name]
+      dict lappend branches $branch $arrival
     }
   }
   if {[llength $arrivals] == 0} {
@@ -192,6 +195,19 @@ foreach clock [all_clocks] {
     [llength $arrivals] [lindex $earliest 0] [lindex $latest 0] [expr {$total / [llength $arrivals]}] \
     [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
   puts "clock_check: $clock_name earliest [lindex $earliest 1], latest [lindex $latest 1]"
+
+  # each gated branch's mean against the ungated registers' mean
+  if {[dict exists $branches ungated] && [dict size $branches] > 1} {
+    set ungated [dict get $branches ungated]
+    set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+    puts [format "clock_check: %s ungated %d flops, mean %.1f ps" $clock_name [llength $ungated] $ungated_mean]
+    dict for {branch values} $branches {
+      if {$branch eq "ungated"} continue
+      set branch_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "clock_check: %s branch %s %d flops, mean %.1f ps, %+.1f ps from the ungated mean" $clock_name $branch \
+        [llength $values] $branch_mean [expr {$branch_mean - $ungated_mean}]]
+    }
+  }
   if {[llength $macro_arrivals] > 0} {
     puts [format "clock_check: %s %d macros, insertion delay %.1f to %.1f ps" $clock_name [llength $macro_arrivals] \
       [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
