@@ -26,11 +26,11 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# the worst slew at a net's loads, over the corners loaded
+# the worst slew at a net's driver and loads, over the corners loaded
 proc clock_net_worst {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
     set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
   }
   return $worst
