@@ -30,7 +30,8 @@ PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place_connect.tc
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl \
   flow/clock_wire_rc.tcl flow/port_registers.tcl \
   flow/pupuke_dbf.sdc constraints/func.sdc
-GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl flow/hold_mend.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_finish.tcl flow/stage_report.tcl flow/hold_mend.tcl \
+  flow/clock_drive.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/extract.tcl flow/shift_hold.tcl flow/eco.tcl flow/eco_route.tcl flow/grt_layers.tcl \
   flow/eco_clock.tcl flow/clock_drive.tcl flow/port_registers.tcl \
@@ -150,7 +151,8 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route, with repair on its parasitics
 # Repair in the hook instead of the stock step, whose hold repair stalled on shift-path endpoints: the worst stayed at -29.2 ps for over 600 iterations while buffers were still added.
-GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_BUFFER_PERCENT=0.4
+# Clock nets are held to 56 ps on the guides, whose clock wire delay read about 10% over the extraction on route 1.
+GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_BUFFER_PERCENT=0.4 GRT_CLOCK_SLEW=56
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt $(GRT_SETTINGS)
 	grep "^grt_finish: " $(LOGS)/5_1_grt.log

@@ -201,7 +201,7 @@ foreach clock [all_clocks] {
 }
 puts "eco: $pin_buffers clock ports buffered"
 
-# Give the register and SRAM clock pins still over the target a buffer halfway between their driver and their centre.
+# Give the clock pins still over the target a buffer halfway between their driver and their centre. Tree pins are taken too: on a trial of the tree built at CTS to 48 ps, the long net from a bank leaf driver at BUFx24 to the split buffer that it feeds read 68.9 ps extracted.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -212,7 +212,6 @@ foreach net [$block getNets] {
   set sum_y 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
     set pin [sta_pin $iterm]
     if {[get_property $pin slew_max] <= $clock_target} continue
     lappend loads $pin

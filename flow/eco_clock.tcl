@@ -81,7 +81,37 @@ foreach entry [clock_nets_over $block $target] {
   puts [format "eco_clock: %s, driver %s from %s to %s, worst load slew %.1f ps on its extracted wire" $name [$inst getName] \
     $from [[$inst getMaster] getName] $worst]
 }
-if {$resized == 0} {
+# A net still over the target at its largest driver is a long wire: give its loads over the target a buffer halfway to them. The resizes above leave the estimator with nets that insert_buffer refuses (EST-0104) until the parasitics are read afresh.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set repeated 0
+foreach entry [clock_nets_over $block $target] {
+  lassign $entry name worst
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {[next_clock_drive [[[$driver getInst] getMaster] getName]] ne ""} continue
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [get_property [sta_pin $iterm] slew_max] <= $target} continue
+    lappend far [sta_pin $iterm]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $far] == 0} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  incr repeated
+  set x [expr {($sum_x / [llength $far] + $driver_x) / 2000.0}]
+  set y [expr {($sum_y / [llength $far] + $driver_y) / 2000.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
+    -buffer_name "eco_clock_repeater_$repeated" -net_name "eco_clock_repeater_net_$repeated"
+  puts [format "eco_clock: %s at %.1f ps, %d loads given a buffer at (%.1f, %.1f)" $name $worst [llength $far] $x $y]
+}
+if {$resized + $repeated == 0} {
   global_route -end_incremental
   if {[llength $over_limit]} {
     error "eco_clock: [llength $over_limit] clock pins over the $limit ps limit, and no driver can grow"
@@ -109,9 +139,10 @@ check_placement -verbose
 set rerouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  lassign [dict get $cells_before $name] master location orient
-  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -120,5 +151,5 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-puts "eco_clock: $resized clock drivers resized, wires taken off $rerouted nets"
+puts "eco_clock: $resized clock drivers resized, $repeated nets given a buffer, wires taken off $rerouted nets"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock_edit.odb
