@@ -350,9 +350,12 @@ seconds. The recovery swapped 23,238 cells towards RVT and put back 9,369,
 after 226 swaps to SLVT for setup, and ended at +6.4 ps setup and +5.1 ps
 hold; the final report read +6.39 ps and +5.06 ps. Its register clock
 arrival at SS, 155.3 to 454.2 ps (mean 383.4 ps), took the registers of both
-clocks together, so its low end and its mean are those of no single clock
-(the ``ring_clk`` registers arrive near 160 ps). The stage report now gives each clock its own figures
-(see the clock tree build record). No register or SRAM clock pin was over
+clocks together, so its low end and its mean are those of no single clock.
+The sign-off timing of the same results, taken midway between the early and
+the late arrival, read ``core_clk`` from 319.7 to 423.9 ps (mean 367.5 ps)
+and ``ring_clk`` from 143.7 to 154.4 ps (mean 149.1 ps) at SS (integration
+notes, Clocks). The stage report now gives each clock its own figures. No
+register or SRAM clock pin was over
 60 ps (worst 52.8 ps). Tree pins still were: 4 over
 60 ps at SS, worst 62.2 ps at ``clkload19/A`` on ``eco_clock_net_9`` (the
 renamed split net with the two moved port registers), and 61.7 ps on
