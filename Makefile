@@ -169,6 +169,18 @@ route: $(RESULTS)/5_route.odb
 # Port registers are held 10 ps inside the specification's 44.45 ps (5% of the period) from the mean clock arrival. Shift-mode hold misses are mended to a 10 ps margin, and each hand-placed hold buffer is counted as 10 ps, under the 12.8 ps that Liberty gives BUFx2 RVT at FF at its smallest slew and load.
 ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_CLOCK_LIMIT=60 ECO_ROUTE_END_ITERATION=16 \
   ECO_PORT_SKEW=44.45 ECO_PORT_SKEW_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=10 ECO_HOLD_BUFFER_DELAY=10
+# Route a repaired database. Where the router stops on pins without an access point (DRT-1231), route again with the wires of those pins' nets taken off too, up to three times.
+define eco_route
+rm -f $(RESULTS)/$(2)_clear.txt; \
+for attempt in 1 2 3; do \
+  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2) ECO_ROUTE_DB=$(1) ECO_ROUTE_CLEAR=$(RESULTS)/$(2)_clear.txt \
+    $(ECO_SETTINGS) && break; \
+  grep -q "DRT-1231" $(LOGS)/$(2).log && [ $$attempt -lt 3 ] || exit 1; \
+  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/$(2).log >> $(RESULTS)/$(2)_clear.txt; \
+  echo "eco_route: attempt $$attempt stopped on pins without access points: $$(tr '\n' ' ' < $(RESULTS)/$(2)_clear.txt)"; \
+done; \
+grep -q "^eco_route: done" $(LOGS)/$(2).log
+endef
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_DB=5_route.odb \
 	  EXTRACT_SPEF=$(RESULTS)/5_4_eco_before.spef
@@ -176,8 +188,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	grep "^shift_hold: " $(LOGS)/5_4_shift_hold.log
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
 	grep "^eco" $(LOGS)/5_4_eco.log | tail -20
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route $(ECO_SETTINGS)
-	grep -q "^eco_route: done" $(LOGS)/5_4_eco_route.log
+	$(call eco_route,5_4_eco_edit.odb,5_4_eco_route)
 	rm -f $(RESULTS)/5_4_eco_clock_edit.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract EXTRACT_DB=5_4_eco.odb \
 	  EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef
@@ -185,8 +196,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	  ECO_CLOCK_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS)
 	grep "^eco_clock: " $(LOGS)/5_4_eco_clock.log
 	if [ -f $(RESULTS)/5_4_eco_clock_edit.odb ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_route ECO_ROUTE_DB=5_4_eco_clock_edit.odb \
-	    $(ECO_SETTINGS) && grep -q "^eco_route: done" $(LOGS)/5_4_eco_clock_route.log && \
+	  $(call eco_route,5_4_eco_clock_edit.odb,5_4_eco_clock_route) && \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract_2 EXTRACT_DB=5_4_eco.odb \
 	    EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef && \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_2 ECO_CLOCK_ROUND=2 \

@@ -20,6 +20,29 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $open nets to route"
 
+# Take the wires off the nets of the pins that an earlier attempt found without an access point (DRT-1231), which can be pins of untouched cells beside a new one, so that the router routes them afresh on their guides.
+if {[info exists ::env(ECO_ROUTE_CLEAR)] && [file readable $::env(ECO_ROUTE_CLEAR)]} {
+  set channel [open $::env(ECO_ROUTE_CLEAR)]
+  set cleared 0
+  foreach pin_name [lsort -unique [split [string trim [read $channel]] "\n"]] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: no net at $pin_name"
+    }
+    if {[[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr cleared
+    }
+  }
+  close $channel
+  puts "eco_route: wires taken off $cleared nets of pins without access points"
+}
+
 # detailed route, then antennas
 set route_args [list -output_drc $::env(REPORTS_DIR)/[string map {_edit {}} [file rootname $route_db]]_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
