@@ -693,48 +693,101 @@ the block, so the testbench cannot check it.
 Clock tree
 ----------
 
-The tree is built to these targets for ``core_clk``, at the slow and the fast
-corner with extracted parasitics:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 48
-
-   * - Figure
-     - Target
-     - Derivation
-   * - Slew at every pin of the tree
-     - 60 ps
-     - The kit's clock-pin limit, which sign-off applies at each sink.
-   * - Each register from the mean arrival
-     - 44.45 ps
-     - 5% of the period, the specification's bar for port registers. Held
-       for every register, it keeps the port registers inside their bar
-       wherever synthesis and placement put them, and bounds the global skew
-       at 88.9 ps.
-   * - Mean of each gated branch from the ungated mean
-     - 10 ps
-     - A quarter of the register bar, so that the spread inside a branch
-       keeps the rest.
-   * - Mean insertion delay
-     - 400 ps at the slow corner
-     - The 5% derates cost about 10 ps of setup for every 100 ps of
-       insertion below the branch points, and the chip's tree must balance
-       the block against this figure. Thirteen RVT levels gave 502 ps.
-
-Route 1 met none of the first three (``runs/clock_tree_balance.rst`` gives
-the figures by branch). The balanced tree meets the fourth and, at the
-slow corner, the third: after the tree its lanes lie 9 ps from the ungated
-mean at the slow corner and 18 ps at the fast one, with a mean insertion of
-397 ps, and its registers span 352 to 449 ps, a few ps outside the second.
-
 Each clock has its own tree, built after placement. The root buffer is a
 BUFx16f, the trunks are BUFx12f and the leaf buffers BUFx8, all SLVT, with
 sink clusters of at most 20 registers within 40 um. SLVT buffers take about a
 quarter off the insertion delay of the thirteen levels that the ungated
-registers need. The tree builder estimates clock wires
-on M5 (the platform's default RC is about 2.7 times higher), and the clock
-nets are routed on M4 to M7.
+registers need. The builder estimates clock wires on M5, where the global
+router puts the trunks (M4 to M7).
+
+These are the tree's targets, with the figures of the last whole build
+(release 1.0, run eco 8, and the tree of trial 3 in the clock tree build record) at the slow corner on extracted parasitics unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 22 36
+
+   * - Figure
+     - Target
+     - Measured
+     - Held by
+   * - Slew at every pin of the tree
+     - 60 ps at SS and FF
+     - release 1.0: 62.2 ps at SS and 61.8 ps at FF (4 and 2 pins over). Trial 3: 51.9 ps at SS and 47.7 ps at FF after the routed repair, none over.
+     - ``make clock-check``, which fails above the limit. The tree step
+       holds 48 ps and global route 56 ps (below).
+   * - Port registers from the mean arrival
+     - 44.45 ps
+     - release 1.0: 39.3 ps at SS. Trial 3: 32.4 ps at SS on the routed repair's reading, with no register moved.
+     - The sign-off ``clocks`` check (the specification's bar, 5% of the
+       period).
+   * - Other registers
+     - no bar
+     - release 1.0: 111.4 ps of skew at SS and 85.1 ps at FF. Trial 3: 92.5 ps at SS and 70.7 ps at FF.
+     - Setup and hold, which are timed on these arrivals in every mode and
+       corner.
+   * - Mean of each gated branch from the ungated mean
+     - no bar
+     - trial 3: -15.6 to +2.8 ps at SS and -22.8 to -3.0 ps at FF.
+     - Reported by ``make clock-check``.
+   * - Mean insertion delay
+     - about 400 ps
+     - release 1.0: 367.5 ps for ``core_clk`` at SS, midway between early and late (sign-off timing). Trial 3: 404.8 ps at SS and 276.7 ps at FF, latest arrival.
+     - Reported by ``make clock-check``.
+
+The first plan held every register within 44.45 ps of the mean (88.9 ps of
+global skew) and each gated branch within 10 ps. Neither is a bar of the
+specification, which asks it of the port registers only, and no build met
+them: release 1.0 read 111.4 ps of skew at SS and 85.1 ps at FF. Setup and
+hold are timed on the arrivals that the tree gives, so a register far from
+the mean costs slack on its own paths and nowhere else, and the figures are
+reported, not held. The port registers keep their bar because the top
+budgets every port from one latency.
+
+Slew targets
+~~~~~~~~~~~~
+
+The tree is judged three times before the extraction, each time on the
+best estimate that the stage has, and each target leaves room for the
+spread between that estimate and the extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - Estimate
+     - Target
+   * - Tree
+     - Trunk nets on M5's figure, nets that reach registers or macros on the
+       clock figure fitted to the extraction (``flow/clock_wire_rc.tcl``),
+       since the router puts those on the signal layers, mostly M2 and M3
+     - 48 ps. On trial 2 of the clock tree build record, the extraction read at
+       most 1.25 times the tree step's slew at the 99th percentile of the
+       pins between 45 and 50 ps, and 48 ps times 1.25 is 60 ps
+   * - Global route
+     - The guides, with the platform's layer figures
+     - 56 ps. The guides read the clock nets about 5% heavy on average, and
+       for the pins over 50 ps on the guides the extraction read at most
+       1.09 times as much
+   * - Routed repair
+     - The extraction
+     - 54 ps for the repair, and the check that follows it fails above
+       60 ps
+
+A few nets fall outside both ratios, because the router takes a longer
+path than the estimate assumes. Where such a net's driver is already at
+BUFx24, only a buffer on the wire helps, so the routed repair and its check
+put one halfway to the loads that are over.
+
+The cluster limits stay at 20 registers within 40 um. On trial 2, 22 of the 22,065 register clock pins read over
+48 ps extracted, and all but 8 under 50 ps. Those 8 hang on one leaf of bank
+7's register clock (up to 61.4 ps), and that was its route: it read 39.8 ps
+at the tree step and 67.4 ps on the guides. Smaller clusters would have added a level to every branch for one
+leaf, so such leaves are caught by their drivers at global route instead.
+
+Tree step
+~~~~~~~~~
 
 The builder would put the ten SRAM clock pins on a tree of their own and
 clock them far from their registers. The flow therefore takes each macro's
@@ -745,28 +798,46 @@ corner. Once the register tree is built, it hangs each gate on the net one
 level above the register leaf buffer nearest to it, so that the gate and its
 buffer stand in for that leaf buffer's delay.
 
+The flow then puts a BUFx12f at each clock pin, because the port's driver
+alone reaches the root buffer over a long wire (the ``core_clk`` port's own
+net read 86.1 ps on release 1.0), and splits each net that the builder left
+over 55 ps on its own estimate with a BUFx12f at the centre of its sinks.
+Every clock net over the 48 ps target then has its driver stepped up in
+SLVT, BUFx24 at most for buffers and ICGx5 for clock gates. A buffer still
+over at BUFx24 gets a twin beside it on the same input net for the farther
+half of its loads, so that no load gains a level, and a net with fewer than
+four loads gets a BUFx12f halfway to the loads that are still over. Each
+round judges trunk nets before leaf nets, and the rounds repeat until no
+net changes.
+
 The lane gates and the bank read-register gates stay on the register tree,
-and the tree below each of them is built with the rest. The builder then
-leaves the lanes about 50 ps early at the slow corner, so the flow moves each
+and the tree below each of them is built with the rest. The builder leaves
+the lanes about 50 ps early at the slow corner, so the flow then moves each
 of these gates onto the trunk net within 60 um whose arrival brings the mean
-of its registers closest to the mean of the ungated registers. A trunk level
-mixes wire and cell delay as a gated branch does, so a branch balanced this
-way at the slow corner stays within about 18 ps at the fast one. The flow
-also puts a BUFx12f at the ring clock pin and splits every clock net with a
-sink over 55 ps by a BUFx12f at the centre of its sinks.
+of its registers closest to the mean of the ungated registers, and repairs
+the slew again.
 
-After the tree the SDC is read again, so that the port budgets count from
-the mean clock arrival at the registers, and only then are setup and hold
-repaired. The flow skips the stock repair after the tree and repairs in its
-own step instead. At global route, hold repair is bounded by a budget of
-0.4% of the instances in buffers, and the misses that it leaves are mended
-with buffers at the failing pins.
+Port registers last: the registers of one leaf that lie more than 41.45 ps
+(the bar less 3 ps) from the mean get a leaf buffer of their own on the
+net of their branch within 60 um from which they arrive closest to the
+mean, or their whole leaf is hung there where they are all its loads. This
+uses the builder's estimate, whose mean insertion delay came within 3 ps of
+the extraction on release 1.0. The slew is repaired once more, the SDC is
+read again so that the port budgets count from the mean clock arrival, and
+only then are setup and hold repaired. The flow skips the stock repair after
+the tree and repairs in its own step instead.
 
-On the routed and extracted database the repair stage puts a BUFx12f at the
-ring clock pin and another halfway to the ring tree's root buffer, since the
-port's BUFx2 driver alone reaches that buffer over about 110 um. It also
-gives every register or SRAM clock pin over 60 ps at the slow corner a
-BUFx12f halfway between its driver and the pins it serves.
+At global route, the clock drivers whose nets the guides leave over 56 ps
+are stepped up before the repair of the data nets, and the incremental route
+that follows legalizes them and routes their nets again. Hold repair there
+is bounded by a budget of 0.4% of the instances in buffers, and the misses
+that it leaves are mended with buffers at the failing pins.
+
+The routed repair still holds every clock net to 54 ps on the extraction
+and keeps its port-register move for a register over the bar. After its
+route, the repaired database is extracted again and every clock pin is
+checked on those wires: drivers over 54 ps are stepped up once more and
+routed, and the stage fails if a pin is then over 60 ps.
 
 Resets
 ------

@@ -243,6 +243,36 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - tree 1
+     - 03ef583 with the new synthesis settings (trial flow, not in main)
+     - tree step with the builder and every estimate on the fitted clock figure; stopped during its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - tree 2
+     - 03ef583 with the new synthesis settings (trial flow, commit 77c05ce)
+     - tree held to 48 ps on each net's own layer figure, port registers given their own leaves; detailed route, extraction; no routed repair
+     - -11.5 (global route)
+     - -0.050 (global route)
+     - +13.3 (global route)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - tree 3
+     - 03ef583 with the new synthesis settings (flow 9e2f94b)
+     - tree 2 with driver outputs judged and clock drivers resized to 56 ps on the guides; detailed route, routed repair with its check on the extraction; recovery, final report and views not finished in the session
+     - +4.4 (routed repair, on its estimates)
+     - 0
+     - +7.3 (routed repair, on its estimates)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------
@@ -263,3 +293,4 @@ Records
 * `Synthesis that keeps the RTL's registers <rtl_check.rst>`_
 * `Clock tree balanced on the trunk <clock_tree_balance.rst>`_
 * `Repair on the routed database <routed_repair.rst>`_
+* `Clock tree built to its slew limit <clock_tree_build.rst>`_

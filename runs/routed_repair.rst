@@ -407,7 +407,7 @@ changed clock net was guided on M4 and above beyond pin access:
 on each of M1 to M3.
 
 Eco 9: clock layers in the repair, and the slew that remains
------------------------------------------------------------
+------------------------------------------------------------
 
 Eco 9 ran that trial from the repair stage on, with eco 8's stages up to
 the route linked in unchanged. Its repair made

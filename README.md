@@ -41,6 +41,14 @@ limit at every corner, fails: 4 tree pins are over at SS (worst 62.2 ps) and
 the clock check. That item stays open in `signoff/pending` ([release
 notes](doc/release.rst)).
 
+The flow now builds the clock tree to that limit at the tree step and at
+global route, and checks what the routed repair does to clock nets on the
+extraction ([clock tree build record](runs/clock_tree_build.rst)). Its first
+build on this machine (trial 3, commit 9e2f94b) had no clock pin over 60 ps after its routed repair, on the extraction
+(worst 51.9 ps at SS and 47.7 ps at FF, against 62.2 ps and 61.8 ps), and
+92.5 ps of skew at SS against 111.4 ps. A whole
+`make signoff` of that flow, which is release 1.1, has not run yet.
+
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
@@ -86,20 +94,16 @@ the hand-off views, runs the whole sign-off command and then the own checks.
 
 Open:
 
-- Clock tree slew (`make clock-check`): 4 tree pins over 60 ps at SS, the
-  worst 62.2 ps at `clkload19/A` on the split net to which the routed repair
-  moved two port registers, and 61.7 ps on the twin of bank 1's
-  register-clock buffer; 2 pins of that twin's net are over at FF (61.8 ps). The repair judges the clock nets that it changes
-  on placement estimates, which read them about 10 ps faster than the
-  extraction does. A second repair round on the extracted wires has not
-  been written ([routed repair record](runs/routed_repair.rst)).
-- The incremental global route of the routed repair routes the changed
-  clock nets in the signal layer range (M2 and M3), not on the clock layers.
-  A trial that routed them on M4 to M7 (eco 9) left the worst tree pin at
-  68.9 ps, so the change is not in the flow.
-- Release 1.0 is signed off by the sign-off command with the clock tree
-  slew item above open; a release with every own check passing needs the
-  second repair round and a new whole run.
+- Clock tree slew (`make clock-check`): release 1.0 has 4 tree pins over
+  60 ps at SS (worst 62.2 ps) and 2 at FF, on nets that its routed repair
+  made. The flow that should close it (trial 3 of the [clock tree build
+  record](runs/clock_tree_build.rst)) has not yet been through a whole
+  `make signoff` and the release run.
+- The incremental global route of the routed repair routes the clock nets
+  that it changes in the signal layer range (M2 and M3), not on the clock
+  layers. On trial 3 this took one trunk net that the repair had resized
+  from 52.5 ps to 60.7 ps, which the check on the extraction after the
+  repair then mended.
 - Mutant survivors: bank 0's chip enable stuck at 1 at the macro pin, the
   Cb row compare of the input writer's picture-end hold, and the output
   unit's staged bank choice. The first changes nothing at the ports in any
