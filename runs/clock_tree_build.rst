@@ -185,7 +185,9 @@ stages before it were not run again.
      - +6.3 ps and +5.8 ps
      - +4.4 ps and +7.3 ps
 
-@@FINAL@@
+The Vt recovery, the final report and the views of trial 3 were started
+after this check and had not ended when this record was written, so the
+own checks of ``make signoff`` did not run on it.
 
 Not done
 --------
