@@ -56,6 +56,8 @@ the tree step to the extraction (deviation 5.1 ps, -14.7 to +18.9 ps) for
 Trials
 ------
 
+Trials 1 to 3 are runs tree 11 to tree 13 in the run table.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 45 45
@@ -185,9 +187,17 @@ stages before it were not run again.
      - +6.3 ps and +5.8 ps
      - +4.4 ps and +7.3 ps
 
-The Vt recovery, the final report and the views of trial 3 were started
-after this check and had not ended when this record was written, so the
-own checks of ``make signoff`` did not run on it.
+``make views`` then ran the Vt recovery, the final report, the GDS and the
+views. The recovery left the 1,632 clock cells as they were and ended at
++7.5 ps setup and +1.7 ps hold, and the flow's final report read +7.47 ps
+setup at SS and +1.74 ps hold at FF (release 1.0: +6.39 ps and +5.06 ps).
+Setup gained 1.1 ps and hold lost 3.3 ps. The endpoint behind the hold
+figure was not read, so its cause is not known; the sign-off command was
+not run on trial 3. ``make clock-check`` on the final database with the hand-off SPEF passed
+in all four sessions (``func`` and ``shift``, SS and FF), with the same
+figures as the table above: worst tree pin 51.9 ps at SS and 47.7 ps at FF,
+``core_clk`` skew 92.5 ps and 70.7 ps. The other own checks were not run
+on trial 3.
 
 Not done
 --------
@@ -199,5 +209,4 @@ the flow from a clean checkout. Setup on the repair's estimates came out
 recovery keeps is not known. Release 1.1 is the next whole build of this
 flow: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
 checkout, then ``signoff run signoff/pupuke_dbf.toml --release`` on its
-results. The shift-mode clock check and the TT corner were not run on
-trial 3.
+results. The TT corner was not read by the clock check on trial 3.

@@ -243,7 +243,7 @@ included.
      - 0 (router)
      - not read
      - not read
-   * - tree 1
+   * - tree 11
      - 03ef583 with the new synthesis settings (trial flow, not in main)
      - tree step with the builder and every estimate on the fitted clock figure; stopped during its repair
      - not read
@@ -253,7 +253,7 @@ included.
      - not routed
      - not read
      - not read
-   * - tree 2
+   * - tree 12
      - 03ef583 with the new synthesis settings (trial flow, commit 77c05ce)
      - tree held to 48 ps on each net's own layer figure, port registers given their own leaves; detailed route, extraction; no routed repair
      - -11.5 (global route)
@@ -263,12 +263,12 @@ included.
      - 0 (router)
      - not read
      - not read
-   * - tree 3
+   * - tree 13
      - 03ef583 with the new synthesis settings (flow 9e2f94b)
-     - tree 2 with driver outputs judged and clock drivers resized to 56 ps on the guides; detailed route, routed repair with its check on the extraction; recovery, final report and views not finished in the session
-     - +4.4 (routed repair, on its estimates)
+     - tree 12 with driver outputs judged and clock drivers resized to 56 ps on the guides; detailed route, routed repair with its check on the extraction, recovery, final report, GDS, views and the own clock check; no sign-off run
+     - +7.47 (flow's final report)
      - 0
-     - +7.3 (routed repair, on its estimates)
+     - +1.74 (flow's final report)
      - 0
      - 0 (router)
      - not read

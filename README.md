@@ -44,9 +44,11 @@ notes](doc/release.rst)).
 The flow now builds the clock tree to that limit at the tree step and at
 global route, and checks what the routed repair does to clock nets on the
 extraction ([clock tree build record](runs/clock_tree_build.rst)). Its first
-build on this machine (trial 3, commit 9e2f94b) had no clock pin over 60 ps after its routed repair, on the extraction
-(worst 51.9 ps at SS and 47.7 ps at FF, against 62.2 ps and 61.8 ps), and
-92.5 ps of skew at SS against 111.4 ps. A whole
+build on this machine (trial 3, run tree 13, flow of commit 9e2f94b) passed `make clock-check` in both modes at SS and FF on its final database
+(worst tree pin 51.9 ps at SS and 47.7 ps at FF, against 62.2 ps and
+61.8 ps; 92.5 ps of skew at SS against 111.4 ps), with the routed repair
+making no twin and moving no port register. Its flow's final report read
++7.47 ps setup and +1.74 ps hold (release 1.0: +6.39 ps and +5.06 ps). A whole
 `make signoff` of that flow, which is release 1.1, has not run yet.
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
