@@ -220,9 +220,22 @@
 `LOW_LATCH(DLLx1, R)
 `LOW_LATCH(DLLx1, L)
 `LOW_LATCH(DLLx1, SL)
+// every clock gate size that the tree step may choose (flow/clock_drive.tcl, gate_steps)
 `CLOCK_GATE(ICGx1, R)
 `CLOCK_GATE(ICGx1, L)
 `CLOCK_GATE(ICGx1, SL)
+`CLOCK_GATE(ICGx2, R)
+`CLOCK_GATE(ICGx2, L)
+`CLOCK_GATE(ICGx2, SL)
+`CLOCK_GATE(ICGx3, R)
+`CLOCK_GATE(ICGx3, L)
+`CLOCK_GATE(ICGx3, SL)
+`CLOCK_GATE(ICGx4, R)
+`CLOCK_GATE(ICGx4, L)
+`CLOCK_GATE(ICGx4, SL)
+`CLOCK_GATE(ICGx5, R)
+`CLOCK_GATE(ICGx5, L)
+`CLOCK_GATE(ICGx5, SL)
 
 // physical cells
 module TAPCELL_ASAP7_75t_R (); endmodule
