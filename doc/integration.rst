@@ -24,6 +24,13 @@ did not measure again keep the name of the earlier run "eco 6, recovery 2"
 (commit 7baa76d). Figures that rest on the SRAM models are estimates,
 because the kit's SRAM views are typical only.
 
+The clock figures under Clocks come from release 1.1 (run "release 1.1",
+built from commit da7c28f, flow of commit 9e2f94b), whose release run ended
+``SIGNOFF PASS`` with 29 checks passed and whose own clock check passed. It
+has the same RTL, outline, pins and constraints as eco 8; the other
+sections keep eco 8's figures, which release 1.1 moves only slightly (its
+release record lists each change).
+
 Outline and pins
 ----------------
 
@@ -137,91 +144,80 @@ latch.
    * - ``core_clk``
      - SS
      - 21,019
-     - 319.7
-     - 367.5
-     - 423.9
-     - eco 8, 2f73b53, sign-off timing
+     - 346.2
+     - 377.2
+     - 431.9
+     - release 1.1, da7c28f, sign-off timing
    * - ``core_clk``
      - TT
      - 21,019
-     - 253.9
-     - 290.9
-     - 340.9
-     - eco 8, 2f73b53, sign-off timing
+     - 273.7
+     - 298.7
+     - 343.3
+     - release 1.1, da7c28f, sign-off timing
    * - ``core_clk``
      - FF
      - 21,019
-     - 219.7
-     - 251.6
-     - 299.1
-     - eco 8, 2f73b53, sign-off timing
+     - 234.3
+     - 258.5
+     - 300.9
+     - release 1.1, da7c28f, sign-off timing
    * - ``ring_clk``
      - SS
      - 1,046
-     - 143.7
-     - 149.1
-     - 154.4
-     - eco 8, 2f73b53, sign-off timing
+     - 150.9
+     - 156.4
+     - 161.3
+     - release 1.1, da7c28f, sign-off timing
    * - ``ring_clk``
      - TT
      - 1,046
-     - 113.4
-     - 118.9
-     - 123.5
-     - eco 8, 2f73b53, sign-off timing
+     - 117.5
+     - 123.0
+     - 127.9
+     - release 1.1, da7c28f, sign-off timing
    * - ``ring_clk``
      - FF
      - 1,046
-     - 97.7
-     - 103.1
-     - 108.2
-     - eco 8, 2f73b53, sign-off timing
+     - 100.1
+     - 105.6
+     - 110.8
+     - release 1.1, da7c28f, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
-corner (367.5 ps at SS and 251.6 ps at FF on ``core_clk``), so that a
-neighbour's register and this block's registers see the same edge. The
-specification's target puts the block's port registers within 5% of the
-period (44.45 ps) of the mean, and every port register meets it on the
-2f73b53 run. The farthest of the 662 ``core_clk`` port registers in mode
-``func`` (``u_output_unit.filt_data[140]``) is 39.3 ps after the mean at SS,
-36.2 ps at TT and 35.4 ps at FF, and the 853 ``ring_clk`` port registers are
-all within 5.5 ps of their mean at every corner.
+corner (377.2 ps at SS and 258.5 ps at FF on ``core_clk``; release 1.0 had
+367.5 ps and 251.6 ps), so that a neighbour's register and this block's
+registers see the same edge. The specification's target puts the block's
+port registers within 5% of the period (44.45 ps) of the mean, and every
+port register meets it on release 1.1. The farthest of the 662
+``core_clk`` port registers in mode ``func``
+(``u_output_unit.filt_data[64]``) is 30.6 ps after the mean at SS, 27.4 ps
+at TT and 26.5 ps at FF, and the 853 ``ring_clk`` port registers are all
+within 5.5 ps of their mean at every corner.
 
-The slew at the register clock pins is at most 50.0 ps at TT on the 2f73b53
-run, against the kit's 60 ps. The block's own clock check
+The slew at the register clock pins is at most 47.1 ps at TT on release
+1.1, against the kit's 60 ps. The block's own clock check
 (``scripts/clock_check.tcl``) reads every pin of both trees with the
-hand-off SPEF in both modes. On the 2f73b53 run the two modes give the same
-figures, and the ``ring_clk`` tree reaches 55.6 ps at SS and 54.6 ps at FF.
-
-The clock slew is open on the 2f73b53 run. In both modes the own clock
-check fails on 4 pins of the ``core_clk`` tree at SS and on 2 at FF, against
-the kit's 60 ps. Three of them are buffer inputs on bank 1's register clock.
+hand-off SPEF in both modes, and on release 1.1 it passes: no pin of either
+tree is over 60 ps at SS or FF. The two modes give the same figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 28
+   :widths: 40 20 20 20
 
-   * - Pin of the ``core_clk`` tree
-     - SS (ps)
-     - FF (ps)
+   * - Tree, own clock check
+     - Worst pin at SS (ps)
+     - Worst pin at FF (ps)
      - Run
-   * - ``clkload19/A``
-     - 62.2
-     - under 60
-     - eco 8, 2f73b53, own clock check
-   * - ``clkbuf_4_5_0_g_bank[1].u_bank.register_clk/A``
-     - 61.7
-     - 61.8
-     - eco 8, 2f73b53, own clock check
-   * - ``clkbuf_4_4_0_g_bank[1].u_bank.register_clk/A``
-     - 61.6
-     - 61.7
-     - eco 8, 2f73b53, own clock check
-   * - ``clkbuf_4_6_0_g_bank[1].u_bank.register_clk/A``
-     - 60.2
-     - under 60
-     - eco 8, 2f73b53, own clock check
+   * - ``core_clk`` (24,149 pins)
+     - 51.9
+     - 47.7
+     - release 1.1, da7c28f
+   * - ``ring_clk`` (1,172 pins)
+     - 34.7
+     - 30.3
+     - release 1.1, da7c28f
 
 Port budgets
 ------------

@@ -701,7 +701,7 @@ registers need. The builder estimates clock wires on M5, where the global
 router puts the trunks (M4 to M7).
 
 These are the tree's targets, with the figures of the last whole build
-(release 1.0, run eco 8, and the tree of trial 3 in the clock tree build record) at the slow corner on extracted parasitics unless a corner is named.
+(release 1.0, run eco 8, and release 1.1, whose build repeated trial 3 of the clock tree build record) at the slow corner on extracted parasitics unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -713,26 +713,26 @@ These are the tree's targets, with the figures of the last whole build
      - Held by
    * - Slew at every pin of the tree
      - 60 ps at SS and FF
-     - release 1.0: 62.2 ps at SS and 61.8 ps at FF (4 and 2 pins over). Trial 3: 51.9 ps at SS and 47.7 ps at FF after the routed repair, none over.
+     - release 1.0: 62.2 ps at SS and 61.8 ps at FF (4 and 2 pins over). Release 1.1: 51.9 ps at SS and 47.7 ps at FF, none over.
      - ``make clock-check``, which fails above the limit. The tree step
        holds 48 ps and global route 56 ps (below).
    * - Port registers from the mean arrival
      - 44.45 ps
-     - release 1.0: 39.3 ps at SS. Trial 3: 32.4 ps at SS on the routed repair's reading, with no register moved.
+     - release 1.0: 39.3 ps at SS. Release 1.1: 30.6 ps at SS (sign-off), with no register moved.
      - The sign-off ``clocks`` check (the specification's bar, 5% of the
        period).
    * - Other registers
      - no bar
-     - release 1.0: 111.4 ps of skew at SS and 85.1 ps at FF. Trial 3: 92.5 ps at SS and 70.7 ps at FF.
+     - release 1.0: 111.4 ps of skew at SS and 85.1 ps at FF. Release 1.1: 92.5 ps at SS and 70.7 ps at FF.
      - Setup and hold, which are timed on these arrivals in every mode and
        corner.
    * - Mean of each gated branch from the ungated mean
      - no bar
-     - trial 3: -15.6 to +2.8 ps at SS and -22.8 to -3.0 ps at FF.
+     - release 1.1: -15.6 to +2.8 ps at SS and -22.8 to -3.0 ps at FF.
      - Reported by ``make clock-check``.
    * - Mean insertion delay
      - about 400 ps
-     - release 1.0: 367.5 ps for ``core_clk`` at SS, midway between early and late (sign-off timing). Trial 3: 404.8 ps at SS and 276.7 ps at FF, latest arrival.
+     - release 1.0: 367.5 ps for ``core_clk`` at SS, midway between early and late (sign-off timing). Release 1.1: 377.2 ps at SS and 258.5 ps at FF on the same reading, and 404.8 ps and 276.7 ps on the clock check's latest arrival.
      - Reported by ``make clock-check``.
 
 The first plan held every register within 44.45 ps of the mean (88.9 ps of

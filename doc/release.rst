@@ -1,3 +1,114 @@
+Release 1.1
+===========
+
+Release 1.1 of Pupuke-DBF is the frozen RTL (commit 03ef583) hardened flat
+on ASAP7 at 1.125 GHz, built from commit da7c28f (flow of commit 9e2f94b)
+in run "release 1.1". It changes no RTL and no limit. Its one change from
+release 1.0 is the clock tree: the tree step and global route build it to
+the kit's 60 ps clock-pin limit, and the routed repair's clock edits are
+checked on the extraction, so that no clock tree pin is over the limit at
+any corner.
+
+``signoff run signoff/pupuke_dbf.toml --release`` on its results ended
+``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` (84 minutes), and every own check passed on the
+same results, the clock check among them: no clock tree pin is over 60 ps
+at SS or FF (worst 51.9 ps and 47.7 ps). The recorded ``make signoff`` on the same
+results exited 0 with ``SIGNOFF PASS`` and every own check passing; it ran
+on the build of a clean clone and rebuilt nothing (see Build). One
+uninterrupted ``make signoff`` from a clean checkout of the current commit
+has not been run.
+
+Build
+-----
+
+``make signoff NUM_CORES=8`` from a clean clone of commit da7c28f built
+every stage, from synthesis to the views, in 3 h 52 min. The first ``make``
+asked the sign-off command to record and apply the release bars in one run,
+which it refuses, and two own checks stopped on a missing clock gate model
+(mended in commit 9d2b973). The sign-off command then ran twice on the same
+results, side by side: the release run, and ``make signoff
+"SIGNOFF_ARGS=--record -j 7"`` at commit 9d2b973, which rebuilt nothing and
+ran the recorded sign-off run beside every own check. The release 1.1
+record (`release 1.1 <../runs/release_1_1.rst>`_) gives the commands, the
+stage times and a before-and-after table against release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.0 (eco 8)
+     - Release 1.1
+   * - Worst setup slack, both modes, SS to FF
+     - 0 or more
+     - +6.4 ps (``func``, SS)
+     - +7.5 ps (``func``, SS)
+   * - Worst hold slack, both modes, SS to FF
+     - 0 or more
+     - +5.1 ps (FF)
+     - +1.7 ps (FF)
+   * - Port registers from the mean clock arrival
+     - at most 44.45 ps
+     - 39.3 ps (SS)
+     - 30.6 ps (SS)
+   * - Clock pin slew at TT
+     - at most 60 ps
+     - 50.0 ps
+     - 47.1 ps
+   * - Clock tree slew at SS and FF, own check
+     - at most 60 ps
+     - 62.2 ps at SS (4 pins over), 61.8 ps at FF (2 over)
+     - 51.9 ps at SS, 47.7 ps at FF, none over
+   * - Data slew at SS
+     - at most 320 ps
+     - 318.4 ps
+     - 319.5 ps
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.78% VDD, 0.76% VSS
+     - 0.80% VDD, 0.78% VSS
+   * - Power on the workload
+     - no limit given
+     - 84.3 mW
+     - 84.2 mW
+   * - Vt mix after recovery
+     - SLVT at most 35%, RVT at least 35%
+     - 6.9% SLVT, 91.9% RVT
+     - 7.0% SLVT, 91.8% RVT
+   * - Placed standard cells
+     - planned about 165,000
+     - 166,300
+     - 164,047
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+
+The views are those of release 1.0's list below, written by ``make views``
+from release 1.1's final database into ``build/views``.
+
+Open items of release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Hold margin of 1.7 ps at FF
+     - The worst hold path's capture clock passes the buffer that the
+       check on the extraction puts on a clock net after the routed
+       repair's hold repair, and hold is not timed again after that check.
+       Hold passes; the margin is 3.4 ps under release 1.0's.
+   * - Data slew 0.5 ps under the limit at SS
+     - 319.5 ps against 320 ps, 1.1 ps more than release 1.0. Not traced.
+   * - Changed clock nets routed below the clock layers
+     - As in release 1.0. On this build it took one trunk net to 60.7 ps,
+       which the check on the extraction mended.
+   * - Three mutant survivors
+     - Unchanged from release 1.0 (see the design review's survivor table).
+
 Release 1.0
 ===========
 

@@ -210,3 +210,9 @@ recovery keeps is not known. Release 1.1 is the next whole build of this
 flow: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean
 checkout, then ``signoff run signoff/pupuke_dbf.toml --release`` on its
 results. The TT corner was not read by the clock check on trial 3.
+
+Release 1.1, the first whole build of this flow from a clean clone (commit
+da7c28f), repeated trial 3 step for step, with the same clock check figures
+and, read by the sign-off command, setup +7.5 ps and hold +1.7 ps. Its
+record, `release 1.1 <release_1_1.rst>`_, traces the hold figure to its
+endpoint.

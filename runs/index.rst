@@ -273,6 +273,16 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - release 1.1
+     - 03ef583 with the new synthesis settings (flow 9e2f94b, built from da7c28f)
+     - clean build of trial 3's flow to GDS and views; own checks; the release run and the recorded sign-off run on the same results (see its record)
+     - +7.47 (flow's final report); +7.5 at SS (sign-off)
+     - 0
+     - +1.74 (flow's final report); +1.7, met in func and shift at every corner (sign-off)
+     - 0
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 164,047 standard cells
+     - 21,863 cells (sign-off)
 
 Records
 -------
@@ -294,3 +304,4 @@ Records
 * `Clock tree balanced on the trunk <clock_tree_balance.rst>`_
 * `Repair on the routed database <routed_repair.rst>`_
 * `Clock tree built to its slew limit <clock_tree_build.rst>`_
+* `Release 1.1: the clock tree within its slew limit <release_1_1.rst>`_

@@ -1,13 +1,15 @@
 Layout pictures
 ===============
 
-The unit and clock pictures here are drawn from the final database of eco 6,
-the routed repair and Vt recovery of route 2 (``base/6_final.odb``, flow of
-commit 26a1df8, RTL of 03ef583 with the synthesis that keeps every register,
-frozen outline), and are committed with their generator. The figures in the
-tables below were read on route 1 and have not been read again; eco 6's
-arrivals at the slow corner are printed on ``clock_arrival.png`` (ungated
-flops 380.9 to 451.8 ps, median 402.3 ps). ``placed.png`` and
+The clock pictures here (``clock_tree.png`` and ``clock_arrival.png``) are
+drawn from the final database of release 1.1 (``base/6_final.odb``, built
+from commit da7c28f, flow of commit 9e2f94b, RTL of 03ef583; drawn at
+commit 9d2b973, whose change does not touch the build), and the unit
+picture (``units.png``) from the final database of eco 6, the routed repair
+and Vt recovery of route 2 (flow of commit 26a1df8). All are committed with
+their generator. The clock tables below are read off release 1.1's
+pictures; the unit figures were read on route 1 and have not been read
+again. ``placed.png`` and
 ``routed.png`` come from ``make image`` and ``make image-routed``. The unit
 and clock pictures come from two scripts: ``scripts/layout_tables.tcl`` reads
 the database in OpenROAD and writes the cells, the data nets, the clock nets
@@ -113,31 +115,31 @@ bank register (B) gates are labelled.
      - Nets
      - Sinks
    * - Trunk to the lane and bank register gates
-     - 25
+     - 34
      - 0
    * - Ungated registers
-     - 609
-     - 10,092
+     - 615
+     - 10,155
    * - Lane gates 0 to 3
-     - 141, 151, 146, 151
-     - 2,343, 2,308, 2,343, 2,308
+     - 143, 158, 148, 156
+     - 2,392, 2,400, 2,392, 2,400
    * - Bank register gates
-     - 200
+     - 188
      - 1,280
    * - SRAM gates (banks and parameter macros)
      - 20
      - 10
    * - ``ring_clk``
-     - 61
-     - 1,083
+     - 62
+     - 1,046
 
-``core_clk`` enters mid-south and the trunk runs north into the centre band,
-where the four lane gates and the register gates of banks 0, 1 and 3 stand
-at mid-height. The other five bank register gates stand at the south
-channel. The ungated tree covers the west half and both bank rows. The SRAM
-gates sit at the die edge in the gap between the two banks of each pair and
-beside the parameter macros, hung on the ungated tree by
-``flow/cts_finish.tcl``.
+``core_clk`` enters mid-south, and its pin buffer and trunk run north into
+the centre band, where the four lane gates stand. Bank 0's register gate
+stands west of the lanes beside the parameter macros, bank 1's in the
+north-west just south of bank 1, and the other six at the south channel. The
+ungated tree covers the west half and both bank rows. The SRAM gates sit at
+the die edge in the gap between the two banks of each pair and beside the
+parameter macros, hung on the ungated tree by ``flow/cts_finish.tcl``.
 ``ring_clk`` reaches only the ring node in the south-west.
 
 Clock arrival
@@ -151,8 +153,8 @@ in 20 ps steps, at the slow corner on the extracted parasitics of the
 hand-off SPEF, as the late rise arrival with the 5% derate of
 ``constraints/func.sdc``. Latches, SRAM clock pins and ``ring_clk`` are left
 out. The figures agree with the routed clock check
-(``make clock-check``, func mode, slow corner), which reports 20,673 flops
-from 400.5 to 576.7 ps.
+(``make clock-check``, func mode, slow corner), which reports 21,018 flops
+from 371.5 to 463.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -163,29 +165,28 @@ from 400.5 to 576.7 ps.
      - Median (ps)
      - Latest (ps)
    * - All ``core_clk`` flops
-     - 20,673
-     - 400.5
-     - 490.9
-     - 576.7
+     - 21,018
+     - 371.5
+     - 404.0
+     - 463.9
    * - Behind the lane gates
-     - 9,302
-     - 400.5
-     - 460.2
-     - 529.7
+     - 9,584
+     - 371.5
+     - 401.1
+     - 426.7
    * - Behind the bank register gates
      - 1,280
-     - 447.0
-     - 485.6
-     - 529.2
+     - 383.3
+     - 399.8
+     - 463.9
    * - Ungated
-     - 10,091
-     - 483.3
-     - 498.4
-     - 576.7
+     - 10,154
+     - 388.4
+     - 407.4
+     - 458.8
 
-The spread is 176.2 ps, and 98% of the flops lie between 426.9 and
-542.8 ps. The lane registers arrive about 40 ps earlier than the ungated
-ones at the median, the earliest being in lanes 2 and 1. The latest flops are
-ungated registers in two spots: between banks 0 and 1 in the north-west
-(the input writer's pair registers) and at the south channel below the read
-rotation. The fast corner and the shift mode were not drawn.
+The spread is 92.4 ps. The lane registers arrive about 6 ps earlier than
+the ungated ones at the median. The latest flops (420 ps and more, 1,252 of
+them) lie in two spots: the north channel between banks 1 and 2 (the
+write rotation) and the south channel between banks 5 and 6 below the read
+rotation, with a few along the west edge above bank 4. The fast corner and the shift mode were not drawn.

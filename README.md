@@ -12,72 +12,65 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-The block is not signed off. The design is signed off only when one `make
-signoff` from a clean checkout gives `SIGNOFF PASS` and every one of the
-project's own checks passes, and the last whole build exited 1 because the
-own clock check found clock tree pins over the kit's 60 ps limit (below).
-The sign-off command itself passed on that build's results: `signoff run
-signoff/pupuke_dbf.toml --release` ended `SIGNOFF PASS pupuke_dbf: 29
-passed`.
-Its RTL is frozen (commit 03ef583) and is
-synthesized with settings that keep every RTL register (141,693 cells). The
-last whole build, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
-clean checkout of commit 2f73b53 on a new machine (run "eco 8" in the [run
-table](runs/index.rst)), built the design to GDS and the hand-off views and
-ran the whole sign-off command. Every item of every sign-off check that
-ran passed, among them setup and hold in `func` and `shift` at SS, TT and FF
-(worst setup +6.4 ps at SS, worst hold +5.1 ps at FF), port skew (39.3 ps
-against 44.45 ps), clock pin slew, data slew and capacitance, DRC, LVS,
-routing, parasitics, the RTL and netlist benches, equivalence, crossings,
-IR drop and power. The run still ended `SIGNOFF FAIL` (26 checks passed,
-`slack` and `clocks` failed), because two rows of the pending list had
-nothing left failing under them, and sign-off fails a stale row. Those rows were removed, and the release
-run on the same results then passed every check. The project's own
-clock check, which holds every clock tree pin to the kit's 60 ps clock-pin
-limit at every corner, fails: 4 tree pins are over at SS (worst 62.2 ps) and
-2 at FF (worst 61.8 ps). The other own checks of
-`make signoff` passed (floorplan, Vt mix, four-state, scan shift through the
-8 chains, and the random-start reset runs), and `make signoff` exited 1 on
-the clock check. That item stays open in `signoff/pending` ([release
-notes](doc/release.rst)).
+Release 1.1 (run "release 1.1", built from a clean clone of commit
+da7c28f, flow of commit 9e2f94b) is the current release. Its RTL is frozen
+(commit 03ef583) and is synthesized with settings that keep every RTL
+register (141,693 cells). `signoff run signoff/pupuke_dbf.toml --release`
+on its results ended `SIGNOFF PASS pupuke_dbf: 29 passed`, among them setup
+and hold in `func` and `shift` at SS, TT and FF (worst setup +7.5 ps at SS,
+worst hold +1.7 ps at FF), port skew (30.6 ps against 44.45 ps), clock pin
+slew, data slew and capacitance, DRC, LVS, routing, parasitics, the RTL and
+netlist benches, equivalence, crossings, IR drop and power. Every own check
+passed on the same results, among them the clock check, which holds every
+clock tree pin to the kit's 60 ps clock-pin limit at SS and FF (worst
+51.9 ps at SS and 47.7 ps at FF; release 1.0 had 4 pins over at SS and 2 at
+FF). The tree step and global route now build the tree to that limit, and
+the routed repair's clock edits are checked on the extraction ([clock tree
+build record](runs/clock_tree_build.rst), [release 1.1
+record](runs/release_1_1.rst)).
 
-The flow now builds the clock tree to that limit at the tree step and at
-global route, and checks what the routed repair does to clock nets on the
-extraction ([clock tree build record](runs/clock_tree_build.rst)). Its first
-build on this machine (trial 3, run tree 13, flow of commit 9e2f94b) passed `make clock-check` in both modes at SS and FF on its final database
-(worst tree pin 51.9 ps at SS and 47.7 ps at FF, against 62.2 ps and
-61.8 ps; 92.5 ps of skew at SS against 111.4 ps), with the routed repair
-making no twin and moving no port register. Its flow's final report read
-+7.47 ps setup and +1.74 ps hold (release 1.0: +6.39 ps and +5.06 ps). A whole
-`make signoff` of that flow, which is release 1.1, has not run yet.
+The recorded `make signoff NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"` on
+those results exited 0, with `SIGNOFF PASS pupuke_dbf: 28 passed` and every
+own check passing. The project counts the design as signed off when one
+`make signoff` from a clean checkout does that. This one ran at commit
+9d2b973 on the build folder of a clean clone of commit da7c28f, and rebuilt
+nothing, since the one change between them (the simulation models of the
+larger clock gates, which the four-state and scan-shift checks had lacked)
+is no stage's input. The first `make signoff` in that clean clone built
+every stage but exited 1: the sign-off command refuses `--record` together
+with `--release`, and the two checks stopped on the missing models. One
+uninterrupted `make signoff` from a clean checkout of the current commit
+has not been run, so the block is signed off at release 1.1 in every check
+but not yet by that rule to the letter ([release notes](doc/release.rst)).
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
-Figures are from eco 8 (flow of commit 2f73b53, sign-off run recorded in
-`runs/signoff.csv`) unless the row names another run.
+Figures are from release 1.1 (built from commit da7c28f, flow of commit
+9e2f94b; sign-off figures from its release run) unless the row names another
+run. The bench, coverage and mutant figures are the same as release 1.0's.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | 2f73b53 |
-| Lanes | 4 to 8 | 4 | sign-off bench check | 2f73b53 |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 2f73b53 |
-| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 2f73b53 |
-| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 2f73b53 |
-| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | sign-off mutants check | 2f73b53 |
-| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (132,866 counted by the size check, buffers and ties aside, passed), 166,300 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 2f73b53 |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 2f73b53 |
-| Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, 2f73b53 |
-| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.4 ps at SS in `func` | sign-off `slack` | 2f73b53 |
-| Hold at SS and FF | no violation | met in both modes at every corner, worst +5.1 ps at FF (the `shift`-mode reset miss of eco 6 is mended by the routed repair) | sign-off `slack`, [routed repair](runs/routed_repair.rst) | 2f73b53 |
-| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 39.3 ps at SS, 36.2 ps at TT, 35.4 ps at FF (`core_clk`, 662 port registers); 5.5 ps on `ring_clk` | sign-off `clocks` | 2f73b53 |
-| Clock pin slew at TT | 60 ps | 50.0 ps, 0 of 22,065 pins over | sign-off `clocks` | 2f73b53 |
-| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 4 tree pins over at SS, worst 62.2 ps, and 2 at FF, worst 61.8 ps (open); register and SRAM clock pins at most 52.8 ps at SS | `make clock-check`, flow final report | 2f73b53 |
-| Data slew | Liberty's 320 ps | 0 pins over, worst 318.4 ps at SS | sign-off `electrical` | 2f73b53 |
-| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 2f73b53 |
-| Static IR drop | 3% per rail | 0.78% VDD, 0.76% VSS, from the M9 pins, at 84.3 mW | sign-off `ir`, `power` | 2f73b53 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | before recovery: 11.6% SLVT, 78.1% RVT of 166,300 cells, 2.82 mW at SS (1.53 mW in standard cells); after recovery: 6.9% SLVT, 91.9% RVT, 2.34 mW at SS (1.05 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [Vt mix](runs/vt_mix.rst) | 2f73b53 |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | da7c28f |
+| Lanes | 4 to 8 | 4 | sign-off bench check | da7c28f |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | da7c28f |
+| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | da7c28f |
+| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | da7c28f |
+| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | sign-off mutants check | da7c28f |
+| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (132,866 counted by the size check, buffers and ties aside, passed), 164,047 placed (release 1.0: 166,300) | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | da7c28f |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | da7c28f |
+| Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
+| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +7.5 ps at SS in `func` (release 1.0: +6.4 ps) | sign-off `slack` | da7c28f |
+| Hold at SS and FF | no violation | met in both modes at every corner, worst +1.7 ps at FF (release 1.0: +5.1 ps; the cause is in the [release 1.1 record](runs/release_1_1.rst)) | sign-off `slack` | da7c28f |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 30.6 ps at SS, 27.4 ps at TT, 26.5 ps at FF (`core_clk`, 662 port registers); 5.5 ps on `ring_clk` | sign-off `clocks` | da7c28f |
+| Clock pin slew at TT | 60 ps | 47.1 ps, 0 of 22,065 pins over | sign-off `clocks` | da7c28f |
+| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 24,149 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 51.9 ps at SS and 47.7 ps at FF (release 1.0: 4 pins over at SS, worst 62.2 ps) | `make clock-check` | da7c28f |
+| Data slew | Liberty's 320 ps | 0 pins over, worst 319.5 ps at SS | sign-off `electrical` | da7c28f |
+| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | da7c28f |
+| Static IR drop | 3% per rail | 0.80% VDD, 0.78% VSS, from the M9 pins, at 84.2 mW | sign-off `ir`, `power` | da7c28f |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery: 7.0% SLVT, 91.8% RVT of 164,047 cells, 2.34 mW at SS (1.055 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [release 1.1 record](runs/release_1_1.rst), [Vt mix](runs/vt_mix.rst) | da7c28f |
 
 ## Status
 
@@ -92,20 +85,20 @@ Vt recovery, and the project's own scan-shift, four-state, Vt-mix and clock
 scripts. The RTL bench also runs its reset cases from random starts, with
 the design's assertions held off until both resets have acted ([reset
 tests](runs/reset_tests.rst)). `make signoff` builds the design to GDS and
-the hand-off views, runs the whole sign-off command and then the own checks.
+the hand-off views, and runs the whole sign-off command with the own checks beside it.
 
 Open:
 
-- Clock tree slew (`make clock-check`): release 1.0 has 4 tree pins over
-  60 ps at SS (worst 62.2 ps) and 2 at FF, on nets that its routed repair
-  made. The flow that should close it (trial 3 of the [clock tree build
-  record](runs/clock_tree_build.rst)) has not yet been through a whole
-  `make signoff` and the release run.
+- Hold margin: release 1.1's worst hold slack is +1.7 ps at FF (release
+  1.0: +5.1 ps). Its capture clock passes the buffer that the check on the
+  extraction puts after the routed repair's hold repair, and nothing times
+  hold after that check ([release 1.1 record](runs/release_1_1.rst)).
+- Data slew has 0.5 ps of margin at SS (319.5 ps against 320 ps).
 - The incremental global route of the routed repair routes the clock nets
   that it changes in the signal layer range (M2 and M3), not on the clock
-  layers. On trial 3 this took one trunk net that the repair had resized
-  from 52.5 ps to 60.7 ps, which the check on the extraction after the
-  repair then mended.
+  layers. On trial 3 and on release 1.1 this took one trunk net that the
+  repair had resized from 52.5 ps to 60.7 ps, which the check on the
+  extraction after the repair then mended.
 - Mutant survivors: bank 0's chip enable stuck at 1 at the macro pin, the
   Cb row compare of the input writer's picture-end hold, and the output
   unit's staged bank choice. The first changes nothing at the ports in any
@@ -174,8 +167,7 @@ Other targets:
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
 The last hand-off views were written by `make views` (inside `make signoff`)
-from the final database of eco 8 (flow of commit 2f73b53), the database of
-release 1.0, with the clock-slew item above open. They lie in
+from the final database of release 1.1 (built from commit da7c28f). They lie in
 `build/views`: the GDS, the LEF abstract (826 pins on the west and south
 edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
 scan, the SPEF of each corner (identical, since the kit has one extraction
