@@ -72,6 +72,57 @@ cells), the check on the extraction (round 1 mended
 ``clknet_6_30_0_core_clk_regs`` at 60.7 ps, round 2 passed), the recovery's
 clock arrivals and the clock check's figures are the same.
 
+Release run, as printed
+-----------------------
+
+The check lines of run 2 (``signoff run signoff/pupuke_dbf.toml --release -j
+7 --out build/signoff/release``), and the setup and hold items of mode
+``func`` at SS and FF from its ``report.json``::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  structure    7 of 7 items passed, 63 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 285 s
+  PASS  equiv        6 of 6 items passed, 286 s
+  PASS  coverage     3 of 3 items passed, 376 s
+  PASS  placement    4 of 4 items passed, 401 s
+  PASS  rtl          6 of 6 items passed, 441 s
+  PASS  crossings    6 of 6 items passed, 456 s
+  PASS  gatesim      24 of 24 items passed, 545 s
+  PASS  mutants      2 of 2 items passed, 727 s
+  PASS  grid         7 of 7 items passed, 1199 s
+  PASS  electrical   13 of 13 items passed, 2082 s
+  PASS  parasitics   3 of 3 items passed, 2088 s
+  PASS  slack        36 of 36 items passed, 2092 s
+  PASS  corners      11 of 11 items passed, 2092 s
+  PASS  power        4 of 4 items passed, 2211 s
+  PASS  drc          3 of 3 items passed, 2495 s
+  PASS  lvs          7 of 7 items passed, 3161 s
+  PASS  constrained  19 of 19 items passed, 3872 s
+  PASS  exceptions   3 of 3 items passed, 3872 s
+  PASS  clocks       16 of 16 items passed, 3872 s
+  PASS  sdc          21 of 21 items passed, 3873 s
+  PASS  macros       11 of 11 items passed, 4084 s
+  PASS  ir           2 of 2 items passed, 4501 s
+  PASS  routing      5 of 5 items passed, 5035 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        11 of 11 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  pass setup/func/SS: 0.007466 ns (at least 0), g_lane[1].u_lane.decision_from_slot_two$_DFF_P_/QN to g_lane[1].u_lane.measure_next[9]$_DFF_P_/D
+  pass hold/func/SS: 0.031498 ns (at least 0), scan_in[1] to g_bank[5].u_bank.read_data[35]$_DFF_P_/SI
+  pass setup/func/FF: 0.18038 ns (at least 0), ls_wr_ready to u_output_unit.filt_data[159]$_DFFE_PP_/D
+  pass hold/func/FF: 0.001738 ns (at least 0), g_lane[0].u_lane.slots[0][124]$_DFFE_PP_/QN to u_scheduler.segment_chroma$_DFF_P_/SI
+  pass hold/shift/FF: 0.001738 ns (at least 0), g_lane[0].u_lane.slots[0][124]$_DFFE_PP_/QN to u_scheduler.segment_chroma$_DFF_P_/SI
+
+
+
 Before and after
 ----------------
 
