@@ -50,6 +50,7 @@
   "bench": {
     "top": "pupuke_dbf_tb",
     "files": [
+      "tb/models/macro_access_pkg.sv",
       "tb/pupuke_dbf_tb.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_64x256.sv"

@@ -688,7 +688,11 @@ A macro's ``ce_in`` is high only in a cycle with a granted access, so a bank
 draws its access power only for scheduled accesses. During core reset the
 gate is open but ``ce_in`` is low, and no macro is read or written. This rule
 is seen only at the macro pins and in the power figure, never at a port of
-the block, so the testbench cannot check it.
+the block, so the testbench checks it through the SRAM models, which count
+every clock edge at which ``ce_in`` is high. Every run fails if a macro is
+accessed from the fifth ``core_clk`` edge after ``core_rst_n`` falls until
+the synchronized reset ends. The fourth edge is left out, because an access
+granted in the cycle before the reset acts still reaches its macro there.
 
 Clock tree
 ----------

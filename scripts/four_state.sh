@@ -15,7 +15,7 @@ mkdir -p "$output_dir"
 # compile
 echo "four_state: compiling $netlist"
 iverilog -g2012 -o "$output_dir/four_state.vvp" -s four_state_tb "$root/tb/four_state_tb.sv" "$root/tb/asap7_cells.v" \
-  "$root/tb/models/fakeram7_64x256.sv" "$root/tb/models/fakeram7_256x32.sv" "$netlist"
+  "$root/tb/models/macro_access_pkg.sv" "$root/tb/models/fakeram7_64x256.sv" "$root/tb/models/fakeram7_256x32.sv" "$netlist"
 
 # Run, and pass only on the verdict line, so that a crash or a missing line fails.
 echo "four_state: simulating"

@@ -24,7 +24,7 @@ grep -q "^scan_trace: wrote" "$output_dir/trace.log"
 # compile
 echo "scan_shift: compiling"
 iverilog -g2012 -o "$output_dir/scan_shift.vvp" -s scan_shift_tb "$root/tb/scan_shift_tb.sv" "$root/tb/asap7_cells.v" \
-  "$root/tb/models/fakeram7_64x256.sv" "$root/tb/models/fakeram7_256x32.sv" "$netlist"
+  "$root/tb/models/macro_access_pkg.sv" "$root/tb/models/fakeram7_64x256.sv" "$root/tb/models/fakeram7_256x32.sv" "$netlist"
 
 # Shift, and pass only on the verdict line.
 echo "scan_shift: simulating"

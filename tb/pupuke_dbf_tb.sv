@@ -28,6 +28,10 @@ module pupuke_dbf_tb;
   // the synchronized core reset ends is the one that closes on the fourth edge with the pin high.
   localparam int FIRST_CYCLE_EDGE = RELEASE_EDGES + 2;
 
+  // A bank access granted in the cycle before the synchronized reset rises reaches its macro on
+  // the first edge of the reset, so the macros must be idle from the edge after it.
+  localparam int MACRO_IDLE_EDGES = ASSERT_EDGES + 2;
+
   // clocks
   localparam real RING_PERIOD_NS = 5.0;
   localparam real DEFAULT_CORE_PERIOD_NS = 0.889;
@@ -265,6 +269,13 @@ module pupuke_dbf_tb;
   int core_reset_delay = 0;
   int core_reset_count = 0;
   bit core_level_reported = 1'b0;
+
+  // SRAM accesses during the core reset
+  bit macros_idle = 1'b0;
+  longint unsigned macro_accesses_seen = 0;
+  bit macro_access_reported = 1'b0;
+  int macro_idle_edges = 0;
+  longint unsigned macro_reset_accesses = 0;
 
   // streams
   int recon_index = 0;
@@ -809,6 +820,31 @@ module pupuke_dbf_tb;
     core_counting = core_powered && !core_in_reset;
     core_checked_before = core_checking;
     core_checking = core_powered && !core_in_reset && !core_grace;
+    macros_idle = core_in_reset && (core_rst_n || core_low_edges >= MACRO_IDLE_EDGES);
+  endtask
+
+  // Sample the SRAM models between edges, once every gated clock of the last edge has acted
+  always @(negedge core_clk) begin
+    if (case_loaded && !finished) check_macro_accesses();
+  end
+
+  // Check that no SRAM macro is accessed during the core reset
+  task automatic check_macro_accesses();
+    longint unsigned accesses;
+    accesses = macro_access_pkg::accesses - macro_accesses_seen;
+    macro_accesses_seen = macro_access_pkg::accesses;
+    if (!macros_idle) begin
+      macro_access_reported = 1'b0;
+      return;
+    end
+    macro_idle_edges++;
+    macro_reset_accesses += accesses;
+    if (accesses != 0 && !macro_access_reported) begin
+      report_error($sformatf("SRAM macro accessed during the core reset (edge %0d of the pulse): access count %0d, the last by %s",
+                             core_rst_n ? CORE_RESET_CYCLES + core_high_edges : core_low_edges, accesses,
+                             macro_access_pkg::last_macro));
+      macro_access_reported = 1'b1;
+    end
   endtask
 
   // Check reset levels and unknown values on the core ports
@@ -1848,6 +1884,11 @@ module pupuke_dbf_tb;
       $display("reset: %0d parameter transfers offered and %0d taken in the first cycle after a core reset", first_cycle_offers,
                first_cycle_transfers);
     if (plan_tag_error && !tag_error_sent) report_error("the block with the wrong tag was never sent");
+
+    // A run whose models count nothing has not checked the macros
+    if (macro_access_pkg::accesses == 0) report_error("the SRAM models counted no access, so the core reset was not checked at the macros");
+    else $display("reset: %0d SRAM accesses on %0d edges of core reset, %0d in the run", macro_reset_accesses, macro_idle_edges,
+                  macro_access_pkg::accesses);
   endtask
 
   // Print the figures of the workload

@@ -8,6 +8,8 @@ module fakeram7_64x256 (
   input  logic         ce_in
 );
 
+  import macro_access_pkg::*;
+
   logic [255:0] memory [0:63];
 
   // Write or read one word
@@ -17,6 +19,14 @@ module fakeram7_64x256 (
         memory[addr_in] <= wd_in;
       else
         rd_out <= memory[addr_in];
+    end
+  end
+
+  // Count accesses for the testbench
+  always @(posedge clk) begin
+    if (ce_in) begin
+      accesses++;
+      last_macro = $sformatf("%m");
     end
   end
 

@@ -3,7 +3,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/ports
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 PACKAGE := $(ROOT)/rtl/dbf_pkg.sv
-MODELS := $(ROOT)/tb/models/fakeram7_64x256.sv $(ROOT)/tb/models/fakeram7_256x32.sv
+MODELS := $(ROOT)/tb/models/macro_access_pkg.sv $(ROOT)/tb/models/fakeram7_64x256.sv $(ROOT)/tb/models/fakeram7_256x32.sv
 TESTS := ring_node settings_crossing input_writer output_unit param_writer line_store_if
 
 ring_node_FILES := $(ROOT)/rtl/dbf_ring_node.sv
