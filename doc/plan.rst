@@ -576,6 +576,15 @@ four entries are kept as the smallest depth that leaves a wide margin below
 the 4,096 of four lanes. Three input queue entries are the fewest that still
 take one block per cycle with a registered ``recon_ready``.
 
+The workload run measures 2,918 cycles per CTU, and the testbench fails it
+above 2,925. That bound is not a requirement but a regression bound on the
+measured rate, with a margin of 7 cycles (0.24%). An output read that waits
+for a bank cycle that it did not need costs about 12 cycles per CTU, which
+the 4,096 of four lanes would never show. The figure came out the same from
+random, all-zero and all-one start states, with other seeds and with a 1 ns
+clock. If you change the design or the workload case, measure it again and
+move the bound with it.
+
 More lanes do not raise the window rate. At ``LANES`` of 7 or 8 the bounds
 are 2,341 and 2,048 cycles, which can be met only by cutting bank traffic,
 for example by carrying the two overlap blocks of an H window inside the

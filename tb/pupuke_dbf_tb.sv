@@ -51,6 +51,10 @@ module pupuke_dbf_tb;
   // The specification allows one CTU in at most 16,384 cycles divided by the lanes
   localparam int CTU_CYCLE_LIMIT = 16384 / dbf_pkg::LANES;
 
+  // Hold the workload to its measured 2,918 cycles per CTU with 7 cycles of margin. This is a
+  // regression bound, far inside the limit, that shows an output read losing bank cycles.
+  localparam int CTU_CYCLE_REGRESSION_BOUND = 2925;
+
   // ring registers
   localparam logic [7:0] NODE = dbf_pkg::RING_NODE_ADDRESS;
   localparam logic [7:0] OTHER_NODE = 8'h12;
@@ -1929,6 +1933,13 @@ module pupuke_dbf_tb;
       else
         $display("workload: CTUs take %0d cycles on average and %0d at most, within the %0d that %0d lanes allow", average, worst,
                  CTU_CYCLE_LIMIT, dbf_pkg::LANES);
+
+      // regression bound on the measured rate
+      if (average > CTU_CYCLE_REGRESSION_BOUND)
+        report_error($sformatf("workload: CTUs take %0d cycles on average, over the regression bound of %0d on the measured rate",
+                               average, CTU_CYCLE_REGRESSION_BOUND));
+      else
+        $display("workload: %0d cycles per CTU, within the regression bound of %0d", average, CTU_CYCLE_REGRESSION_BOUND);
     end
     $display("FIGURE lanes %0d", dbf_pkg::LANES);
     $display("FIGURE read_to_write_cycles %0d", dbf_pkg::READ_TO_WRITE_CYCLES);
