@@ -254,36 +254,49 @@ design. Every run passed with each survivor. The same check on commit
 cdf61bf, with the first-cycle check and the reset sweep of both domains,
 gave the same figures and the same three survivors in 271 s.
 
+Two of the three are now caught by tests. The SRAM models count every edge
+at which a macro's ``ce_in`` is high, and every bench run fails on an access
+during the core reset (design plan, Clock gating). The workload run fails
+above a regression bound of 2,925 cycles per CTU on its measured 2,918
+(design plan, Throughput). With both, the check on commit 212b5be caught 30
+of 30 mutants over all modules and 19 of 20 in control logic, in 743 s. The
+twelve runs also pass on release 1.1's synthesized netlist, and the reset
+check fails there once bank 0's ``ce_in`` is tied high in a copy of it.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Mutant
-     - Effect at the ports
-     - Reason it stays
+     - Effect
+     - Covering test or reason it stays
    * - 11: bank 0's ``ce_in`` stuck at 1 at the macro pin
-     - None. The traces are identical in all twelve runs.
-     - The macro is clocked with its chip enable high only during core
-       reset, when the gate is open for reset. The extra reads land in the
-       read register, which every consumer reloads with its own read
-       before using it. The rule that ``ce_in`` is high only on a granted
-       access (design plan, Clock gating) shows only at the macro pins and
-       in the power figure.
+     - None at the ports. Bank 0 is accessed on every edge of a core
+       reset, while its gate is open for the reset.
+     - Caught by every bench run, at the power-up reset: "SRAM macro
+       accessed during the core reset (edge 5 of the pulse)". core_reset,
+       both_resets and reset_first_cycle also fail at each later core
+       reset.
    * - 100: input writer, the Cb row compare of ``near_end`` replaced by
        the Cr rule
-     - ``recon_ready`` and ``filt_valid`` move in 88 to 3,378 cycles a run.
-       Order, data and tags are unchanged.
-     - The Cr rule covers more rows, so ``recon_ready`` drops for a few more
-       cycles before a picture ends. The interface specification leaves
-       ready and valid timing free within the rate.
+     - ``recon_ready`` drops for a few more cycles before a picture ends.
+       In workload, hevc_slices and picture_edges the last block of a
+       picture leaves at most 8 cycles later. Order, data and tags are
+       unchanged.
+     - Stays. The interface specification leaves ready timing free within
+       the rate, and the design plan gives no rule for when the input
+       writer holds ``recon_ready`` at a picture's end. A check would
+       restate the input writer's own count, and a bound on a loss of 8
+       cycles a picture would be no rule that a neighbour needs.
    * - 104: output unit, bit 1 of ``staged_bank`` stuck at 1 in the
        write-back check of the staged read
-     - ``filt_valid`` and ``recon_ready`` move in 48 to 9,951 cycles a run.
-       ``workload`` gives 2,930 cycles per CTU against 2,918.
-     - A staged read is offered to a bank that a write-back takes, and the
-       arbiter refuses it, or it waits a cycle that it did not need to. The
-       rate stays far inside the 4,096 cycles of four lanes.
+     - A staged read waits for a bank cycle that it did not need.
+       ``filt_valid`` and ``recon_ready`` move in 48 to 9,951 cycles a run,
+       and ``workload`` gives 2,930 cycles per CTU against 2,918.
+     - Caught by workload: "CTUs take 2930 cycles on average, over the
+       regression bound of 2925 on the measured rate".
 
-A bound on the cycle timing of these ports would restate the present
-implementation rather than a rule that a neighbour needs, so none is
-specified or checked.
+The workload's bound is a regression bound on the measured rate, not a rule
+that a neighbour needs. No bound is specified or checked on the cycle timing
+of ``recon_ready`` or ``filt_valid`` themselves, because it would restate the
+present implementation.

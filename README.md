@@ -99,12 +99,11 @@ Open:
   layers. On trial 3 and on release 1.1 this took one trunk net that the
   repair had resized from 52.5 ps to 60.7 ps, which the check on the
   extraction after the repair then mended.
-- Mutant survivors: bank 0's chip enable stuck at 1 at the macro pin, the
-  Cb row compare of the input writer's picture-end hold, and the output
-  unit's staged bank choice. The first changes nothing at the ports in any
-  bench run (its extra SRAM reads fall only during core reset), and the
-  other two move only the timing of `recon_ready` and `filt_valid`, which
-  the interface specification leaves free. See the survivor table in the
+- Mutant survivor: the Cb row compare of the input writer's picture-end
+  hold. It only holds `recon_ready` low for a few more cycles before a
+  picture ends, which the interface specification leaves free, and delays
+  a picture's last block by at most 8 cycles in the bench runs. See the
+  survivor table in the
   [design review](doc/design_review.rst).
 - A smaller filter path (about 10,000 fewer cells) passed the testbench but
   failed its coverage build, because its rotations read an `always_comb`
