@@ -839,6 +839,15 @@ route, the repaired database is extracted again and every clock pin is
 checked on those wires: drivers over 54 ps are stepped up once more and
 routed, and the stage fails if a pin is then over 60 ps.
 
+Hold is timed last on the extraction of the finished repair, because the
+clock check can add a clock buffer after hold repair. Every functional
+endpoint under 10 ps at SS or FF gets a ``BUFx2`` RVT at its pin for each
+10 ps that it lacks, where setup keeps 20 ps a buffer. The buffers are
+routed in a round of their own, and the stage fails if the next extraction
+shows a hold miss. The 10 ps is the shift mode's margin, which leaves the
+chip room for the clock entry and wires that the block's own timing does
+not see.
+
 Resets
 ------
 

@@ -284,6 +284,17 @@ included.
      - 164,047 standard cells
      - 21,863 cells (sign-off)
 
+   * - extracted hold 1
+     - 03ef583, with the hold step on the extraction
+     - release 1.1's build folder from the routed repair's clock check on: hold step (9 endpoints, 9 buffers, routed), recovery, final report, the sign-off command's timing checks (see its record)
+     - +7.47 (flow's final report); +7.5 at SS (sign-off)
+     - 0
+     - +10.00 (flow's final report); +10.0, met in func and shift at every corner (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+
 Records
 -------
 
@@ -305,3 +316,4 @@ Records
 * `Repair on the routed database <routed_repair.rst>`_
 * `Clock tree built to its slew limit <clock_tree_build.rst>`_
 * `Release 1.1: the clock tree within its slew limit <release_1_1.rst>`_
+* `Hold on the extracted wires after the routed repair <extracted_hold.rst>`_

@@ -92,7 +92,12 @@ Open:
 - Hold margin: release 1.1's worst hold slack is +1.7 ps at FF (release
   1.0: +5.1 ps). Its capture clock passes the buffer that the check on the
   extraction puts after the routed repair's hold repair, and nothing times
-  hold after that check ([release 1.1 record](runs/release_1_1.rst)).
+  hold after that check ([release 1.1 record](runs/release_1_1.rst)). The
+  routed repair now ends with a hold step on the extraction, which buffers
+  every endpoint under 10 ps. Applied to a copy of release 1.1's build, it
+  gave +10.0 ps at FF in the sign-off command's timing checks with setup
+  unchanged at +7.5 ps ([extracted hold record](runs/extracted_hold.rst)).
+  It has not yet run inside a whole `make signoff`.
 - Data slew has 0.5 ps of margin at SS (319.5 ps against 320 ps).
 - The incremental global route of the routed repair routes the clock nets
   that it changes in the signal layer range (M2 and M3), not on the clock
