@@ -50,6 +50,12 @@ Extraction and round 2 took 4 min::
 
     eco_hold: round 2, 0 endpoints under the 10.0 ps margin, worst hold 10.0 ps, extracted
 
+Round 2 was seen to fail on a bad input. In a copy of release 1.1's
+database, the two hold buffers of the worst path (``hold56730`` and
+``hold49150``) were swapped to SLVT, and round 2 then read -5.4 ps at
+``u_scheduler.segment_chroma`` and stopped with ``eco_hold: worst hold -5.4
+ps on the extracted wires``.
+
 The first try of round 1 stopped at the first ``insert_buffer`` with
 EST-0104 (inconsistent parasitics state), because the start of the
 incremental route had changed the estimator's state. The step now reads the
