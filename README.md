@@ -58,7 +58,7 @@ run. The bench, coverage and mutant figures are the same as release 1.0's.
 | Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | da7c28f |
 | Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | da7c28f |
 | Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | da7c28f |
-| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | sign-off mutants check | da7c28f |
+| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); with the SRAM reset check and the workload's regression bound, 100% (30 of 30) / 95% (19 of 20) | sign-off mutants check | da7c28f; 212b5be |
 | Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (132,866 counted by the size check, buffers and ties aside, passed), 164,047 placed (release 1.0: 166,300) | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | da7c28f |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | da7c28f |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
