@@ -145,8 +145,10 @@ aim of 20 minutes; at commit 4cc092d it took 1,159 s (19.3 minutes) at
 `NUM_CORES=4`, with the same result; at commit 2f73b53 it took 1,317 s
 (22.0 minutes) at `NUM_CORES=8` beside a `make signoff` run at 8 threads on
 the same 15 cores, with the same result; at commit f886373 it took 917 s
-(15.3 minutes) at `NUM_CORES=8` on an idle machine, with the same result. The flow step (synthesis to global placement) is most of
-it.
+(15.3 minutes) at `NUM_CORES=8` on an idle machine, with the same result;
+at commit 00ab9d2, with the SRAM reset check in the bench, it took 1,186 s
+(19.8 minutes) beside a `make signoff` run at 8 threads, with the same
+result. The flow step (synthesis to global placement) is most of it.
 
 Other targets:
 
