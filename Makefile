@@ -220,7 +220,8 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 eco: $(RESULTS)/5_4_eco.odb
 
 # threshold swaps: SLVT twins on the paths that miss setup by 5 ps on the extracted wires, then regular-threshold twins wherever setup keeps 8 ps at every corner and the loads stay 10% under Liberty's 320 ps slew
-RECOVER_SETTINGS := VT_SETUP_MARGIN=5 VT_SETUP_FLOOR=8 VT_THRESHOLDS=120,80,50,30,15 VT_SLEW_LIMIT=320 VT_SLEW_MARGIN=10
+# Drivers whose loads still read over that bar then take faster twins, where hold through them keeps the routed repair's 10 ps.
+RECOVER_SETTINGS := VT_SETUP_MARGIN=5 VT_SETUP_FLOOR=8 VT_THRESHOLDS=120,80,50,30,15 VT_SLEW_LIMIT=320 VT_SLEW_MARGIN=10 VT_HOLD_FLOOR=10
 $(RESULTS)/5_5_recover.odb: $(STAMPS)/recover
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_5_recover_extract EXTRACT_DB=5_4_eco.odb \
 	  EXTRACT_SPEF=$(RESULTS)/5_4_eco.spef

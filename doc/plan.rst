@@ -657,8 +657,10 @@ After routing, the flow repairs the extracted design once more (slew, setup
 and hold, with the clock fixes of the Clock tree section), routes it again
 and then swaps every SLVT and LVT cell off the clock network to its RVT twin
 where setup keeps 8 ps at every corner. The twins share their footprint and
-pins, so the swap changes no wire. ``scripts/vt_mix.tcl`` reports the mix and
-the leakage of any database.
+pins, so the swap changes no wire. A driver whose loads then read over
+288 ps (Liberty's 320 ps less 10%) takes its LVT twin, or SLVT where LVT is
+not enough, if hold through it keeps 10 ps. ``scripts/vt_mix.tcl`` reports
+the mix and the leakage of any database.
 
 The flow's own SDC reads the ``func`` constraints and then frees
 ``scan_en``, with a 445 ps input budget and a 9 ns bound, so that repair

@@ -156,6 +156,60 @@ foreach threshold [split $::env(VT_THRESHOLDS) ,] {
     $threshold $swapped $reverted [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
+# Give each data driver whose loads read over the slew bar a faster twin, LVT before SLVT, where hold through it keeps its floor.
+# Repair before this stage judges slew at the driver on estimates, and release 1.1 ended with an AO21x1 RVT load at 319.5 ps of the 320 ps limit at SS.
+proc cell_hold_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set slow_drivers [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]] || [regexp {^(ICG|DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  if {[cell_load_slew $inst] > $slew_bar} {
+    dict set slow_drivers $inst 1
+  }
+}
+set slew_swaps 0
+set slew_left 0
+foreach inst [dict keys $slow_drivers] {
+  set master [$inst getMaster]
+  regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour
+  set steps [expr {$flavour eq "R" ? {L SL} : {SL}}]
+  set kept 0
+  foreach step $steps {
+    $inst swapMaster [$db findMaster "${base}_ASAP7_75t_$step"]
+    if {[cell_load_slew $inst] <= $slew_bar && [cell_hold_slack $inst] >= $::env(VT_HOLD_FLOOR)} {
+      set kept 1
+      break
+    }
+  }
+  if {!$kept && [cell_hold_slack $inst] < $::env(VT_HOLD_FLOOR)} {
+    $inst swapMaster $master
+  }
+  if {[cell_load_slew $inst] > $slew_bar} {
+    incr slew_left
+  }
+  if {[$inst getMaster] ne $master} {
+    incr slew_swaps
+  }
+  puts [format "vt_recover: %s from %s to %s, load slew %.1f ps, hold %.1f ps" [$inst getName] [$master getName] \
+    [[$inst getMaster] getName] [cell_load_slew $inst] [cell_hold_slack $inst]]
+}
+puts [format "vt_recover: %d drivers over the %.1f ps slew bar, %d swapped, %d still over, worst setup %.1f ps, worst hold %.1f ps" \
+  [dict size $slow_drivers] $slew_bar $slew_swaps $slew_left [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 # Stop if any net lost its wire, since nothing routes after this stage.
 set open_nets {}
 foreach net [$block getNets] {

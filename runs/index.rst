@@ -294,6 +294,16 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - data slew 1
+     - 03ef583, with the hold step and the recovery's slew pass
+     - extracted hold 1's routed repair database: recovery with the slew pass (12 drivers swapped), final report, the sign-off command's timing checks (see its record)
+     - +7.47 (flow's final report); +7.5 at SS (sign-off)
+     - 0
+     - +10.00 (flow's final report); +10.0 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------
@@ -317,3 +327,4 @@ Records
 * `Clock tree built to its slew limit <clock_tree_build.rst>`_
 * `Release 1.1: the clock tree within its slew limit <release_1_1.rst>`_
 * `Hold on the extracted wires after the routed repair <extracted_hold.rst>`_
+* `Data slew in the threshold recovery <data_slew.rst>`_

@@ -98,7 +98,12 @@ Open:
   gave +10.0 ps at FF in the sign-off command's timing checks with setup
   unchanged at +7.5 ps ([extracted hold record](runs/extracted_hold.rst)).
   It has not yet run inside a whole `make signoff`.
-- Data slew has 0.5 ps of margin at SS (319.5 ps against 320 ps).
+- Data slew has 0.5 ps of margin at SS (319.5 ps against 320 ps). The
+  recovery now gives drivers whose loads read over 288 ps faster twins. On
+  the database of the hold step's run, the worst pin then read 311.0 ps at
+  FF in the sign-off command's timing checks
+  ([data slew record](runs/data_slew.rst)). Not yet run inside a whole
+  `make signoff`.
 - The incremental global route of the routed repair routes the clock nets
   that it changes in the signal layer range (M2 and M3), not on the clock
   layers. On trial 3 and on release 1.1 this took one trunk net that the
