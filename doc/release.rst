@@ -13,11 +13,11 @@ any corner.
 ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`` (84 minutes), and every own check passed on the
 same results, the clock check among them: no clock tree pin is over 60 ps
-at SS or FF (worst 51.9 ps and 47.7 ps). The recorded ``make signoff`` on the same
-results exited 0 with ``SIGNOFF PASS`` and every own check passing; it ran
-on the build of a clean clone and rebuilt nothing (see Build). One
-uninterrupted ``make signoff`` from a clean checkout of the current commit
-has not been run.
+at SS or FF (worst 51.9 ps and 47.7 ps). One uninterrupted ``make signoff
+NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone of commit
+c581d9c, whose stage inputs equal those of commit da7c28f, then rebuilt
+every stage and exited 0 with ``SIGNOFF PASS pupuke_dbf: 28 passed`` and
+every own check passing, and wrote the same figures (see Build).
 
 Build
 -----
@@ -32,6 +32,12 @@ results, side by side: the release run, and ``make signoff
 ran the recorded sign-off run beside every own check. The release 1.1
 record (`release 1.1 <../runs/release_1_1.rst>`_) gives the commands, the
 stage times and a before-and-after table against release 1.0.
+
+The release criterion, one ``make signoff`` from a clean checkout that
+exits 0, was met by a later run: ``make signoff NUM_CORES=8
+"SIGNOFF_ARGS=--record -j 7"`` in a clean clone of commit c581d9c with an
+empty build folder took 4 h 1 min to the views and 5 h 39 min in all, and
+exited 0. Its sign-off figures and own-check figures equal those above.
 
 .. list-table::
    :header-rows: 1

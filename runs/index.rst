@@ -284,6 +284,16 @@ included.
      - 164,047 standard cells
      - 21,863 cells (sign-off)
 
+   * - release 1.1, clean make signoff
+     - 03ef583 (flow 9e2f94b, built from c581d9c)
+     - one uninterrupted ``make signoff NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone, exit 0 in 5 h 39 min (see the release 1.1 record)
+     - +7.47 (flow's final report); +7.5 at SS (sign-off)
+     - 0
+     - +1.74 (flow's final report); +1.7 (sign-off)
+     - 0
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 164,047 standard cells
+     - 21,863 cells (sign-off)
    * - extracted hold 1
      - 03ef583, with the hold step on the extraction
      - release 1.1's build folder from the routed repair's clock check on: hold step (9 endpoints, 9 buffers, routed), recovery, final report, the sign-off command's timing checks (see its record)

@@ -72,6 +72,36 @@ cells), the check on the extraction (round 1 mended
 ``clknet_6_30_0_core_clk_regs`` at 60.7 ps, round 2 passed), the recovery's
 clock arrivals and the clock check's figures are the same.
 
+Clean ``make signoff``
+----------------------
+
+Run 4 met the release criterion to the letter: ``make signoff NUM_CORES=8
+"SIGNOFF_ARGS=--record -j 7"`` in a clean clone of commit c581d9c, placed
+beside the main checkout so that the ``lock`` check compares, with
+``build`` a link to an empty folder. The stage inputs of c581d9c equal
+those of da7c28f. It started at 20:42 and exited 0 at 02:21, after 5 h
+39 min. Stage times: synthesis 2 min, floorplan 1 min, global placement
+10 min, placement 3 min, tree 17 min, global route 38 min, detailed route
+44 min, routed repair 73 min (its first route again stopped once on
+DRT-1231 and was routed again), recovery 33 min, final report and GDS
+13 min, views 7 min; 4 h 1 min to the views. Other jobs shared the 15
+cores during most of it. The sign-off command then ran for 98 minutes
+beside the own checks and ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1619 s
+  PASS  slack        36 of 36 items passed, 3062 s
+  PASS  routing      5 of 5 items passed, 5848 s
+  SIGNOFF PASS pupuke_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed (the floorplan check, ``make vt-mix`` with 164,047
+cells, 7.0% SLVT and 91.8% RVT, ``make clock-check`` in both modes at SS
+and FF with the worst tree pin at 51.9 ps, ``make four-state``, ``make
+scan-shift`` and the 24 random-start runs). The record that it wrote left
+``runs/signoff.csv`` unchanged, so every recorded figure (setup
++7.466 ps, hold +1.738 ps, cell area 21,863 um2, power 84.222 mW among
+them) equals runs 2 and 3, and the build repeated run 1 step for step.
+
 Release run, as printed
 -----------------------
 
@@ -211,7 +241,7 @@ it, registers only.
      - exit 1 (own clock check)
      - exit 1 in the clean clone (the sign-off command refused ``--record`` with
        ``--release``, and the four-state and scan-shift runs lacked a clock
-       gate model); run 3: exit 0, ``SIGNOFF PASS`` and every own check passed, on the same results
+       gate model); run 3: exit 0, ``SIGNOFF PASS`` and every own check passed, on the same results; run 4 (clean clone of c581d9c, empty build folder): exit 0
 
 What moved, and why
 -------------------
@@ -270,7 +300,8 @@ Open
 * Hold has 1.7 ps of margin at FF, and the check on the extraction edits
   clock nets after the last hold repair without timing hold again. A round
   that times the hold paths into the registers below each net that it
-  changes, and buffers those that fall short, is not written.
+  changes, and buffers those that fall short, is not part of this
+  release (see the last item).
 * The routed repair's incremental global route still puts the clock nets
   that it changes on the signal layers (M2 and M3), not on the clock
   layers. On this build that took ``clknet_6_30_0_core_clk_regs`` to
@@ -278,12 +309,8 @@ Open
 * Data slew has 0.5 ps of margin at SS.
 * The three mutant survivors of release 1.0 are unchanged (see the design
   review's survivor table).
-* The strict form of the release criterion, one ``make signoff`` from a
-  clean checkout that exits 0, was not run: the clean clone's ``make``
-  built everything but exited 1 (above), and the ``make signoff`` that
-  exited 0 (run 3) ran on that clone's build folder at commit 9d2b973,
-  whose one change (the clock gate models) is no stage's input, so it
-  rebuilt nothing. One uninterrupted ``make signoff`` from a clean
-  checkout of 9d2b973 or later would take about 5 h 20 min on this machine
-  (3 h 52 min to the views and about 1 h 30 min in the sign-off command
-  beside the own checks).
+* The strict form of the release criterion was met by run 4 (above).
+* Later commits add a hold step on the extraction
+  (`extracted hold record <extracted_hold.rst>`_), a data slew pass in the
+  recovery (`data slew record <data_slew.rst>`_) and tests that catch
+  mutants 11 and 104. These are not part of release 1.1.

@@ -29,19 +29,16 @@ the routed repair's clock edits are checked on the extraction ([clock tree
 build record](runs/clock_tree_build.rst), [release 1.1
 record](runs/release_1_1.rst)).
 
-The recorded `make signoff NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"` on
-those results exited 0, with `SIGNOFF PASS pupuke_dbf: 28 passed` and every
-own check passing. The project counts the design as signed off when one
-`make signoff` from a clean checkout does that. This one ran at commit
-9d2b973 on the build folder of a clean clone of commit da7c28f, and rebuilt
-nothing, since the one change between them (the simulation models of the
-larger clock gates, which the four-state and scan-shift checks had lacked)
-is no stage's input. The first `make signoff` in that clean clone built
-every stage but exited 1: the sign-off command refuses `--record` together
-with `--release`, and the two checks stopped on the missing models. One
-uninterrupted `make signoff` from a clean checkout of the current commit
-has not been run, so the block is signed off at release 1.1 in every check
-but not yet by that rule to the letter ([release notes](doc/release.rst)).
+One uninterrupted `make signoff NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"`
+from a clean clone of commit c581d9c, with `build` a link to an empty
+folder, built every stage to the views in 4 h 1 min, ran the sign-off
+command beside every own check, and exited 0 after 5 h 39 min. The sign-off
+command ended `SIGNOFF PASS pupuke_dbf: 28 passed`, the `lock` check among
+them, every own check passed, and the record that it wrote equals release
+1.1's `runs/signoff.csv` figure for figure. The block is signed off at
+release 1.1 ([release notes](doc/release.rst)). Commits after c581d9c
+change the tests and the flow's last stages, and have not yet been through
+a whole `make signoff` (see Open below).
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
