@@ -9,27 +9,22 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below come from the run "eco 8" of the run records and
-the whole sign-off run on it. That layout is a clean rebuild of the frozen
-RTL by the flow of commit 2f73b53, repaired on its routed database and
-recovered to RVT. It is release 1.0: its first sign-off run passed 26
-checks, with setup, hold and port skew met in both modes at every corner,
-and ended with a fail only because the list of pending misses still named
-the slack and clock checks, under which nothing failed any more. With those
-rows removed, the release run on the same results ended ``SIGNOFF PASS``
-with 29 checks passed. The block's own clock check still fails on the slew of the ``core_clk`` tree, as stated
-under Clocks. Each table names
-the run that its figures come from. The few figures that the 2f73b53 run
-did not measure again keep the name of the earlier run "eco 6, recovery 2"
-(commit 7baa76d). Figures that rest on the SRAM models are estimates,
-because the kit's SRAM views are typical only.
+The measured figures below are those of release 1.1. They come from run
+"release 1.1, clean make signoff": one ``make signoff`` of commit c581d9c in
+a clean clone with an empty build folder, which built the frozen RTL
+(commit 03ef583) through every stage to the hand-off views, ran the
+sign-off command beside the block's own checks and exited 0. The sign-off
+command ended ``SIGNOFF PASS`` with 28 checks passed, and every own check
+passed, the clock check among them. Setup, hold and port skew are met in
+both modes at every corner. The worst setup slack is 7.5 ps (SS) and the
+worst hold slack 1.7 ps (FF). The release run on commit da7c28f, whose
+stage inputs are the same, recorded the same sign-off figures.
 
-The clock figures under Clocks come from release 1.1 (run "release 1.1",
-built from commit da7c28f, flow of commit 9e2f94b), whose release run ended
-``SIGNOFF PASS`` with 29 checks passed and whose own clock check passed. It
-has the same RTL, outline, pins and constraints as eco 8; the other
-sections keep eco 8's figures, which release 1.1 moves only slightly (its
-release record lists each change).
+Each table names its run ("release 1.1, c581d9c") and the report that its
+figures were read from. The one figure that release 1.1's reports do not
+give is named under Port budgets, with its release 1.0 value. Figures that
+rest on the SRAM models are estimates, because the kit's SRAM views are
+typical only.
 
 Outline and pins
 ----------------
@@ -60,34 +55,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -95,12 +90,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - eco 8, 2f73b53, LEF view
+     - release 1.1, c581d9c, LEF view
 
 Clocks
 ------
@@ -147,42 +142,42 @@ latch.
      - 346.2
      - 377.2
      - 431.9
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
    * - ``core_clk``
      - TT
      - 21,019
      - 273.7
      - 298.7
      - 343.3
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
    * - ``core_clk``
      - FF
      - 21,019
      - 234.3
      - 258.5
      - 300.9
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
    * - ``ring_clk``
      - SS
      - 1,046
      - 150.9
      - 156.4
      - 161.3
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
    * - ``ring_clk``
      - TT
      - 1,046
      - 117.5
      - 123.0
      - 127.9
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
    * - ``ring_clk``
      - FF
      - 1,046
      - 100.1
      - 105.6
      - 110.8
-     - release 1.1, da7c28f, sign-off timing
+     - release 1.1, c581d9c, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
@@ -213,11 +208,11 @@ tree is over 60 ps at SS or FF. The two modes give the same figures.
    * - ``core_clk`` (24,149 pins)
      - 51.9
      - 47.7
-     - release 1.1, da7c28f
+     - release 1.1, c581d9c, own clock check
    * - ``ring_clk`` (1,172 pins)
      - 34.7
      - 30.3
-     - release 1.1, da7c28f
+     - release 1.1, c581d9c, own clock check
 
 Port budgets
 ------------
@@ -247,53 +242,60 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 196.1 / 231.3
-     - 18.5 / 110.1
-     - eco 8, 2f73b53, sign-off timing
+     - 215.5 / 250.2
+     - 15.7 / 96.0
+     - release 1.1, c581d9c, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - 15.7 / 129.3
-     - 29.1 / 79.0
-     - eco 8, 2f73b53, sign-off timing
+     - not reported / 130.4
+     - 28.2 / 77.6
+     - release 1.1, c581d9c, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 168.5 / 198.7
-     - 17.0 / 96.0
-     - eco 8, 2f73b53, sign-off timing
+     - 176.5 / 205.2
+     - 19.2 / 91.4
+     - release 1.1, c581d9c, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 103.3 / 31.9
-     - 11.8 / 72.3
-     - eco 8, 2f73b53, sign-off timing
+     - 11.7 / 24.9
+     - 11.6 / 67.9
+     - release 1.1, c581d9c, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,376.7 / 1,908.7
-     - 25.7 / 69.3
-     - eco 8, 2f73b53, sign-off timing
+     - 1,377.4 / 1,893.8
+     - 19.9 / 69.7
+     - release 1.1, c581d9c, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 72.7 / 11.8
-     - 13.9 / 95.2
-     - eco 8, 2f73b53, sign-off timing
+     - 104.1 / 26.1
+     - 12.4 / 114.6
+     - release 1.1, c581d9c, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
-output pin, both in mode ``func``. ``filt_ready`` has the least margin,
-15.7 ps at SS, so it fails there if it arrives more than that after its
-budget. The ``ls_`` figure does not cover ``ls_wr_ready``. Its paths end at
-output-unit registers whose worst paths at SS start inside the block, and
-its own margin at SS is not reported. At TT its path to
-``u_output_unit.filt_data[159]`` is the worst path of the block, with
-130.9 ps.
-Every port meets hold in both modes at every corner. In mode ``shift`` the
-least hold margin at a pin is that of ``core_rst_n`` at the first stage of
-its synchronizer, 8.9 ps at FF.
+output pin, both in mode ``func``. ``ls_wr_ready`` has the least margin,
+11.7 ps at SS on its path to ``u_output_unit.filt_data[153]``, so it fails
+there if it arrives more than that after its budget. The other line-store
+inputs have at least 103.4 ps. At TT and FF the path from ``ls_wr_ready``
+to ``u_output_unit.filt_data[159]`` is the worst setup path of the block,
+with 122.5 ps and 180.4 ps.
+
+The setup margin of ``filt_ready`` is not reported for release 1.1. None of
+the registers that it reaches has its worst setup path starting at that pin
+at any corner, and the timing report lists only each register's worst
+path.
+On release 1.0 (eco 8, 2f73b53) it had 15.7 ps at SS.
+
+Every port meets hold in both modes at every corner. The least margin at a
+pin is 11.6 ps at FF, at ``ls_rdata[52]``. The hold check of ``core_rst_n``
+is dropped in mode ``func``, because the pin is asynchronous, and in mode
+``shift`` its first synchronizer stage has 12.6 ps at FF.
 
 Resets
 ------
@@ -412,7 +414,7 @@ Power and IR drop
 
 The power was computed by the sign-off command at the typical corner (TT,
 0.7 V) in mode ``func``, with the activity of the testbench's sustained
-workload run (19,817 ns, 1,670.3 nJ) and the extracted parasitics. Glitch
+workload run (19,817 ns, 1,669.0 nJ) and the extracted parasitics. Glitch
 power is left out. Each bank is charged 2.0 mW and each parameter macro
 0.8 mW on top of what its Liberty gives, as the specification requires.
 
@@ -424,30 +426,30 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
      - mW
      - Run
    * - Total (120 mA at 0.7 V)
-     - 84.3
-     - eco 8, 2f73b53, sign-off power
+     - 84.2
+     - release 1.1, c581d9c, sign-off power
    * - Clock tree
-     - 13.8
-     - eco 8, 2f73b53, sign-off power
+     - 13.9
+     - release 1.1, c581d9c, sign-off power
    * - Flops and latches
      - 22.6
-     - eco 8, 2f73b53, sign-off power
+     - release 1.1, c581d9c, sign-off power
    * - Combinational cells
-     - 17.9
-     - eco 8, 2f73b53, sign-off power
+     - 17.7
+     - release 1.1, c581d9c, sign-off power
    * - Eight banks (10.5 from Liberty, 16.0 added)
      - 26.5
-     - eco 8, 2f73b53, sign-off power
+     - release 1.1, c581d9c, sign-off power
    * - Two parameter macros (1.9 from Liberty, 1.6 added)
      - 3.5
-     - eco 8, 2f73b53, sign-off power
+     - release 1.1, c581d9c, sign-off power
    * - Leakage, included above
      - 1.5
-     - eco 8, 2f73b53, sign-off power
-   * - Leakage at SS, of which 1.29 in the macros and 1.05 in the standard
-       cells (6.9% SLVT, 1.2% LVT, 91.9% RVT)
-     - 2.34
-     - eco 8, 2f73b53, ``scripts/vt_mix.tcl``
+     - release 1.1, c581d9c, sign-off power
+   * - Leakage at SS, of which 1.289 in the macros and 1.055 in the
+       standard cells (7.0% SLVT, 1.2% LVT, 91.8% RVT)
+     - 2.344
+     - release 1.1, c581d9c, ``scripts/vt_mix.tcl``
 
 The drop is static, with that power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
@@ -463,13 +465,13 @@ top's mesh, measured to the block's M9 pins.
      - Left to the top of the 3% (21 mV)
      - Run
    * - VDD
-     - 5.48 mV (0.78%)
-     - 15.5 mV (2.22%)
-     - eco 8, 2f73b53, sign-off ir
+     - 5.57 mV (0.80%)
+     - 15.4 mV (2.20%)
+     - release 1.1, c581d9c, sign-off ir
    * - VSS
-     - 5.30 mV (0.76%)
-     - 15.7 mV (2.24%)
-     - eco 8, 2f73b53, sign-off ir
+     - 5.46 mV (0.78%)
+     - 15.5 mV (2.22%)
+     - release 1.1, c581d9c, sign-off ir
 
 The worst points of both rails are ``core_clk`` tree buffers beside the two
 parameter macros, ``clkbuf_6_14_0_core_clk_regs`` at (52.1, 155.8) um on VDD
@@ -498,20 +500,22 @@ while ``core_clk`` is low.
      - 2,758
      - ``core_clk``
      - Core flops of one strip of the die each
-     - eco 8, 2f73b53, final netlist
+     - release 1.1, c581d9c, final netlist
    * - 7
      - 2,758
      - ``core_clk``, then ``ring_clk``
      - 1,712 core flops, the lockup latch ``scan_lockup_7``, then 1,046
        ``ring_clk`` flops
-     - eco 8, 2f73b53, final netlist
+     - release 1.1, c581d9c, final netlist
 
-The chains hold all 22,064 flops. The lengths were counted in the final
-netlist of the 2f73b53 run by following each chain back from its
-``scan_out`` pin through the buffers and inverters that repair added, and
-they match the stitching list of the same build. ``make scan-shift``
-shifted 2,858 cycles through every chain of that netlist with no error
-(eco 8, 2f73b53, inside ``make signoff``).
+The chains hold all 22,064 flops. Inside ``make signoff`` of release 1.1,
+``make scan-shift`` followed each chain back from its ``scan_out`` pin
+through the buffers and inverters that repair added in the final netlist.
+It found the lengths and the order of the stitching list of the same
+build, with the one lockup latch in chain 7, and shifted 2,858 cycles
+through every chain with no error. The split of chain 7 by clock is read
+from the stitching list and the ``ring_clk`` registers of the sign-off
+timing.
 
 Physical hand-off
 -----------------
@@ -529,8 +533,10 @@ builds from a clean checkout.
      - Final routed layout. The kit's fakeram macros have no layout, so they
        appear as empty cells of their LEF size.
    * - LEF
-     - Abstract with the outline, the pins, the M8 and M9 supply pins and
-       obstructions on M1 to M7
+     - Abstract with the outline, the pins and the M8 and M9 supply pins.
+       Every metal layer from M1 to M9 is obstructed over the whole block,
+       so the top connects to the supply pins and routes nothing else over
+       it.
    * - Liberty
      - Timing model at the slow corner (SS, 0.63 V, 100 C) and at the fast
        corner (FF, 0.77 V, 0 C), one file per corner
@@ -541,5 +547,7 @@ builds from a clean checkout.
    * - SDC
      - Constraints for modes ``func`` and ``shift``
    * - Vt mix and leakage
-     - Report of ``scripts/vt_mix.tcl`` from before and after the final
-       recovery to RVT
+     - Report of ``scripts/vt_mix.tcl`` on the final database, after the
+       recovery to RVT (``make vt-mix``, which ``make signoff`` runs). The
+       report from before the recovery is not made by ``make signoff``, and
+       release 1.1 has none.
