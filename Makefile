@@ -25,7 +25,7 @@ RTL := rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl flow/clock_gate_map.v flow/synth_scan.tcl flow/pupuke_dbf.sdc constraints/func.sdc
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v flow/config.mk flow/pupuke_dbf.sdc constraints/func.sdc flow/pupuke_dbf.pins \
   flow/floorplan_plan.tcl flow/floorplan_pins.tcl flow/macro_place.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_connect.tcl
+GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_order.tcl flow/scan_stitch.tcl flow/place_connect.tcl
 PLACE_INPUTS := $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/place_connect.tcl
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/stage_report.tcl \
   flow/clock_wire_rc.tcl flow/port_registers.tcl \

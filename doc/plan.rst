@@ -928,10 +928,16 @@ placement the flops are stitched into eight chains by location. The flops
 are cut by x into eight strips of equal count, from west to east. Within a
 strip the chain runs north along the west half and back south along the
 east half, row by row in bins of 5 um, so that it starts and ends near the
-south edge. Chain 7 takes the westernmost strip, which lies nearest the ring
-flops, and is shortened by their number so that all chains stay within one
-flop of each other. A BUFx2 drives each chain from its ``scan_in`` pin and
-another drives each ``scan_out`` pin, both on the south edge.
+south edge. Within each half the flops behind one clock gate (a lane, the
+registers of a bank, or no gate) are taken together, with a row order of
+their own, and the gates follow one another by their mean y. A shift link
+between two gates sees the skew between two branches of the tree and the
+on-chip variation of their unshared paths, so a chain passes from one gate
+to the next only where a group ends. Chain 7 takes the westernmost strip,
+which lies nearest the ring flops, and is shortened by their number so that
+all chains stay within one flop of each other. A BUFx2 drives each chain
+from its ``scan_in`` pin and another drives each ``scan_out`` pin, both on
+the south edge.
 
 In mode ``shift`` both clocks run at 100 MHz. The ring flops close chain 7
 behind a lockup latch (DLLx1, clocked by the last core flop's clock) that is
