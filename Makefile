@@ -152,7 +152,8 @@ cts: $(RESULTS)/4_cts.odb
 # global route, with repair on its parasitics
 # Repair in the hook instead of the stock step, whose hold repair stalled on shift-path endpoints: the worst stayed at -29.2 ps for over 600 iterations while buffers were still added.
 # Clock nets are held to 56 ps on the guides, whose clock wire delay read about 10% over the extraction on route 1.
-GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_BUFFER_PERCENT=0.4 GRT_CLOCK_SLEW=56
+# Data loads are held to 220 ps on the guides (SLEW_MARGIN of 31.25% off Liberty's 320 ps), because the extraction read wire-bound loads at up to 1.31 times their guide slew, and the routed repair, which places buffers by a placement estimate, can leave such nets whole.
+GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 GRT_HOLD_BUFFER_PERCENT=0.4 GRT_CLOCK_SLEW=56 SLEW_MARGIN=31.25
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt $(GRT_SETTINGS)
 	grep "^grt_finish: " $(LOGS)/5_1_grt.log

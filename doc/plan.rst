@@ -848,6 +848,15 @@ that follows legalizes them and routes their nets again. Hold repair there
 is bounded by a budget of 0.4% of the instances in buffers, and the misses
 that it leaves are mended with buffers at the failing pins.
 
+The data nets are repaired there to 220 ps of load slew on the guides. On
+release 1.1, loads whose slew the wire sets (FF at 85% of SS or more) and
+that read 220 to 290 ps on the guides read up to 1.31 times as much on the
+extraction, and 288 ps over 1.31 is 220 ps. Such a net is best split at
+this step. The routed repair finds its loads on the extraction but places
+buffers by its own estimate from placement, which read the 49 loads of
+``place38099`` at 197 ps at most against 319 ps extracted, so it left that
+net whole, and a faster twin does not shorten the wire.
+
 The routed repair still holds every clock net to 54 ps on the extraction
 and keeps its port-register move for a register over the bar. After its
 route, the repaired database is extracted again and every clock pin is
