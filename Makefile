@@ -34,7 +34,7 @@ GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk flow/grt_layers.tcl flow/grt_f
   flow/clock_drive.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/config.mk flow/extract.tcl flow/shift_hold.tcl flow/eco.tcl flow/eco_route.tcl flow/grt_layers.tcl \
-  flow/eco_clock.tcl flow/clock_drive.tcl flow/port_registers.tcl flow/eco_hold.tcl \
+  flow/eco_finish.tcl flow/clock_drive.tcl flow/port_registers.tcl \
   flow/stage_report.tcl constraints/shift.sdc
 RECOVER_INPUTS := $(RESULTS)/5_4_eco.odb flow/config.mk flow/extract.tcl flow/vt_recover.tcl flow/stage_report.tcl
 FINAL_INPUTS := $(RESULTS)/5_5_recover.odb flow/config.mk flow/final_prepare.tcl flow/final_finish.tcl flow/stage_report.tcl
@@ -168,7 +168,9 @@ route: $(RESULTS)/5_route.odb
 # repair on the extracted routed database, with incremental routing of the nets it breaks; clock tree pins are held to 54 ps at the slow corner, 10% under the 60 ps bar
 # Port registers are held 10 ps inside the specification's 44.45 ps (5% of the period) from the mean clock arrival. Shift-mode hold misses are mended to a 10 ps margin, and each hand-placed hold buffer is counted as 10 ps, under the 12.8 ps that Liberty gives BUFx2 RVT at FF at its smallest slew and load.
 # Functional hold on the extracted wires of the finished repair is mended to the shift mode's 10 ps, which leaves the top room for the clock entry and wires that it adds to the block's hold paths.
-ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_CLOCK_LIMIT=60 ECO_ROUTE_END_ITERATION=16 \
+# The last round of the check on the extraction only checks, so that the stage ends on a routed database that it has timed.
+ECO_FINISH_ROUNDS := 3
+ECO_SETTINGS := ECO_FINISH_ROUNDS=$(ECO_FINISH_ROUNDS) ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW=54 ECO_CLOCK_LIMIT=60 ECO_ROUTE_END_ITERATION=16 \
   ECO_PORT_SKEW=44.45 ECO_PORT_SKEW_MARGIN=10 ECO_SHIFT_HOLD_MARGIN=10 ECO_HOLD_BUFFER_DELAY=10 ECO_EXTRACTED_HOLD_MARGIN=10
 # Route a repaired database. Where the router stops on pins without an access point (DRT-1231), route again with the wires of those pins' nets taken off too, up to three times.
 define eco_route
@@ -190,32 +192,16 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
 	grep "^eco" $(LOGS)/5_4_eco.log | tail -20
 	$(call eco_route,5_4_eco_edit.odb,5_4_eco_route)
-	rm -f $(RESULTS)/5_4_eco_clock_edit.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract EXTRACT_DB=5_4_eco.odb \
-	  EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock ECO_CLOCK_ROUND=1 \
-	  ECO_CLOCK_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS)
-	grep "^eco_clock: " $(LOGS)/5_4_eco_clock.log
-	if [ -f $(RESULTS)/5_4_eco_clock_edit.odb ]; then \
-	  $(call eco_route,5_4_eco_clock_edit.odb,5_4_eco_clock_route) && \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_extract_2 EXTRACT_DB=5_4_eco.odb \
-	    EXTRACT_SPEF=$(RESULTS)/5_4_eco_clock.spef && \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_2 ECO_CLOCK_ROUND=2 \
-	    ECO_CLOCK_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS) && \
-	  grep "^eco_clock: " $(LOGS)/5_4_eco_clock_2.log; \
-	fi
-	rm -f $(RESULTS)/5_4_eco_hold_edit.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold ECO_HOLD_ROUND=1 \
-	  ECO_HOLD_SPEF=$(RESULTS)/5_4_eco_clock.spef $(ECO_SETTINGS)
-	grep "^eco_hold: " $(LOGS)/5_4_eco_hold.log
-	if [ -f $(RESULTS)/5_4_eco_hold_edit.odb ]; then \
-	  $(call eco_route,5_4_eco_hold_edit.odb,5_4_eco_hold_route) && \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_extract EXTRACT_DB=5_4_eco.odb \
-	    EXTRACT_SPEF=$(RESULTS)/5_4_eco_hold.spef && \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 ECO_HOLD_ROUND=2 \
-	    ECO_HOLD_SPEF=$(RESULTS)/5_4_eco_hold.spef $(ECO_SETTINGS) && \
-	  grep "^eco_hold: " $(LOGS)/5_4_eco_hold_2.log; \
-	fi
+	for round in $$(seq 1 $(ECO_FINISH_ROUNDS)); do \
+	  rm -f $(RESULTS)/5_4_eco_finish_edit.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_finish_extract_$$round EXTRACT_DB=5_4_eco.odb \
+	    EXTRACT_SPEF=$(RESULTS)/5_4_eco_finish.spef || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish_$$round ECO_FINISH_ROUND=$$round \
+	    ECO_FINISH_SPEF=$(RESULTS)/5_4_eco_finish.spef $(ECO_SETTINGS) || exit 1; \
+	  grep "^eco_finish: " $(LOGS)/5_4_eco_finish_$$round.log; \
+	  [ -f $(RESULTS)/5_4_eco_finish_edit.odb ] || break; \
+	  $(call eco_route,5_4_eco_finish_edit.odb,5_4_eco_finish_route_$$round) || exit 1; \
+	done
 
 eco: $(RESULTS)/5_4_eco.odb
 

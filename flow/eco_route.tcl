@@ -1,7 +1,7 @@
 # Pupuke-DBF routing after the routed repair
 # The repair runs in a session of its own, because its extracted parasitics and the router together needed 37 GB.
 source $::env(SCRIPTS_DIR)/load.tcl
-# The repair's database by default, or the clock round's (ECO_ROUTE_DB).
+# The repair's database by default, or that of a round of the check on the extraction (ECO_ROUTE_DB).
 set route_db 5_4_eco_edit.odb
 if {[info exists ::env(ECO_ROUTE_DB)]} {
   set route_db $::env(ECO_ROUTE_DB)
@@ -19,6 +19,15 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $open nets to route"
+
+# Take the wires off nets that meet a pin only by a planar wire inside a first-pass routing worker (7 by 7 global-route cells) that holds none of the pin's access points.
+# The router's first pass on a routed database reads every such net in every worker, and stops with DRT-1231 at a pin that its wire touches in a worker without an access point. Release 1.1 met this on the scan-enable pins of untouched SDFHx1 flops, whose M2 bar the wire left at a worker edge 1 um from the access point.
+source $::env(PROJECT_ROOT)/flow/route_contacts.tcl
+set blind_nets [blind_contact_nets $block]
+foreach net $blind_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco_route: wires taken off [llength $blind_nets] nets that meet a pin outside its access point's routing worker"
 
 # Take the wires off the nets of the pins that an earlier attempt found without an access point (DRT-1231), which can be pins of untouched cells beside a new one, so that the router routes them afresh on their guides.
 if {[info exists ::env(ECO_ROUTE_CLEAR)] && [file readable $::env(ECO_ROUTE_CLEAR)]} {
