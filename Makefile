@@ -200,7 +200,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	    ECO_FINISH_SPEF=$(RESULTS)/5_4_eco_finish.spef $(ECO_SETTINGS) || exit 1; \
 	  grep "^eco_finish: " $(LOGS)/5_4_eco_finish_$$round.log; \
 	  [ -f $(RESULTS)/5_4_eco_finish_edit.odb ] || break; \
-	  $(call eco_route,5_4_eco_finish_edit.odb,5_4_eco_finish_route_$$round) || exit 1; \
+	  $(call eco_route,5_4_eco_finish_edit.odb,5_4_eco_finish_route_$${round}) || exit 1; \
 	done
 
 eco: $(RESULTS)/5_4_eco.odb

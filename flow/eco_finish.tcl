@@ -147,11 +147,21 @@ foreach entry [clock_nets_over $block $target] {
 }
 
 # Time hold again after the clock edits, then buffer each endpoint under the margin at its pin where setup has room.
+# An endpoint under the margin before the clock edits keeps its worse reading, because the edited clock nets are estimated until they are routed (on release 1.1 a scan input read 8.6 ps before the edits, over the margin on the estimate after them, and 1.7 ps once routed).
 read_parasitics
-set under [hold_under $margin]
 if {$resized + $repeated > 0} {
-  puts [format "eco_finish: %d hold endpoints under the %.1f ps margin after the clock edits, worst hold %.1f ps estimated" \
+  set worst_by_pin [dict create]
+  foreach entry [concat $under [hold_under $margin]] {
+    lassign $entry pin_name slack from
+    if {![dict exists $worst_by_pin $pin_name] || $slack < [lindex [dict get $worst_by_pin $pin_name] 1]} {
+      dict set worst_by_pin $pin_name $entry
+    }
+  }
+  set under [lsort -real -index 1 [dict values $worst_by_pin]]
+  puts [format "eco_finish: %d hold endpoints under the %.1f ps margin before or after the clock edits, worst hold %.1f ps estimated after them" \
     [llength $under] $margin [expr {[sta::worst_slack_cmd min] * 1e12}]]
+} else {
+  set under [hold_under $margin]
 }
 set mended 0
 set buffers 0
