@@ -55,11 +55,17 @@ proc hold_under {margin} {
   return $under
 }
 
+# Search every required time before the worst slack is read, because pin queries leave the required times below their own level unfound (vt_recover.tcl).
+proc worst_slack_ps {min_max} {
+  sta::find_requireds
+  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+
 # clock and hold as extracted
 set over_target [clock_pins_over $target]
 set over_limit [clock_pins_over $limit]
 set under [hold_under $margin]
-set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set worst_hold [worst_slack_ps min]
 puts [format "eco_finish: round %d of %d, %d clock pins over the %.1f ps target and %d over the %.1f ps limit, extracted" \
   $round $last_round [llength $over_target] $target [llength $over_limit] $limit]
 foreach entry [lrange $over_target 0 19] {
@@ -159,7 +165,7 @@ if {$resized + $repeated > 0} {
   }
   set under [lsort -real -index 1 [dict values $worst_by_pin]]
   puts [format "eco_finish: %d hold endpoints under the %.1f ps margin before or after the clock edits, worst hold %.1f ps estimated after them" \
-    [llength $under] $margin [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    [llength $under] $margin [worst_slack_ps min]]
 } else {
   set under [hold_under $margin]
 }
@@ -223,5 +229,5 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 puts [format "eco_finish: %d clock drivers resized, %d nets given a clock buffer, %d hold endpoints given %d buffers, wires taken off %d nets, worst hold %.1f ps estimated" \
-  $resized $repeated $mended $buffers $rerouted [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  $resized $repeated $mended $buffers $rerouted [worst_slack_ps min]]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_finish_edit.odb
