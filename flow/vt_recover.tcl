@@ -13,10 +13,16 @@ set floor $::env(VT_SETUP_FLOOR)
 report_power -scene slow
 stage_report "vt_recover before"
 
+# Worst slack in ps, after a full required search
+# Search every required time before the worst slack is read. A pin slack query finds required times only down to the level of its pin, and the worst-slack and TNS figures then take a lower endpoint whose arrival changed at a required time of zero (after the slew pass, an SI pin at +671.5 ps read -551.3 ps).
+proc worst_slack_ps {min_max} {
+  sta::find_requireds
+  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+
 # Repair what setup the routed repair left on the extracted wires by threshold swaps alone, which keep every footprint and so every wire: each data cell on the worst path to each endpoint under the margin takes its SLVT twin, until no endpoint is under it. repair_timing is not used here. Its swaps crashed in the global router's callback in a session without an incremental route (a probe on route 2, and again with the parasitics marked as estimates), and with one they took the wires off the 55 nets of the swapped cells (eco 6's first recovery).
-set setup_margin [expr {$::env(VT_SETUP_MARGIN) * 1e-12}]
 set speeded 0
-for {set round 1} {$round <= 20 && [sta::worst_slack_cmd max] < $setup_margin} {incr round} {
+for {set round 1} {$round <= 20 && [worst_slack_ps max] < $::env(VT_SETUP_MARGIN)} {incr round} {
   set changed 0
   foreach path [find_timing_paths -path_delay max -slack_max $::env(VT_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
@@ -39,11 +45,11 @@ for {set round 1} {$round <= 20 && [sta::worst_slack_cmd max] < $setup_margin} {
   }
   incr speeded $changed
   puts [format "vt_recover: setup round %d, %d cells to SLVT, worst setup %.1f ps, worst hold %.1f ps" $round $changed \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    [worst_slack_ps max] [worst_slack_ps min]]
   if {$changed == 0} break
 }
 puts [format "vt_recover: after $speeded threshold swaps for setup, worst setup %.1f ps, worst hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  [worst_slack_ps max] [worst_slack_ps min]]
 
 # Worst setup slack through a cell's outputs, at any corner
 proc cell_slack {inst} {
@@ -153,7 +159,7 @@ foreach threshold [split $::env(VT_THRESHOLDS) ,] {
     if {$back == 0} break
   }
   puts [format "vt_recover: threshold %s ps, %d swapped and %d put back so far, worst setup %.1f ps, worst hold %.1f ps" \
-    $threshold $swapped $reverted [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    $threshold $swapped $reverted [worst_slack_ps max] [worst_slack_ps min]]
 }
 
 # Give each data driver whose loads read over the slew bar a faster twin, LVT before SLVT, where hold through it keeps its floor.
@@ -207,8 +213,7 @@ foreach inst [dict keys $slow_drivers] {
     [[$inst getMaster] getName] [cell_load_slew $inst] [cell_hold_slack $inst]]
 }
 puts [format "vt_recover: %d drivers over the %.1f ps slew bar, %d swapped, %d still over, worst setup %.1f ps, worst hold %.1f ps" \
-  [dict size $slow_drivers] $slew_bar $slew_swaps $slew_left [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  [dict size $slow_drivers] $slew_bar $slew_swaps $slew_left [worst_slack_ps max] [worst_slack_ps min]]
 
 # Stop if any net lost its wire, since nothing routes after this stage.
 set open_nets {}
