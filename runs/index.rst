@@ -314,6 +314,16 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - data slew 2
+     - 03ef583, with the hold step, the slew pass and its worst slack read after a full required search
+     - extracted hold 1's routed repair database: recovery only, with the same 12 slew swaps and the same cells as data slew 1 (see its record)
+     - +7.47 (recovery session and a fresh session on its database)
+     - 0
+     - +10.00 (recovery session and a fresh session on its database)
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------
