@@ -858,19 +858,70 @@ buffers by its own estimate from placement, which read the 49 loads of
 net whole, and a faster twin does not shorten the wire.
 
 The routed repair still holds every clock net to 54 ps on the extraction
-and keeps its port-register move for a register over the bar. After its
-route, the repaired database is extracted again and every clock pin is
-checked on those wires: drivers over 54 ps are stepped up once more and
-routed, and the stage fails if a pin is then over 60 ps.
+and keeps its port-register move for a register over the bar. Its changed
+trunk nets are guided on the clock layers, M4 to M7, like the first route,
+and its changed leaf nets on the signal layers, because the global router
+gives a net that reaches a register clock pin the signal range in both the
+full and the incremental route. A trunk net that the repair routes again can
+still come out slower than its repair judged it. On release 1.1,
+``clknet_6_30_0_core_clk_regs`` read 52.5 ps on its old wire once its driver
+was stepped up, and 60.7 ps on its new route, whose guides held 66 um of M4
+against 40 um in the first route.
 
-Hold is timed last on the extraction of the finished repair, because the
-clock check can add a clock buffer after hold repair. Every functional
-endpoint under 10 ps at SS or FF gets a ``BUFx2`` RVT at its pin for each
-10 ps that it lacks, where setup keeps 20 ps a buffer. The buffers are
-routed in a round of their own, and the stage fails if the next extraction
-shows a hold miss. The 10 ps is the shift mode's margin, which leaves the
-chip room for the clock entry and wires that the block's own timing does
-not see.
+The repaired database is therefore routed and extracted, and then checked
+in rounds. Each round steps up the drivers of clock nets over 54 ps on the
+extracted wires, puts a BUFx12f halfway to the loads of a net still over at
+BUFx24, times hold again with those edits, and gives every functional
+endpoint under the hold margin a ``BUFx2`` RVT at its pin for each 10 ps
+that it lacks, where setup keeps 20 ps a buffer. An endpoint that was under
+the margin before the clock edits keeps that reading, because the edited
+clock nets are only estimated until they are routed. One incremental route
+serves both kinds of edit. A round with nothing to mend ends the stage, and
+the third round only checks: the stage fails if a clock pin is over 60 ps
+or hold is negative on the extracted wires.
+
+Before each of these routes, the nets whose wire meets a pin only inside a
+router worker (7 by 7 global-route cells) without one of the pin's access
+points lose their wires and are routed again. The router's first pass on a
+routed database reads every routed net in every worker and stops
+(DRT-1231) at such a pin. On release 1.1 the planar M2 wire of two scan
+enable nets met the bar of an SDFHx1 pin at a worker edge, 1 um from the
+pin's access point.
+
+Hold margin
+~~~~~~~~~~~
+
+The block is closed to 10 ps of hold at SS, TT and FF in both modes, in the
+sign-off command's slack figures. These already include the 8 ps hold
+uncertainty and the 5% early derate on cells and nets of the SDC, so the
+10 ps is kept for what the block's own timing does not see:
+
+* coupling on short hold paths, since no crosstalk analysis is run, and a
+  neighbour switching the other way speeds a victim up;
+* the chip's extraction of the block's nets, with its own routing and power
+  straps over the block, against the block's extraction alone;
+* the difference between flat timing at the top and the block's timing,
+  which has read hold inside an ASAP7 block 4 to 6 ps worse at the top than
+  alone (the sign-off command's notes on closing, ASAP7 at 20,000 cells and
+  more).
+
+The flow repairs hold with 20 ps on estimates at the tree and global-route
+steps, mends the shift mode to 10 ps on the extraction before the routed
+repair, and holds functional hold to 10 ps on the extraction of the routed
+result in the check rounds above. The shift paths are timed there too,
+because the flow's SDC leaves ``scan_en`` free.
+
+Data slew margin
+~~~~~~~~~~~~~~~~
+
+Data pins are held to 288 ps, 10% under Liberty's 320 ps, at SS, TT and FF
+in the sign-off command's figures. The 10% covers the difference between
+the block's extraction and the chip's, whose routing and straps pass over
+the block. Three steps hold the bar. Global route repairs loads to
+220 ps on the guides, which read wire-bound loads up to 1.31 times fast
+(above). The routed repair repairs slew with a 10% margin on the extraction,
+and the threshold recovery ends by giving a driver whose loads still read
+over 288 ps its LVT or SLVT twin, where hold through it keeps 10 ps.
 
 Resets
 ------
