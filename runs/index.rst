@@ -324,6 +324,26 @@ included.
      - not read
      - not read
      - not read
+   * - repair rounds 1
+     - 03ef583, with the routed repair's contact check before each route and the check rounds on the extraction (646b95d)
+     - release 1.1's routed database: ``make eco`` (three routes, no DRT-1231 stop, see its record)
+     - not read
+     - not read
+     - +10.0 (round 3 on the extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - gate order 1
+     - 03ef583, with the scan chains stitched gate by gate and the global route's data slew margin
+     - global route (``make grt NUM_CORES=4`` from global placement)
+     - -8.56
+     - -0.138
+     - +17.91
+     - 0
+     - not routed
+     - 166,228 after the tree step
+     - not read
 
 Records
 -------
@@ -348,3 +368,6 @@ Records
 * `Release 1.1: the clock tree within its slew limit <release_1_1.rst>`_
 * `Hold on the extracted wires after the routed repair <extracted_hold.rst>`_
 * `Data slew in the threshold recovery <data_slew.rst>`_
+* `Data slew at global route <grt_slew.rst>`_
+* `Scan chains stitched clock gate by clock gate <scan_order.rst>`_
+* `Routed repair in fewer routes <repair_rounds.rst>`_
