@@ -37,8 +37,11 @@ command ended `SIGNOFF PASS pupuke_dbf: 28 passed`, the `lock` check among
 them, every own check passed, and the record that it wrote equals release
 1.1's `runs/signoff.csv` figure for figure. The block is signed off at
 release 1.1 ([release notes](doc/release.rst)). Commits after c581d9c
-change the tests and the flow's last stages, and have not yet been through
-a whole `make signoff` (see Open below).
+change the tests and the flow (scan chains stitched clock gate by clock
+gate, a data slew margin at global route, the routed repair's single route
+and its check rounds on the extraction, and the threshold recovery's slack
+readings), and have not yet been through a whole `make signoff` (see Open
+below).
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
@@ -87,25 +90,29 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 Open:
 
 - Hold margin: release 1.1's worst hold slack is +1.7 ps at FF (release
-  1.0: +5.1 ps). Its capture clock passes the buffer that the check on the
-  extraction puts after the routed repair's hold repair, and nothing times
-  hold after that check ([release 1.1 record](runs/release_1_1.rst)). The
-  routed repair now ends with a hold step on the extraction, which buffers
-  every endpoint under 10 ps. Applied to a copy of release 1.1's build, it
-  gave +10.0 ps at FF in the sign-off command's timing checks with setup
-  unchanged at +7.5 ps ([extracted hold record](runs/extracted_hold.rst)).
-  It has not yet run inside a whole `make signoff`.
-- Data slew has 0.5 ps of margin at SS (319.5 ps against 320 ps). The
-  recovery now gives drivers whose loads read over 288 ps faster twins. On
-  the database of the hold step's run, the worst pin then read 311.0 ps at
-  FF in the sign-off command's timing checks
-  ([data slew record](runs/data_slew.rst)). Not yet run inside a whole
-  `make signoff`.
-- The incremental global route of the routed repair routes the clock nets
-  that it changes in the signal layer range (M2 and M3), not on the clock
-  layers. On trial 3 and on release 1.1 this took one trunk net that the
-  repair had resized from 52.5 ps to 60.7 ps, which the check on the
-  extraction after the repair then mended.
+  1.0: +5.1 ps), because the clock check on the extraction added a clock
+  buffer after the last hold repair ([release 1.1 record](runs/release_1_1.rst)).
+  The routed repair now ends with check rounds on the extraction that mend
+  clock pins and functional hold together and time hold after every clock
+  edit, to the 10 ps margin that the [plan](doc/plan.rst) (Hold margin)
+  derives. On a copy of release 1.1's routed database they ended with worst
+  hold +10.0 ps on the extraction ([routed repair in fewer
+  routes](runs/repair_rounds.rst)). Not yet in a whole `make signoff`.
+- Data slew: release 1.1 has 0.5 ps of margin at SS (319.5 ps against
+  320 ps). Global route now repairs data loads to 220 ps on the guides, and
+  the recovery gives drivers whose loads still read over 288 ps faster
+  twins ([data slew at global route](runs/grt_slew.rst), [data slew
+  record](runs/data_slew.rst)). The sign-off figure per corner is not yet
+  measured on a build with both.
+- The routed repair's incremental global route keeps the trunk clock nets
+  that it changes on the clock layers, as its guides show; leaf nets, which
+  reach register clock pins, are on the signal layers in the first route
+  too. A trunk net that it routes again can still come out slower, which the
+  check rounds mend ([record](runs/repair_rounds.rst)).
+- The router's DRT-1231 stop in the routed repair is traced to wire contacts
+  outside the access point's routing worker, and such nets' wires are taken
+  off before each route. The retry on DRT-1231 stays as a fallback; whether
+  the check misses a kind of pin is not known.
 - Mutant survivor: the Cb row compare of the input writer's picture-end
   hold. It only holds `recon_ready` low for a few more cycles before a
   picture ends, which the interface specification leaves free, and delays
