@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 }
 
 # Take out the fillers, which the new cells need room from, and let the global router follow every change from here on, so that only the changed nets get new guides and the detailed router keeps the other wires.
-# Give the incremental route the flow's layers and adjustments. The incremental route applies only the signal range to the nets it routes, clock nets included, so the changed clock nets are still guided on M2 and M3 (eco 8: 47.9 um of M2 on the split net that took two port registers); the clock check on the extracted wires after routing (flow/eco_clock.tcl) judges them.
+# Give the incremental route the flow's layers and adjustments. It guides changed trunk clock nets on the clock layers and leaf nets, which reach register clock pins, on the signal layers, as the first route does (eco 8: 47.9 um of M2 on the split net that took two port registers); the check rounds on the extraction after routing (flow/eco_finish.tcl) judge them.
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
 global_route -start_incremental
