@@ -157,7 +157,10 @@ the same 15 cores, with the same result; at commit f886373 it took 917 s
 (15.3 minutes) at `NUM_CORES=8` on an idle machine, with the same result;
 at commit 00ab9d2, with the SRAM reset check in the bench, it took 1,186 s
 (19.8 minutes) beside a `make signoff` run at 8 threads, with the same
-result. The flow step (synthesis to global placement) is most of it.
+result; at commit 3f9f1cf, with the scan chains stitched gate by gate, it
+took 1,525 s (25.4 minutes, run at a lower priority) beside a detailed
+route at 8 threads, with the same result. The flow step (synthesis to
+global placement) is most of it.
 
 Other targets:
 
