@@ -344,6 +344,16 @@ included.
      - not routed
      - 166,228 after the tree step
      - not read
+   * - rehearsal 1.2
+     - 03ef583, with every flow change of this release candidate (scan order, global route slew margin, repair rounds, recovery readings)
+     - gate order 1's global route: detailed route (59 min), routed repair to its second check round; unfinished when recorded
+     - not read
+     - not read
+     - +6.5 (round 2 on the extraction, one endpoint, being mended)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Records
 -------

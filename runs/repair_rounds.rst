@@ -155,6 +155,28 @@ of the two readings for every endpoint in a round with clock edits, so such
 an endpoint is buffered in the same round. It has not been run on this
 copy.
 
+Whole build
+-----------
+
+Run "rehearsal 1.2" continues run "gate order 1" from its global route
+with every change above (``make signoff NUM_CORES=8`` in a checkout of the
+merged flow, started at 05:52). Its detailed route took 59 minutes (no
+stop), and the repair 20 minutes. The repair moved 24 port registers of
+``u_output_unit.filt_data`` that read 34.5 to 37.7 ps after the mean (the
+bar less 10 ps is 34.45 ps) onto the net above their leaf buffer, where the
+placement estimate read them 4.2 ps before the mean. On the extraction that
+net (``eco_clock_net_47``, driven by a BUFx24) read 71.4 ps at 22 register
+clock pins. Round 1 gave its 23 far loads a halfway buffer, another net one
+as well, and 12 hold endpoints (worst 6.7 ps) a buffer each. Round 2 read
+no clock pin over 54 ps and one hold endpoint at 6.5 ps
+(``g_bank[0].u_bank.read_data[55]``, scan input), which it buffers for a
+second route. The build was still running when this was written, so its
+round 3, recovery, final report and sign-off are not recorded here.
+
+The port registers' final distance from the mean after the halfway buffer
+was not read. The repair's move judges the new net on its placement
+estimate, which read it 67 ps faster than the extraction here.
+
 Before and after
 ----------------
 
