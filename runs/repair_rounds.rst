@@ -174,8 +174,8 @@ second route. The build was still running when this was written, so its
 round 3, recovery, final report and sign-off are not recorded here.
 
 The port registers' final distance from the mean after the halfway buffer
-was not read. The repair's move judges the new net on its placement
-estimate, which read it 67 ps faster than the extraction here.
+was not read. The repair judges the moved registers' new net on its
+placement estimate only, and that estimate did not show the 71.4 ps.
 
 Before and after
 ----------------
