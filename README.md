@@ -113,6 +113,11 @@ Open:
   outside the access point's routing worker, and such nets' wires are taken
   off before each route. The retry on DRT-1231 stays as a fallback; whether
   the check misses a kind of pin is not known.
+- In a rehearsal of the merged flow, the routed repair moved 24 port
+  registers onto the net above their leaf buffer on its placement estimate,
+  and that net read 71.4 ps at their clock pins once routed. The check
+  rounds mended it with a halfway buffer; the registers' final distance
+  from the mean is not yet read ([record](runs/repair_rounds.rst)).
 - Mutant survivor: the Cb row compare of the input writer's picture-end
   hold. It only holds `recon_ready` low for a few more cycles before a
   picture ends, which the interface specification leaves free, and delays
