@@ -1,15 +1,16 @@
 Layout pictures
 ===============
 
-The clock pictures here (``clock_tree.png`` and ``clock_arrival.png``) are
-drawn from the final database of release 1.1 (``base/6_final.odb``, built
-from commit da7c28f, flow of commit 9e2f94b, RTL of 03ef583; drawn at
-commit 9d2b973, whose change does not touch the build), and the unit
-picture (``units.png``) from the final database of eco 6, the routed repair
-and Vt recovery of route 2 (flow of commit 26a1df8). All are committed with
-their generator. The clock tables below are read off release 1.1's
-pictures; the unit figures were read on route 1 and have not been read
-again. ``placed.png`` and
+The unit and clock pictures here (``units.png``, ``clock_tree.png`` and
+``clock_arrival.png``) are drawn from the final database of release 1.2
+(``base/6_final.odb`` of run "release 1.2", built from commit 81ac98b, RTL
+of 03ef583) with the slow-corner SPEF of its hand-off views, by the scripts
+below at commit 81ac98b's versions, outside ``make`` (the build was still
+running its sign-off). All are committed with their generator. The branch
+and arrival tables below are read off those pictures' legends and the draw
+script's log, and so are the cell counts of the unit picture; its
+description of where each unit sits, first written on route 1's picture,
+was checked against this one and holds. ``placed.png`` and
 ``routed.png`` come from ``make image`` and ``make image-routed``. The unit
 and clock pictures come from two scripts: ``scripts/layout_tables.tcl`` reads
 the database in OpenROAD and writes the cells, the data nets, the clock nets
@@ -71,9 +72,9 @@ Placement by unit
 ``units.png`` colours every logic cell by the unit that it belongs to, with
 the macros in grey and the west pin groups marked in spine order. Synthesis
 flattened the design, so only registers, gates and macros keep a
-hierarchical name (24,055 cells). Every other cell is given the unit of the
+hierarchical name (24,405 cells). Every other cell is given the unit of the
 nearest register or SRAM that its output reaches, searching backwards through
-the netlist (127,552 cells), and the 12,247 cells that reach none (port
+the netlist (129,161 cells), and the 5,058 cells that reach none (port
 drivers and their logic) take the unit of their nearest labelled neighbour.
 Nets of more than 32 pins and the clock, scan and supply pins are not
 followed. Logic that feeds an SRAM is counted with the bank's read registers.
@@ -115,16 +116,16 @@ bank register (B) gates are labelled.
      - Nets
      - Sinks
    * - Trunk to the lane and bank register gates
-     - 34
+     - 33
      - 0
    * - Ungated registers
-     - 615
+     - 616
      - 10,155
    * - Lane gates 0 to 3
-     - 143, 158, 148, 156
+     - 143, 158, 150, 156
      - 2,392, 2,400, 2,392, 2,400
    * - Bank register gates
-     - 188
+     - 191
      - 1,280
    * - SRAM gates (banks and parameter macros)
      - 20
@@ -152,9 +153,9 @@ Clock arrival
 in 20 ps steps, at the slow corner on the extracted parasitics of the
 hand-off SPEF, as the late rise arrival with the 5% derate of
 ``constraints/func.sdc``. Latches, SRAM clock pins and ``ring_clk`` are left
-out. The figures agree with the routed clock check
-(``make clock-check``, func mode, slow corner), which reports 21,018 flops
-from 371.5 to 463.9 ps.
+out. The figures agree with the flow's final report on the same database
+(``final_finish``: ``core_clk`` register clock arrival 342.5 to 457.7 ps,
+mean 389.6 ps, at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -166,27 +167,28 @@ from 371.5 to 463.9 ps.
      - Latest (ps)
    * - All ``core_clk`` flops
      - 21,018
-     - 371.5
-     - 404.0
-     - 463.9
+     - 342.5
+     - 389.5
+     - 457.7
    * - Behind the lane gates
      - 9,584
-     - 371.5
-     - 401.1
-     - 426.7
+     - 342.5
+     - 385.8
+     - 416.8
    * - Behind the bank register gates
      - 1,280
-     - 383.3
-     - 399.8
-     - 463.9
+     - 354.1
+     - 377.2
+     - 457.7
    * - Ungated
      - 10,154
-     - 388.4
-     - 407.4
-     - 458.8
+     - 373.7
+     - 392.0
+     - 437.5
 
-The spread is 92.4 ps. The lane registers arrive about 6 ps earlier than
-the ungated ones at the median. The latest flops (420 ps and more, 1,252 of
-them) lie in two spots: the north channel between banks 1 and 2 (the
-write rotation) and the south channel between banks 5 and 6 below the read
-rotation, with a few along the west edge above bank 4. The fast corner and the shift mode were not drawn.
+The spread is 115.2 ps, and 1st to 99th percentile 363.0 to 424.5 ps. The
+lane registers arrive about 6 ps earlier than the ungated ones at the
+median. The latest flops (420 ps and more, 400 of them) lie in two spots:
+the north channel between banks 1 and 2 (the write rotation) and the south
+channel between banks 5 and 6 below the read rotation, with a few along the
+west edge above bank 4. The fast corner and the shift mode were not drawn.
