@@ -354,6 +354,16 @@ included.
      - 0 (router)
      - not read
      - not read
+   * - release 1.2
+     - 03ef583 (flow of commit 81ac98b)
+     - one uninterrupted ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone, exit 0 in 6 h 19 min, and the release run beside it (see the release 1.2 record)
+     - +6.42 (flow's final report); +6.2 at SS (sign-off)
+     - 0
+     - +11.02 (flow's final report); +11.0 at FF, met in func and shift at every corner (sign-off)
+     - 0
+     - 0 (router); sign-off DRC, LVS and routing clean
+     - 159,414 standard cells
+     - 21,567 cells (sign-off)
 
 Records
 -------
@@ -376,6 +386,7 @@ Records
 * `Repair on the routed database <routed_repair.rst>`_
 * `Clock tree built to its slew limit <clock_tree_build.rst>`_
 * `Release 1.1: the clock tree within its slew limit <release_1_1.rst>`_
+* `Release 1.2: hold and data slew margins in a signed-off build <release_1_2.rst>`_
 * `Hold on the extracted wires after the routed repair <extracted_hold.rst>`_
 * `Data slew in the threshold recovery <data_slew.rst>`_
 * `Data slew at global route <grt_slew.rst>`_
