@@ -1,3 +1,87 @@
+Release 1.2
+===========
+
+Release 1.2 of Pupuke-DBF is the frozen RTL (commit 03ef583) hardened flat
+on ASAP7 at 1.125 GHz, built by one clean ``make signoff NUM_CORES=14
+"SIGNOFF_ARGS=--record -j 7"`` of commit 81ac98b in run "release 1.2". It
+changes no RTL and no limit. Its changes from release 1.1 are in the flow:
+check rounds on the extraction at the end of the routed repair, which mend
+clock pins and buffer hold endpoints under 10 ps; wires taken off before
+each of the repair's routes where they meet a pin outside its access
+point's routing worker; a data slew pass at the end of the Vt recovery;
+data slew repair to 220 ps at global route; and scan chains stitched clock
+gate by clock gate. The bench also checks that no SRAM is accessed during
+the core reset, and holds the workload run to a regression bound.
+
+The build exited 0 after 6 h 19 min (4 h 35 min to the views), with the
+sign-off command's ``SIGNOFF PASS pupuke_dbf: 28 passed`` and every own
+check passing. ``signoff run signoff/pupuke_dbf.toml --release`` on its
+results, run beside it, ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. The `release 1.2
+record <../runs/release_1_2.rst>`_ gives the commands, the stage times and
+a before-and-after table against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or plan
+     - Release 1.1
+     - Release 1.2
+   * - Worst setup slack, both modes, SS to FF
+     - 0 or more
+     - +7.5 ps (``func``, SS)
+     - +6.2 ps (``func``, SS)
+   * - Worst hold slack, both modes, SS to FF
+     - 0 or more; the plan's margin 10 ps
+     - +1.7 ps (FF)
+     - +11.0 ps (FF), +24.8 ps (TT), +44.3 ps (SS)
+   * - Data slew, worst
+     - Liberty's 320 ps; the plan's bar 288 ps
+     - 319.5 ps (SS)
+     - 292.7 ps (SS), 291.9 ps (TT), 304.6 ps (FF): over the bar
+   * - Port registers from the mean clock arrival
+     - at most 44.45 ps
+     - 30.6 ps (SS)
+     - 35.1 ps (SS)
+   * - Clock tree pins over 60 ps (own check), worst SS / FF
+     - none
+     - none, 51.9 / 47.7 ps
+     - none, 51.3 / 45.1 ps
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 0.80% / 0.78%
+     - 1.25% / 1.35%
+   * - Power on the workload
+     - none set
+     - 84.2 mW
+     - 84.1 mW
+   * - Vt mix, leakage at SS
+     - SLVT at most 35%, RVT at least 35%
+     - 7.0% SLVT, 91.8% RVT, 2.344 mW
+     - 7.2% SLVT, 91.7% RVT, 2.333 mW
+   * - Standard cells, cell area
+     - none set
+     - 164,047, 21,863 um2
+     - 159,414, 21,567 um2
+
+The views are those of release 1.0's list below, written by ``make views``
+inside the same ``make signoff`` from the final database of release 1.2.
+
+Open items of release 1.2
+-------------------------
+
+* The plan's 288 ps data slew bar is missed at every corner, on the loads
+  of one buffer that drives 81 inputs; a fanout split at placement or
+  global route is not tried.
+* The whole run took 6 h 19 min, over the aim of 5 hours.
+* Setup gave 1.3 ps, port skew 4.5 ps and IR drop 0.45 points on VDD
+  against release 1.1; the record traces what it could.
+* The routed repair's port register move is judged on a placement
+  estimate that read a quarter of the routed slew.
+* The integration notes give release 1.1's figures.
+* Mutant 100 still survives.
+
 Release 1.1
 ===========
 

@@ -12,65 +12,61 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-Release 1.1 (run "release 1.1", built from a clean clone of commit
-da7c28f, flow of commit 9e2f94b) is the current release. Its RTL is frozen
-(commit 03ef583) and is synthesized with settings that keep every RTL
-register (141,693 cells). `signoff run signoff/pupuke_dbf.toml --release`
-on its results ended `SIGNOFF PASS pupuke_dbf: 29 passed`, among them setup
-and hold in `func` and `shift` at SS, TT and FF (worst setup +7.5 ps at SS,
-worst hold +1.7 ps at FF), port skew (30.6 ps against 44.45 ps), clock pin
-slew, data slew and capacitance, DRC, LVS, routing, parasitics, the RTL and
-netlist benches, equivalence, crossings, IR drop and power. Every own check
-passed on the same results, among them the clock check, which holds every
-clock tree pin to the kit's 60 ps clock-pin limit at SS and FF (worst
-51.9 ps at SS and 47.7 ps at FF; release 1.0 had 4 pins over at SS and 2 at
-FF). The tree step and global route now build the tree to that limit, and
-the routed repair's clock edits are checked on the extraction ([clock tree
-build record](runs/clock_tree_build.rst), [release 1.1
-record](runs/release_1_1.rst)).
+Release 1.2 (run "release 1.2", one clean `make signoff` of commit 81ac98b)
+is the current release. Its RTL is frozen (commit 03ef583) and is
+synthesized with settings that keep every RTL register (141,693 cells).
+One uninterrupted `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`
+from a clean clone, with `build` a link to an empty folder, built every
+stage to the views in 4 h 35 min, ran the sign-off command beside every own
+check, and exited 0 after 6 h 19 min. `signoff run
+signoff/pupuke_dbf.toml --release` on its results ended `SIGNOFF PASS
+pupuke_dbf: 29 passed`, among them setup and hold in `func` and `shift` at
+SS, TT and FF (worst setup +6.2 ps at SS, worst hold +11.0 ps at FF), port
+skew (35.1 ps against 44.45 ps), clock pin slew, data slew and
+capacitance, DRC, LVS, routing, parasitics, the RTL and netlist benches,
+equivalence, crossings, IR drop and power. Every own check passed on the
+same results, among them the clock check (no clock tree pin over the kit's
+60 ps at SS or FF; worst 51.3 ps and 45.1 ps). The block is signed off at
+release 1.2 ([release notes](doc/release.rst), [release 1.2
+record](runs/release_1_2.rst)).
 
-One uninterrupted `make signoff NUM_CORES=8 "SIGNOFF_ARGS=--record -j 7"`
-from a clean clone of commit c581d9c, with `build` a link to an empty
-folder, built every stage to the views in 4 h 1 min, ran the sign-off
-command beside every own check, and exited 0 after 5 h 39 min. The sign-off
-command ended `SIGNOFF PASS pupuke_dbf: 28 passed`, the `lock` check among
-them, every own check passed, and the record that it wrote equals release
-1.1's `runs/signoff.csv` figure for figure. The block is signed off at
-release 1.1 ([release notes](doc/release.rst)). Commits after c581d9c
-change the tests and the flow (scan chains stitched clock gate by clock
-gate, a data slew margin at global route, the routed repair's single route
-and its check rounds on the extraction, and the threshold recovery's slack
-readings), and have not yet been through a whole `make signoff` (see Open
-below).
+Release 1.2 closes hold to the plan's 10 ps margin in both modes at every
+corner (release 1.1: +1.7 ps at FF). It does not meet the plan's 288 ps
+data slew bar: the worst data slew is 292.7 ps at SS, 291.9 ps at TT and
+304.6 ps at FF (release 1.1: 319.5 ps at SS), all at the loads of one
+buffer that drives 81 inputs; Liberty's 320 ps is met. Against release
+1.1, setup gave 1.3 ps, port skew 4.5 ps and static IR drop 0.45 points
+on VDD (1.25%); the record says where each came from as far as it was
+traced. The whole run took 6 h 19 min, over the aim of 5 hours.
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
-Figures are from release 1.1 (built from commit da7c28f, flow of commit
-9e2f94b; sign-off figures from its release run) unless the row names another
-run. The bench, coverage and mutant figures are the same as release 1.0's.
+Figures are from release 1.2 (run "release 1.2", one clean `make signoff`
+of commit 81ac98b; sign-off figures from its release run) unless the row
+names another run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | da7c28f |
-| Lanes | 4 to 8 | 4 | sign-off bench check | da7c28f |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | da7c28f |
-| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | da7c28f |
-| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | da7c28f |
-| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); with the SRAM reset check and the workload's regression bound, 100% (30 of 30) / 95% (19 of 20) | sign-off mutants check | da7c28f; 212b5be |
-| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (132,866 counted by the size check, buffers and ties aside, passed), 164,047 placed (release 1.0: 166,300) | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | da7c28f |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | da7c28f |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | 81ac98b |
+| Lanes | 4 to 8 | 4 | sign-off bench check | 81ac98b |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 81ac98b |
+| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 81ac98b |
+| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 81ac98b |
+| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | 81ac98b |
+| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (1.3287e+05 counted by the size check, buffers and ties aside, passed), 159,414 placed (release 1.1: 164,047) | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 81ac98b |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 81ac98b |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
-| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +7.5 ps at SS in `func` (release 1.0: +6.4 ps) | sign-off `slack` | da7c28f |
-| Hold at SS and FF | no violation | met in both modes at every corner, worst +1.7 ps at FF (release 1.0: +5.1 ps; the cause is in the [release 1.1 record](runs/release_1_1.rst)) | sign-off `slack` | da7c28f |
-| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 30.6 ps at SS, 27.4 ps at TT, 26.5 ps at FF (`core_clk`, 662 port registers); 5.5 ps on `ring_clk` | sign-off `clocks` | da7c28f |
-| Clock pin slew at TT | 60 ps | 47.1 ps, 0 of 22,065 pins over | sign-off `clocks` | da7c28f |
-| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 24,149 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 51.9 ps at SS and 47.7 ps at FF (release 1.0: 4 pins over at SS, worst 62.2 ps) | `make clock-check` | da7c28f |
-| Data slew | Liberty's 320 ps | 0 pins over, worst 319.5 ps at SS | sign-off `electrical` | da7c28f |
-| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | da7c28f |
-| Static IR drop | 3% per rail | 0.80% VDD, 0.78% VSS, from the M9 pins, at 84.2 mW | sign-off `ir`, `power` | da7c28f |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery: 7.0% SLVT, 91.8% RVT of 164,047 cells, 2.34 mW at SS (1.055 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [release 1.1 record](runs/release_1_1.rst), [Vt mix](runs/vt_mix.rst) | da7c28f |
+| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.2 ps at SS in `func` (release 1.1: +7.5 ps) | sign-off `slack` | 81ac98b |
+| Hold at SS and FF | no violation; the plan's margin 10 ps | met in both modes at every corner with the margin: +11.0 ps at FF, +24.8 ps at TT, +44.3 ps at SS (release 1.1: +1.7 ps at FF) | sign-off `slack` | 81ac98b |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 35.1 ps at SS, 32.7 ps at TT, 32.3 ps at FF (`core_clk`, 662 port registers; release 1.1: 30.6 ps at SS); 5.4 ps on `ring_clk` | sign-off `clocks` | 81ac98b |
+| Clock pin slew at TT | 60 ps | 42.8 ps, 0 of 22,065 pins over | sign-off `clocks` | 81ac98b |
+| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 24,165 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 51.3 ps at SS and 45.1 ps at FF (release 1.1: 51.9 and 47.7 ps) | `make clock-check` | 81ac98b |
+| Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF, over the 288 ps bar at every corner on one net of 81 loads (release 1.1: 319.5 ps at SS) | sign-off `electrical` | 81ac98b |
+| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 81ac98b |
+| Static IR drop | 3% per rail | 1.25% VDD, 1.35% VSS, from the M9 pins, at 84.1 mW (release 1.1: 0.80%, 0.78%) | sign-off `ir`, `power` | 81ac98b |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery: 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b |
 
 ## Status
 
@@ -89,35 +85,31 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
-- Hold margin: release 1.1's worst hold slack is +1.7 ps at FF (release
-  1.0: +5.1 ps), because the clock check on the extraction added a clock
-  buffer after the last hold repair ([release 1.1 record](runs/release_1_1.rst)).
-  The routed repair now ends with check rounds on the extraction that mend
-  clock pins and functional hold together and time hold after every clock
-  edit, to the 10 ps margin that the [plan](doc/plan.rst) (Hold margin)
-  derives. On a copy of release 1.1's routed database they ended with worst
-  hold +10.0 ps on the extraction ([routed repair in fewer
-  routes](runs/repair_rounds.rst)). Not yet in a whole `make signoff`.
-- Data slew: release 1.1 has 0.5 ps of margin at SS (319.5 ps against
-  320 ps). Global route now repairs data loads to 220 ps on the guides, and
-  the recovery gives drivers whose loads still read over 288 ps faster
-  twins ([data slew at global route](runs/grt_slew.rst), [data slew
-  record](runs/data_slew.rst)). The sign-off figure per corner is not yet
-  measured on a build with both.
-- The routed repair's incremental global route keeps the trunk clock nets
-  that it changes on the clock layers, as its guides show; leaf nets, which
-  reach register clock pins, are on the signal layers in the first route
-  too. A trunk net that it routes again can still come out slower, which the
-  check rounds mend ([record](runs/repair_rounds.rst)).
+- Data slew: release 1.2 misses the plan's 288 ps bar at every corner
+  (292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF; Liberty's 320 ps is
+  met). The worst pins are loads of `place43873`, a `BUFx10` that drives 81
+  inputs within 13 by 26 um, so the slew is bound by the load count; the
+  global route's 220 ps repair left it and the recovery's slew pass could
+  only give it SLVT. A fanout split at placement or global route is not
+  tried ([release 1.2 record](runs/release_1_2.rst)).
+- Run time: the whole `make signoff` took 6 h 19 min at 14 threads, over
+  the aim of 5 hours. The routed repair made three routes (96 min): one
+  after its edits, one for round 1's clock and hold mends, one for round 2's
+  single hold endpoint.
+- The routed repair moved 24 port registers onto the net above their leaf
+  buffer on the placement estimate (20.4 ps on that net), which read
+  71.4 ps once routed; round 1 mended it with a halfway buffer and a route.
+  The worst port register is at 35.1 ps (release 1.1: 30.6 ps). Why the
+  estimate reads so low is not traced.
+- Static IR drop rose from 0.80% to 1.25% (VDD) and 0.78% to 1.35% (VSS),
+  at one clock buffer (`clkbuf_4_9_0_core_clk_regs`, a `BUFx16f`); not
+  traced.
 - The router's DRT-1231 stop in the routed repair is traced to wire contacts
   outside the access point's routing worker, and such nets' wires are taken
-  off before each route. The retry on DRT-1231 stays as a fallback; whether
-  the check misses a kind of pin is not known.
-- In a rehearsal of the merged flow, the routed repair moved 24 port
-  registers onto the net above their leaf buffer on its placement estimate,
-  and that net read 71.4 ps at their clock pins once routed. The check
-  rounds mended it with a halfway buffer; the registers' final distance
-  from the mean is not yet read ([record](runs/repair_rounds.rst)).
+  off before each route (no stop in release 1.2). The retry on DRT-1231
+  stays as a fallback; whether the check misses a kind of pin is not known.
+- The integration notes ([integration notes](doc/integration.rst)) still
+  give release 1.1's figures.
 - Mutant survivor: the Cb row compare of the input writer's picture-end
   hold. It only holds `recon_ready` low for a few more cycles before a
   picture ends, which the interface specification leaves free, and delays
@@ -191,7 +183,7 @@ Other targets:
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
 The last hand-off views were written by `make views` (inside `make signoff`)
-from the final database of release 1.1 (built from commit da7c28f). They lie in
+from the final database of release 1.2 (built from commit 81ac98b). They lie in
 `build/views`: the GDS, the LEF abstract (826 pins on the west and south
 edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
 scan, the SPEF of each corner (identical, since the kit has one extraction
