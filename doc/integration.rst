@@ -9,19 +9,19 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below are those of release 1.1. They come from run
-"release 1.1, clean make signoff": one ``make signoff`` of commit c581d9c in
-a clean clone with an empty build folder, which built the frozen RTL
-(commit 03ef583) through every stage to the hand-off views, ran the
-sign-off command beside the block's own checks and exited 0. The sign-off
-command ended ``SIGNOFF PASS`` with 28 checks passed, and every own check
-passed, the clock check among them. Setup, hold and port skew are met in
-both modes at every corner. The worst setup slack is 7.5 ps (SS) and the
-worst hold slack 1.7 ps (FF). The release run on commit da7c28f, whose
-stage inputs are the same, recorded the same sign-off figures.
+The measured figures below are those of release 1.2. They come from run
+"release 1.2": one ``make signoff`` of commit 81ac98b in a clean clone with
+an empty build folder, which built the frozen RTL (commit 03ef583) through
+every stage to the hand-off views, ran the sign-off command beside the
+block's own checks and exited 0. The sign-off command ended ``SIGNOFF
+PASS`` with 28 checks passed, and every own check passed, the clock check
+among them; the release run on the same results ended ``SIGNOFF PASS``
+with 29. Setup, hold and port skew are met in both modes at every corner.
+The worst setup slack is 6.2 ps (SS) and the worst hold slack 11.0 ps
+(FF).
 
-Each table names its run ("release 1.1, c581d9c") and the report that its
-figures were read from. The one figure that release 1.1's reports do not
+Each table names its run ("release 1.2, 81ac98b") and the report that its
+figures were read from. The one figure that release 1.2's reports do not
 give is named under Port budgets, with its release 1.0 value. Figures that
 rest on the SRAM models are estimates, because the kit's SRAM views are
 typical only.
@@ -55,34 +55,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -90,12 +90,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - release 1.1, c581d9c, LEF view
+     - release 1.2, 81ac98b, LEF view
 
 Clocks
 ------
@@ -139,62 +139,62 @@ latch.
    * - ``core_clk``
      - SS
      - 21,019
-     - 346.2
-     - 377.2
-     - 431.9
-     - release 1.1, c581d9c, sign-off timing
+     - 318.9
+     - 363.0
+     - 426.5
+     - release 1.2, 81ac98b, sign-off timing
    * - ``core_clk``
      - TT
      - 21,019
-     - 273.7
-     - 298.7
-     - 343.3
-     - release 1.1, c581d9c, sign-off timing
+     - 253.4
+     - 287.6
+     - 340.4
+     - release 1.2, 81ac98b, sign-off timing
    * - ``core_clk``
      - FF
      - 21,019
-     - 234.3
-     - 258.5
-     - 300.9
-     - release 1.1, c581d9c, sign-off timing
+     - 219.3
+     - 249.2
+     - 294.9
+     - release 1.2, 81ac98b, sign-off timing
    * - ``ring_clk``
      - SS
      - 1,046
-     - 150.9
-     - 156.4
-     - 161.3
-     - release 1.1, c581d9c, sign-off timing
+     - 150.3
+     - 155.6
+     - 161.0
+     - release 1.2, 81ac98b, sign-off timing
    * - ``ring_clk``
      - TT
      - 1,046
-     - 117.5
-     - 123.0
-     - 127.9
-     - release 1.1, c581d9c, sign-off timing
+     - 117.4
+     - 122.2
+     - 127.3
+     - release 1.2, 81ac98b, sign-off timing
    * - ``ring_clk``
      - FF
      - 1,046
      - 100.1
-     - 105.6
-     - 110.8
-     - release 1.1, c581d9c, sign-off timing
+     - 104.7
+     - 109.6
+     - release 1.2, 81ac98b, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
-corner (377.2 ps at SS and 258.5 ps at FF on ``core_clk``; release 1.0 had
-367.5 ps and 251.6 ps), so that a neighbour's register and this block's
+corner (363.0 ps at SS and 249.2 ps at FF on ``core_clk``; release 1.1 had
+377.2 ps and 258.5 ps), so that a neighbour's register and this block's
 registers see the same edge. The specification's target puts the block's
 port registers within 5% of the period (44.45 ps) of the mean, and every
-port register meets it on release 1.1. The farthest of the 662
+port register meets it on release 1.2. The farthest of the 662
 ``core_clk`` port registers in mode ``func``
-(``u_output_unit.filt_data[64]``) is 30.6 ps after the mean at SS, 27.4 ps
-at TT and 26.5 ps at FF, and the 853 ``ring_clk`` port registers are all
-within 5.5 ps of their mean at every corner.
+(``u_output_unit.filt_data[26]``) is 35.1 ps after the mean at SS, 32.7 ps
+at TT and 32.3 ps at FF, and the 853 ``ring_clk`` port registers are all
+within 5.4 ps of their mean at every corner.
 
-The slew at the register clock pins is at most 47.1 ps at TT on release
-1.1, against the kit's 60 ps. The block's own clock check
+The slew at the register clock pins is at most 42.8 ps at TT on release
+1.2, against the kit's 60 ps. The block's own clock check
 (``scripts/clock_check.tcl``) reads every pin of both trees with the
-hand-off SPEF in both modes, and on release 1.1 it passes: no pin of either
+hand-off SPEF in both modes, and on release 1.2 it passes: no pin of either
 tree is over 60 ps at SS or FF. The two modes give the same figures.
 
 .. list-table::
@@ -205,14 +205,14 @@ tree is over 60 ps at SS or FF. The two modes give the same figures.
      - Worst pin at SS (ps)
      - Worst pin at FF (ps)
      - Run
-   * - ``core_clk`` (24,149 pins)
-     - 51.9
-     - 47.7
-     - release 1.1, c581d9c, own clock check
+   * - ``core_clk`` (24,165 pins)
+     - 51.3
+     - 45.1
+     - release 1.2, 81ac98b, own clock check
    * - ``ring_clk`` (1,172 pins)
-     - 34.7
-     - 30.3
-     - release 1.1, c581d9c, own clock check
+     - 30.7
+     - 25.1
+     - release 1.2, 81ac98b, own clock check
 
 Port budgets
 ------------
@@ -242,60 +242,61 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 215.5 / 250.2
-     - 15.7 / 96.0
-     - release 1.1, c581d9c, sign-off timing
+     - 220.0 / 244.5
+     - 19.4 / 102.2
+     - release 1.2, 81ac98b, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - not reported / 130.4
-     - 28.2 / 77.6
-     - release 1.1, c581d9c, sign-off timing
+     - not reported / 129.6
+     - 36.6 / 76.7
+     - release 1.2, 81ac98b, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 176.5 / 205.2
-     - 19.2 / 91.4
-     - release 1.1, c581d9c, sign-off timing
+     - 176.9 / 193.5
+     - 17.0 / 99.2
+     - release 1.2, 81ac98b, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 11.7 / 24.9
-     - 11.6 / 67.9
-     - release 1.1, c581d9c, sign-off timing
+     - 6.2 / 25.1
+     - 15.7 / 74.0
+     - release 1.2, 81ac98b, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,377.4 / 1,893.8
-     - 19.9 / 69.7
-     - release 1.1, c581d9c, sign-off timing
+     - 1,378.8 / 1,924.0
+     - 21.2 / 70.1
+     - release 1.2, 81ac98b, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 104.1 / 26.1
-     - 12.4 / 114.6
-     - release 1.1, c581d9c, sign-off timing
+     - 109.6 / 20.7
+     - 14.2 / 101.9
+     - release 1.2, 81ac98b, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
 output pin, both in mode ``func``. ``ls_wr_ready`` has the least margin,
-11.7 ps at SS on its path to ``u_output_unit.filt_data[153]``, so it fails
-there if it arrives more than that after its budget. The other line-store
-inputs have at least 103.4 ps. At TT and FF the path from ``ls_wr_ready``
-to ``u_output_unit.filt_data[159]`` is the worst setup path of the block,
-with 122.5 ps and 180.4 ps.
+6.2 ps at SS on its path to ``u_output_unit.filt_data[24]``, so it fails
+there if it arrives more than that after its budget; it is the worst setup
+path of the block at SS. The other line-store inputs have at least
+110.0 ps. At TT and FF the worst setup paths of the block also start at
+``ls_wr_ready`` (to ``u_output_unit.filt_tag[10]`` and
+``u_output_unit.filt_valid``), with 122.6 ps and 175.8 ps.
 
-The setup margin of ``filt_ready`` is not reported for release 1.1. None of
+The setup margin of ``filt_ready`` is not reported for release 1.2. None of
 the registers that it reaches has its worst setup path starting at that pin
 at any corner, and the timing report lists only each register's worst
 path.
 On release 1.0 (eco 8, 2f73b53) it had 15.7 ps at SS.
 
 Every port meets hold in both modes at every corner. The least margin at a
-pin is 11.6 ps at FF, at ``ls_rdata[52]``. The hold check of ``core_rst_n``
+pin is 14.2 ps at FF, at ``scan_in[1]``. The hold check of ``core_rst_n``
 is dropped in mode ``func``, because the pin is asynchronous, and in mode
-``shift`` its first synchronizer stage has 12.6 ps at FF.
+``shift`` its first synchronizer stage has 17.4 ps at FF.
 
 Resets
 ------
@@ -426,30 +427,30 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
      - mW
      - Run
    * - Total (120 mA at 0.7 V)
-     - 84.2
-     - release 1.1, c581d9c, sign-off power
+     - 84.1
+     - release 1.2, 81ac98b, sign-off power
    * - Clock tree
      - 13.9
-     - release 1.1, c581d9c, sign-off power
+     - release 1.2, 81ac98b, sign-off power
    * - Flops and latches
      - 22.6
-     - release 1.1, c581d9c, sign-off power
+     - release 1.2, 81ac98b, sign-off power
    * - Combinational cells
-     - 17.7
-     - release 1.1, c581d9c, sign-off power
+     - 17.5
+     - release 1.2, 81ac98b, sign-off power
    * - Eight banks (10.5 from Liberty, 16.0 added)
      - 26.5
-     - release 1.1, c581d9c, sign-off power
+     - release 1.2, 81ac98b, sign-off power
    * - Two parameter macros (1.9 from Liberty, 1.6 added)
      - 3.5
-     - release 1.1, c581d9c, sign-off power
+     - release 1.2, 81ac98b, sign-off power
    * - Leakage, included above
      - 1.5
-     - release 1.1, c581d9c, sign-off power
-   * - Leakage at SS, of which 1.289 in the macros and 1.055 in the
-       standard cells (7.0% SLVT, 1.2% LVT, 91.8% RVT)
-     - 2.344
-     - release 1.1, c581d9c, ``scripts/vt_mix.tcl``
+     - release 1.2, 81ac98b, sign-off power
+   * - Leakage at SS, of which 1.289 in the macros and 1.045 in the
+       standard cells (7.2% SLVT, 1.2% LVT, 91.7% RVT)
+     - 2.333
+     - release 1.2, 81ac98b, ``scripts/vt_mix.tcl``
 
 The drop is static, with that power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
@@ -465,17 +466,17 @@ top's mesh, measured to the block's M9 pins.
      - Left to the top of the 3% (21 mV)
      - Run
    * - VDD
-     - 5.57 mV (0.80%)
-     - 15.4 mV (2.20%)
-     - release 1.1, c581d9c, sign-off ir
+     - 8.74 mV (1.25%)
+     - 12.3 mV (1.75%)
+     - release 1.2, 81ac98b, sign-off ir
    * - VSS
-     - 5.46 mV (0.78%)
-     - 15.5 mV (2.22%)
-     - release 1.1, c581d9c, sign-off ir
+     - 9.48 mV (1.35%)
+     - 11.5 mV (1.65%)
+     - release 1.2, 81ac98b, sign-off ir
 
-The worst points of both rails are ``core_clk`` tree buffers beside the two
-parameter macros, ``clkbuf_6_14_0_core_clk_regs`` at (52.1, 155.8) um on VDD
-and ``clkbuf_4_3_0_core_clk_regs`` at (38.4, 142.6) um on VSS.
+The worst point of both rails is a ``core_clk`` tree buffer beside the
+parameter macros, ``clkbuf_4_9_0_core_clk_regs`` (a ``BUFx16f``) at
+(38.3, 184.4) um on VDD and (38.3, 184.1) um on VSS.
 
 Scan
 ----
@@ -500,15 +501,15 @@ while ``core_clk`` is low.
      - 2,758
      - ``core_clk``
      - Core flops of one strip of the die each
-     - release 1.1, c581d9c, final netlist
+     - release 1.2, 81ac98b, final netlist
    * - 7
      - 2,758
      - ``core_clk``, then ``ring_clk``
      - 1,712 core flops, the lockup latch ``scan_lockup_7``, then 1,046
        ``ring_clk`` flops
-     - release 1.1, c581d9c, final netlist
+     - release 1.2, 81ac98b, final netlist
 
-The chains hold all 22,064 flops. Inside ``make signoff`` of release 1.1,
+The chains hold all 22,064 flops. Inside ``make signoff`` of release 1.2,
 ``make scan-shift`` followed each chain back from its ``scan_out`` pin
 through the buffers and inverters that repair added in the final netlist.
 It found the lengths and the order of the stitching list of the same
@@ -550,4 +551,4 @@ builds from a clean checkout.
      - Report of ``scripts/vt_mix.tcl`` on the final database, after the
        recovery to RVT (``make vt-mix``, which ``make signoff`` runs). The
        report from before the recovery is not made by ``make signoff``, and
-       release 1.1 has none.
+       release 1.2 has none.

@@ -79,7 +79,6 @@ Open items of release 1.2
   against release 1.1; the record traces what it could.
 * The routed repair's port register move is judged on a placement
   estimate that read a quarter of the routed slew.
-* The integration notes give release 1.1's figures.
 * Mutant 100 still survives.
 
 Release 1.1

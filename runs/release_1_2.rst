@@ -413,8 +413,11 @@ What moved, and why
   10 ps (13 endpoints); the tree step's hold repair needed 3,810 buffers
   against 7,989, since chains now link flops behind one clock gate.
 * **Setup, -1.3 ps** (+7.5 to +6.2 ps at SS in ``func``). The flow's final
-  report reads +6.42 ps; its worst path was not compared with release
-  1.1's. Setup in ``shift`` fell by 13 to 18 ps (231.6 ps at SS), with
+  report reads +6.42 ps. The worst path is now the input ``ls_wr_ready`` to
+  ``u_output_unit.filt_data[24]`` (release 1.1: 11.7 ps on that input, and
+  the worst path was in lane 1 at 7.5 ps); the ``core_clk`` mean insertion
+  fell by 14.2 ps, which moves the port budget's reference, but the path
+  was not traced further. Setup in ``shift`` fell by 13 to 18 ps (231.6 ps at SS), with
   longer shift wires (chain heads up to 192 um from their ``scan_in``
   pins, see the scan order record); not traced further.
 * **Data slew, -26.8 ps at SS** (319.5 to 292.7 ps), -11.4 ps at TT
@@ -466,5 +469,6 @@ Open
   routed), and that cost a route; the cause of the gap is not traced.
 * IR drop rose to 1.25% and 1.35% at one clock buffer; not traced.
 * Mutant 100 still survives (see the design review's survivor table).
-* The integration notes give release 1.1's figures; they are not yet
-  brought to release 1.2.
+* The integration notes are brought to release 1.2 with
+  ``scripts/release_figures.py``; the pin and scan figures equal release
+  1.1's.

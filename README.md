@@ -108,8 +108,6 @@ Open:
   outside the access point's routing worker, and such nets' wires are taken
   off before each route (no stop in release 1.2). The retry on DRT-1231
   stays as a fallback; whether the check misses a kind of pin is not known.
-- The integration notes ([integration notes](doc/integration.rst)) still
-  give release 1.1's figures.
 - Mutant survivor: the Cb row compare of the input writer's picture-end
   hold. It only holds `recon_ready` low for a few more cycles before a
   picture ends, which the interface specification leaves free, and delays
