@@ -922,6 +922,11 @@ the block. Three steps hold the bar. Global route repairs loads to
 (above). The routed repair repairs slew with a 10% margin on the extraction,
 and the threshold recovery ends by giving a driver whose loads still read
 over 288 ps its LVT or SLVT twin, where hold through it keeps 10 ps.
+Release 1.2 misses the bar at every corner (292.7 ps at SS, 304.6 ps at
+FF) on the loads of one ``BUFx10`` that drives 81 inputs, a load-bound net
+that none of the three steps splits; a fanout limit at placement or global
+route is the step still missing (`release 1.2 record
+<../runs/release_1_2.rst>`_).
 
 Resets
 ------
