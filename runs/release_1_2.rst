@@ -424,8 +424,14 @@ What moved, and why
   (291.9 ps), -6.4 ps at FF (304.6 ps), all at ``_244823_/A1``, a load of
   ``place43873``. **The plan's 288 ps bar is not met at any corner.**
   ``place43873`` is a ``BUFx10`` that drives 81 loads (AO21, NOR2, OAI21
-  and AOI21 inputs, a few buffers) within 13 by 26 um: the slew is bound by
-  the load count, not the wire. The global route's repair to 220 ps on the
+  and AOI21 inputs, a few buffers) within 13 by 26 um. A probe session on
+  the final database with the hand-off SPEF (``report_net`` and
+  ``report_checks -through _244823_/A1``) reads at SS 83.5 fF on the net,
+  of which 62.4 fF are pin capacitance and 21.2 fF wire; the driver's own
+  output slew is 74.5 ps, and the far load reads 282.7 ps after 93.1 ps of
+  wire delay (FF: 95.1 fF, 301.9 ps, since the pins' capacitance is larger
+  there). The slew comes from the load count behind the net's wire
+  resistance, not from the driver. The global route's repair to 220 ps on the
   guides left it, and the recovery's slew pass could only take it to SLVT,
   after which it read 304.6 ps. Splitting such nets by fanout at placement
   or at global route is the fix that it needs; it was not tried. Two

@@ -88,7 +88,9 @@ Open:
 - Data slew: release 1.2 misses the plan's 288 ps bar at every corner
   (292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF; Liberty's 320 ps is
   met). The worst pins are loads of `place43873`, a `BUFx10` that drives 81
-  inputs within 13 by 26 um, so the slew is bound by the load count; the
+  inputs within 13 by 26 um; its own output slew is 74.5 ps at SS, and the
+  far loads read 282.7 ps behind 62 fF of pin capacitance and the net's
+  wire resistance; the
   global route's 220 ps repair left it and the recovery's slew pass could
   only give it SLVT. A fanout split at placement or global route is not
   tried ([release 1.2 record](runs/release_1_2.rst)).
