@@ -113,3 +113,41 @@ Not checked
   repair that follows the slew repair most likely slowed them. Not traced.
 * The margin also acts on the scan enable tree, which sign-off holds
   constant.
+
+Fanout limit at global route (trial, not in the flow)
+-----------------------------------------------------
+
+Release 1.2 missed the plan's 288 ps bar at every corner on the loads of
+``place43873``, a ``BUFx10`` with 81 loads whose slew comes from their pin
+capacitance behind the net's wire (see the release 1.2 record). Run "grt
+fanout 1" tried a blanket fanout limit: ``set_max_fanout 32`` on the design
+just before the global route's slew repair (``GRT_MAX_FANOUT=32``, branch
+``grt-fanout``, commit 03f279d), from release 1.2's tree database
+(``make grt NUM_CORES=14`` on a copy of its build folder). From its
+``5_1_grt.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - grt fanout 1
+   * - Fanout violations found by the slew repair
+     - not set
+     - 944
+   * - Buffers from the slew repair
+     - 391 in 215 nets
+     - 1,559 in 1,089 nets
+   * - Slew repair time
+     - 287 s
+     - 793 s
+   * - Setup before the setup repair: WNS, end-point TNS, endpoints
+     - -52.9 ps, -15.8 ns, 1,069
+     - -351.5 ps, -388.4 ns, 4,584
+
+The split loads put a buffer on hundreds of timing paths, and the setup
+repair started 300 ps worse. The run was stopped during the setup repair
+(at -134.8 ps after 90 iterations), so its final slack and the slew on
+``place43873``'s loads were not read. A limit for every net costs too much
+setup; a split of only the nets whose loads read over the bar, or a limit
+at placement where the net is made, is still to be tried.

@@ -364,6 +364,16 @@ included.
      - 0 (router); sign-off DRC, LVS and routing clean
      - 159,414 standard cells
      - 21,567 cells (sign-off)
+   * - grt fanout 1
+     - 03ef583, with ``set_max_fanout 32`` before the global route's slew repair (branch grt-fanout, not in the flow)
+     - release 1.2's tree database: global route, stopped during the setup repair (see the data slew at global route record)
+     - -351.5 before the setup repair, -134.8 when stopped
+     - -388.4 before the setup repair
+     - not read
+     - not read
+     - not routed
+     - not read
+     - not read
 
 Records
 -------

@@ -436,7 +436,9 @@ What moved, and why
   after which it read 304.6 ps. Splitting such nets by fanout at placement
   or at global route is the fix that it needs; it was not tried. Two
   attempts at the bar stand in this release (the recovery's twins, the
-  global route's slew margin).
+  global route's slew margin). A third, a fanout limit of 32 on every net
+  at global route, was tried after the release on a copy (run "grt fanout
+  1") and started the setup repair 300 ps worse; it is not in the flow.
 * **Port registers, +4.5 ps at SS** (30.6 to 35.1 ps at
   ``u_output_unit.filt_data[26]``; +5.3 ps at TT, +5.8 ps at FF), within the
   specification's 44.45 ps. The routed repair moved 24 of the

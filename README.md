@@ -92,8 +92,11 @@ Open:
   far loads read 282.7 ps behind 62 fF of pin capacitance and the net's
   wire resistance; the
   global route's 220 ps repair left it and the recovery's slew pass could
-  only give it SLVT. A fanout split at placement or global route is not
-  tried ([release 1.2 record](runs/release_1_2.rst)).
+  only give it SLVT. A fanout limit of 32 on every net at global route,
+  tried after the release on a copy, cost 300 ps of setup before repair and
+  is not in the flow; a split of only such nets is not tried ([release 1.2
+  record](runs/release_1_2.rst), [data slew at global
+  route](runs/grt_slew.rst)).
 - Run time: the whole `make signoff` took 6 h 19 min at 14 threads, over
   the aim of 5 hours. The routed repair made three routes (96 min): one
   after its edits, one for round 1's clock and hold mends, one for round 2's
