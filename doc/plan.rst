@@ -924,8 +924,9 @@ and the threshold recovery ends by giving a driver whose loads still read
 over 288 ps its LVT or SLVT twin, where hold through it keeps 10 ps.
 Release 1.2 misses the bar at every corner (292.7 ps at SS, 304.6 ps at
 FF) on the loads of one ``BUFx10`` that drives 81 inputs, a load-bound net
-that none of the three steps splits; a fanout limit at placement or global
-route is the step still missing (`release 1.2 record
+that none of the three steps splits. A split of such nets at placement or
+global route is the step still missing (a limit of 32 on every net cost
+300 ps of setup at global route) (`release 1.2 record
 <../runs/release_1_2.rst>`_).
 
 Resets

@@ -72,8 +72,9 @@ Open items of release 1.2
 -------------------------
 
 * The plan's 288 ps data slew bar is missed at every corner, on the loads
-  of one buffer that drives 81 inputs; a fanout split at placement or
-  global route is not tried.
+  of one buffer that drives 81 inputs. A fanout limit of 32 on every net at
+  global route, tried on a copy after the release, cost 300 ps of setup
+  before repair; a split of only such nets is not tried.
 * The whole run took 6 h 19 min, over the aim of 5 hours.
 * Setup gave 1.3 ps, port skew 4.5 ps and IR drop 0.45 points on VDD
   against release 1.1; the record traces what it could.
