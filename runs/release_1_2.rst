@@ -65,8 +65,9 @@ Stage times
 
 Wall clock from the log files' times. Release 1.1's are those of its clean
 ``make signoff`` (8 threads, other jobs sharing the cores); release 1.2's
-ran at 14 threads with no other flow job (a probe session of a few minutes
-shared one core during placement).
+ran at 14 threads with no other flow job (two probe sessions of about five
+minutes each shared one core during placement, and the pictures' layout
+tables about two minutes during the sign-off).
 
 .. list-table::
    :header-rows: 1
