@@ -11,7 +11,8 @@ module dbf_input_writer (
   input  logic [15:0]                                                 recon_tag,
 
   // settings store
-  input  dbf_pkg::settings_t [dbf_pkg::SETS-1:0]                      sets,
+  input  dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]                    sets,
+  input  logic [dbf_pkg::SETS-1:0]                                    set_current,
   input  logic [dbf_pkg::SETS-1:0]                                    set_valid,
 
   // picture registers
@@ -236,7 +237,7 @@ module dbf_input_writer (
   end
 
   // Gate a picture start on the offered block's set and an idle output
-  assign start_set = sets[port_tag[15:14]];
+  assign start_set = sets[{port_tag[15:14], set_current[port_tag[15:14]]}];
   assign start_ok = port_offered && set_valid[port_tag[15:14]] && picture_idle && output_busy_seen;
 
   always_ff @(posedge clk) begin

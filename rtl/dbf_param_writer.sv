@@ -25,7 +25,12 @@ module dbf_param_writer (
   // progress
   output logic                                param_stripe_written,
   input  logic                                vertical_words_release,
-  input  logic                                horizontal_words_release
+  input  logic                                horizontal_words_release,
+
+  // settings copies taken by each stripe
+  input  logic [dbf_pkg::SETS-1:0]            set_current,
+  output logic [3:0][dbf_pkg::SETS-1:0]       region_copy,
+  output logic [dbf_pkg::COPIES-1:0]          copy_busy
 );
 
   import dbf_pkg::*;
@@ -230,6 +235,55 @@ module dbf_param_writer (
     .write_data   (horizontal_data[horizontal_read]),
     .read_data    (param_read_data_h)
   );
+
+  // Bind each stripe to the newest copy of every set when its first word arrives
+  logic [REGIONS-1:0] vertical_live;
+  logic [REGIONS-1:0] horizontal_live;
+  logic [1:0]         vertical_release_region;
+  logic [1:0]         horizontal_release_region;
+
+  always_ff @(posedge clk) begin
+    if (consume)
+      region_copy[region] <= set_current;
+  end
+
+  // Keep a stripe's copies until both of its word regions are released, which happens in stripe order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vertical_live <= '0;
+      horizontal_live <= '0;
+      vertical_release_region <= '0;
+      horizontal_release_region <= '0;
+    end else begin
+      if (vertical_words_release) begin
+        vertical_live[vertical_release_region] <= 1'b0;
+        vertical_release_region <= vertical_release_region + 2'd1;
+      end
+      if (horizontal_words_release) begin
+        horizontal_live[horizontal_release_region] <= 1'b0;
+        horizontal_release_region <= horizontal_release_region + 2'd1;
+      end
+      // A picture's first stripe finds every region released and starts again at region 0
+      if (consume) begin
+        vertical_live[region] <= 1'b1;
+        horizontal_live[region] <= 1'b1;
+        if (first_stripe) begin
+          vertical_release_region <= '0;
+          horizontal_release_region <= '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    copy_busy = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int set = 0; set < SETS; set++) begin
+        if (vertical_live[r] || horizontal_live[r])
+          copy_busy[2 * set + int'(region_copy[r][set])] = 1'b1;
+      end
+    end
+  end
 
   // Announce a stripe once both macros hold all its words
   assign announce = vertical_stripes != 3'd0 && horizontal_stripes != 3'd0;

@@ -31,6 +31,8 @@ package dbf_pkg;
   // settings sets
   localparam int SETS = 4;
   localparam int SET_ID_BITS = 2;
+  localparam int COPIES = 2 * SETS;
+  localparam int COPY_BITS = SET_ID_BITS + 1;
 
   // register ring
   localparam logic [7:0] RING_NODE_ADDRESS = 8'h5D;

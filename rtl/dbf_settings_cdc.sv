@@ -14,15 +14,25 @@ module dbf_settings_cdc (
   output logic [7:0]                                   retired_count,
 
   // core side
-  output dbf_pkg::settings_t [dbf_pkg::SETS-1:0]       sets,
+  output dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]     sets,
+  output logic [dbf_pkg::COPIES-1:0]                   copy_valid,
+  output logic [dbf_pkg::SETS-1:0]                     set_current,
   output logic [dbf_pkg::SETS-1:0]                     set_valid,
+  input  logic [dbf_pkg::COPIES-1:0]                   copy_busy,
   input  logic                                         ctu_retired,
   input  logic                                         tag_error
 );
 
   logic       request_synced;
   logic       ack;
+  logic       loaded;
   logic       capture;
+  logic       unchanged;
+  logic       target_free;
+  logic [dbf_pkg::COPY_BITS-1:0] target;
+  logic [dbf_pkg::COPY_BITS-1:0] held_copy;
+  logic [dbf_pkg::SET_ID_BITS-1:0] incoming_set_id;
+  dbf_pkg::settings_t              incoming_settings;
   logic       settings_needed;
   logic       tag_error_sticky;
   logic [7:0] retired_binary;
@@ -39,32 +49,58 @@ module dbf_settings_cdc (
     .data_out (request_synced)
   );
 
-  assign capture = request_synced & ~ack & ~core_reset;
-
-  // Acknowledge four-phase handshake
+  // Load the copy, held stable by the ring side while its request is high
   always_ff @(posedge core_clk) begin
-    if (core_reset)
-      ack <= 1'b0;
-    else if (capture)
-      ack <= 1'b1;
-    else if (!request_synced)
-      ack <= 1'b0;
-  end
-
-  // Store the copy, held stable by the ring side
-  always_ff @(posedge core_clk) begin
-    for (int set = 0; set < dbf_pkg::SETS; set++) begin
-      if (capture && copy_set_id == dbf_pkg::SET_ID_BITS'(set))
-        sets[set] <= copy_settings;
+    if (request_synced && !loaded) begin
+      incoming_set_id <= copy_set_id;
+      incoming_settings <= copy_settings;
     end
   end
 
-  // Track which sets are held
+  // Replace the older copy of the set, or take unchanged contents as they are.
+  // The older copy may still serve a stripe in the block, so the write waits until no stripe holds it.
+  assign held_copy = {incoming_set_id, set_current[incoming_set_id]};
+  assign unchanged = set_valid[incoming_set_id] && incoming_settings == sets[held_copy];
+  assign target = {incoming_set_id, set_current[incoming_set_id] ^ set_valid[incoming_set_id]};
+  assign target_free = !copy_valid[target] || !copy_busy[target];
+  assign capture = loaded && !ack && !core_reset && (unchanged || target_free);
+
+  // Acknowledge four-phase handshake
   always_ff @(posedge core_clk) begin
-    if (core_reset)
+    if (core_reset) begin
+      loaded <= 1'b0;
+      ack <= 1'b0;
+    end else begin
+      if (request_synced && !ack)
+        loaded <= 1'b1;
+      if (capture)
+        ack <= 1'b1;
+      else if (!request_synced) begin
+        ack <= 1'b0;
+        loaded <= 1'b0;
+      end
+    end
+  end
+
+  // Store new contents in the target copy
+  always_ff @(posedge core_clk) begin
+    for (int copy = 0; copy < dbf_pkg::COPIES; copy++) begin
+      if (capture && !unchanged && target == dbf_pkg::COPY_BITS'(copy))
+        sets[copy] <= incoming_settings;
+    end
+  end
+
+  // Track which copies are held and the newest copy of each set
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      copy_valid <= '0;
+      set_current <= '0;
       set_valid <= '0;
-    else if (capture)
-      set_valid[copy_set_id] <= 1'b1;
+    end else if (capture && !unchanged) begin
+      copy_valid[target] <= 1'b1;
+      set_current[incoming_set_id] <= target[0];
+      set_valid[incoming_set_id] <= 1'b1;
+    end
   end
 
   // Ask for settings after reset until one arrives

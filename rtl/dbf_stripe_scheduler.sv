@@ -8,8 +8,9 @@ module dbf_stripe_scheduler #(
   // picture and settings
   input  dbf_pkg::picture_t                                       picture,
   input  logic                                                    picture_valid,
-  input  dbf_pkg::settings_t [dbf_pkg::SETS-1:0]                  sets,
-  input  logic [dbf_pkg::SETS-1:0]                                set_valid,
+  input  dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]                sets,
+  input  logic [dbf_pkg::COPIES-1:0]                              copy_valid,
+  input  logic [3:0][dbf_pkg::SETS-1:0]                           region_copy,
 
   // progress from other units
   input  logic                                                    stripe_written,
@@ -117,6 +118,7 @@ module dbf_stripe_scheduler #(
     logic [3:0]       j;
     logic             busy;
     logic [1:0][31:0] words;
+    logic [1:0]       copies;
     logic [1:0]       valid;
     logic [1:0]       requested;
   } column_t;
@@ -305,6 +307,8 @@ module dbf_stripe_scheduler #(
   logic [1:0]                  vp_t;
   logic                        vp_word;
   logic [3:0][31:0]            v_fifo;
+  logic [3:0]                  v_fifo_copy;
+  logic [1:0]                  v_return_region;
   logic [1:0]                  v_fifo_read;
   logic [1:0]                  v_fifo_write;
   logic [2:0]                  v_fifo_count;
@@ -321,11 +325,14 @@ module dbf_stripe_scheduler #(
   logic                        h_read_word;
   logic [2:0]                  h_return_column;
   logic                        h_return_word;
+  logic [1:0]                  h_return_region;
 
   control_t                    selected;
   logic [1:0][31:0]            selected_words;
+  logic [1:0]                  selected_copies;
   control_t [LAST_STAGE:0]     control;
   logic [2:0][1:0][31:0]       stage_words;
+  logic [2:0][1:0]             stage_copies;
   logic [7:0][BANKS-1:0]       table_enable;
   logic [7:0][BANKS-1:0][BANK_ADDR_BITS-1:0] table_address;
 
@@ -462,10 +469,12 @@ module dbf_stripe_scheduler #(
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       logic words_ok;
+      // A chroma window needs the set of a word only where it filters that word's edge
       if (x < 4)
         words_ok = columns[x].valid[0] && column_set_ok[x][0];
       else
-        words_ok = (&columns[x].valid) && (&column_set_ok[x]);
+        words_ok = (&columns[x].valid) && (column_set_ok[x][0] || !ready_edges[x][0])
+                   && (column_set_ok[x][1] || !ready_edges[x][1]);
       column_ready[x] = ready_gate[x] && !columns[x].busy && words_ok;
     end
   end
@@ -662,6 +671,16 @@ module dbf_stripe_scheduler #(
     v_ahead_finished = (v_ahead + 3'(v_complete) - 3'(h_pass.advance)) != 3'd0;
   end
 
+  // Copies held for each region's sets, so that a returning word looks up one flop
+  logic [3:0][dbf_pkg::SETS-1:0] region_ok;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int set = 0; set < SETS; set++)
+        region_ok[r][set] <= copy_valid[2 * set + int'(region_copy[r][set])];
+    end
+  end
+
   // Readiness terms for the next decision
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
@@ -676,16 +695,16 @@ module dbf_stripe_scheduler #(
       ready_gate[x] <= !reset && h_active_next && column_exists[x] && vertical_ok && above_ok;
       for (int w = 0; w < 2; w++) begin
         if (h_read_return && h_return_column == 3'(x) && h_return_word == 1'(w))
-          column_set_ok[x][w] <= set_valid[param_read_data_h[31:30]];
+          column_set_ok[x][w] <= region_ok[h_return_region][param_read_data_h[31:30]];
         else
-          column_set_ok[x][w] <= set_valid[columns[x].words[w][31:30]];
+          column_set_ok[x][w] <= copy_valid[{columns[x].words[w][31:30], columns[x].copies[w]}];
       end
     end
     for (int i = 0; i < 4; i++) begin
       if (v_read_return && v_fifo_write == 2'(i))
-        fifo_set_ok[i] <= set_valid[param_read_data_v[31:30]];
+        fifo_set_ok[i] <= region_ok[v_return_region][param_read_data_v[31:30]];
       else
-        fifo_set_ok[i] <= set_valid[v_fifo[i][31:30]];
+        fifo_set_ok[i] <= copy_valid[{v_fifo[i][31:30], v_fifo_copy[i]}];
     end
   end
 
@@ -720,6 +739,7 @@ module dbf_stripe_scheduler #(
       v_fifo_write <= '0;
       v_fifo_count <= '0;
       v_read_return <= 1'b0;
+      v_return_region <= '0;
       param_read_enable_v <= 1'b0;
       param_read_address_v <= '0;
       h_active <= 1'b0;
@@ -740,6 +760,7 @@ module dbf_stripe_scheduler #(
       h_read_word <= 1'b0;
       h_return_column <= '0;
       h_return_word <= 1'b0;
+      h_return_region <= '0;
       selected <= '0;
     end else begin
       logic [2:0] v_fifo_count_next;
@@ -764,18 +785,22 @@ module dbf_stripe_scheduler #(
 
       // Capture parameter words
       v_read_return <= param_read_enable_v;
+      v_return_region <= param_read_address_v[PARAM_ADDR_BITS-1 -: 2];
       v_fifo_count_next = v_fifo_count;
       v_fifo_read_next = v_fifo_read;
       if (v_read_return) begin
         v_fifo[v_fifo_write] <= param_read_data_v;
+        v_fifo_copy[v_fifo_write] <= region_copy[v_return_region][param_read_data_v[31:30]];
         v_fifo_write <= v_fifo_write + 2'd1;
         v_fifo_count_next = v_fifo_count_next + 3'd1;
       end
       h_read_return <= param_read_enable_h;
       h_return_column <= h_read_column;
       h_return_word <= h_read_word;
+      h_return_region <= param_read_address_h[PARAM_ADDR_BITS-1 -: 2];
       if (h_read_return) begin
         columns[h_return_column].words[h_return_word] <= param_read_data_h;
+        columns[h_return_column].copies[h_return_word] <= region_copy[h_return_region][param_read_data_h[31:30]];
         columns[h_return_column].valid[h_return_word] <= 1'b1;
       end
 
@@ -1039,9 +1064,13 @@ module dbf_stripe_scheduler #(
     if (selected.vertical) begin
       selected_words[0] = v_fifo[selected.fifo_read];
       selected_words[1] = selected.chroma ? v_fifo[selected.fifo_read + 2'd1] : v_fifo[selected.fifo_read];
+      selected_copies[0] = v_fifo_copy[selected.fifo_read];
+      selected_copies[1] = selected.chroma ? v_fifo_copy[selected.fifo_read + 2'd1] : v_fifo_copy[selected.fifo_read];
     end else begin
       selected_words[0] = columns[selected.column].words[0];
       selected_words[1] = selected.chroma ? columns[selected.column].words[1] : columns[selected.column].words[0];
+      selected_copies[0] = columns[selected.column].copies[0];
+      selected_copies[1] = selected.chroma ? columns[selected.column].copies[1] : columns[selected.column].copies[0];
     end
   end
 
@@ -1071,6 +1100,8 @@ module dbf_stripe_scheduler #(
     filter_read_address <= bank_address;
     stage_words[0] <= selected_words;
     stage_words[2:1] <= stage_words[1:0];
+    stage_copies[0] <= selected_copies;
+    stage_copies[2:1] <= stage_copies[1:0];
     if (control[0].window) begin
       table_enable[control[0].tag] <= filter_read_enable;
       table_address[control[0].tag] <= filter_read_address;
@@ -1122,7 +1153,7 @@ module dbf_stripe_scheduler #(
       dbf_pkg::settings_t   settings;
       logic [1:0]           component;
       word = dbf_pkg::param_word_t'(stage_words[2][s]);
-      settings = sets[word.set_id];
+      settings = sets[{word.set_id, stage_copies[2][s]}];
       if (!control[2].chroma)
         component = dbf_pkg::COMP_Y;
       else if (control[2].vertical)

@@ -83,8 +83,12 @@ module pupuke_dbf (
   logic                        core_waiting;
   logic                        status_tag_error;
   logic [7:0]                  retired_count;
-  settings_t [SETS-1:0]        sets;
+  settings_t [COPIES-1:0]      sets;
+  logic [COPIES-1:0]           copy_valid;
+  logic [SETS-1:0]             set_current;
   logic [SETS-1:0]             set_valid;
+  logic [COPIES-1:0]           copy_busy;
+  logic [3:0][SETS-1:0]        region_copy;
   logic                        tag_error;
   logic                        ctu_retired;
 
@@ -116,7 +120,10 @@ module pupuke_dbf (
     .status_tag_error (status_tag_error),
     .retired_count    (retired_count),
     .sets             (sets),
+    .copy_valid       (copy_valid),
+    .set_current      (set_current),
     .set_valid        (set_valid),
+    .copy_busy        (copy_busy),
     .ctu_retired      (ctu_retired),
     .tag_error        (tag_error)
   );
@@ -142,6 +149,7 @@ module pupuke_dbf (
     .recon_data          (recon_data),
     .recon_tag           (recon_tag),
     .sets                (sets),
+    .set_current         (set_current),
     .set_valid           (set_valid),
     .picture             (picture),
     .picture_valid       (picture_valid),
@@ -185,7 +193,10 @@ module pupuke_dbf (
     .param_read_data_h        (param_read_data_h),
     .param_stripe_written     (param_stripe_written),
     .vertical_words_release   (vertical_words_release),
-    .horizontal_words_release (horizontal_words_release)
+    .horizontal_words_release (horizontal_words_release),
+    .set_current              (set_current),
+    .region_copy              (region_copy),
+    .copy_busy                (copy_busy)
   );
 
   // scheduler
@@ -214,7 +225,8 @@ module pupuke_dbf (
     .picture                  (picture),
     .picture_valid            (picture_valid),
     .sets                     (sets),
-    .set_valid                (set_valid),
+    .copy_valid               (copy_valid),
+    .region_copy              (region_copy),
     .stripe_written           (stripe_written),
     .param_stripe_written     (param_stripe_written),
     .above_written            (above_written),

@@ -153,8 +153,8 @@ reason = "settings copy handshake (request and acknowledge), the Gray-coded reti
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.copy_settings", "u_ring_node.copy_set_id"]
-to = ["u_settings.sets", "u_settings.set_valid"]
-reason = "the ring node holds the copied set and its number while the request is high, and the core loads them only on the synchronised request"
+to = ["u_settings.incoming_settings", "u_settings.incoming_set_id"]
+reason = "the ring node holds the copied set and its number while the request is high, and the core loads them into its incoming register only on the synchronised request"
 
 [[crossing]]
 scheme = "reset"
