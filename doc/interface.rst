@@ -547,12 +547,19 @@ ring through a two-flop synchronizer.
 Resets
 ------
 
-Both resets are asserted asynchronously at the pin, pass a two-flop
-synchronizer in their own domain, and act synchronously. The core reset then
-passes one more flop: the port flops clear from the synchronizer's output,
-one cycle ahead of the rest of the core, so that every handshake output comes
-straight from a flop. The ring domain acts on the synchronizer's output
-directly. While a domain is in reset, none of its ports accepts a transfer:
+Either reset pin may change at any time. Each pin is asserted and released
+through a two-flop synchronizer on its own clock, and the reset then acts
+synchronously, so nothing clears without a clock edge. The core reset passes
+one more flop, so that the port flops clear one cycle ahead of the rest of the
+core and every handshake output comes straight from a flop. The core ports
+take their last transfer on the third rising edge of ``core_clk`` that sees
+``core_rst_n`` low, and the block drops a transfer on that edge with the
+reset. The rest of the core clears on the fourth such edge. The ring domain
+acts on the synchronizer's output directly, and the ring node forwards a byte
+taken on the first rising edge of ``ring_clk`` that sees ``ring_rst_n`` low,
+and none after it.
+
+While a domain is in reset, none of its ports accepts a transfer:
 ``recon_ready``, ``param_ready`` and ``ls_rdata_ready`` are 0,
 ``filt_valid``, ``ls_rd_valid`` and ``ls_wr_valid`` are 0, and
 ``ring_out_valid`` is 0. The first transfer can happen in the first cycle

@@ -932,14 +932,14 @@ global route is the step still missing (a limit of 32 on every net cost
 Resets
 ------
 
-Both resets are asserted asynchronously at the pin, pass a two-flop
-synchronizer in their own domain and act synchronously. The core reset passes
-a third flop, and the port units clear their port flops from the second, one
-cycle ahead, so that no handshake output runs through the reset net.
-``test_mode``
-selects the pin in place of the synchronizer. The clocks must run during
-reset, because no flop is cleared without a clock edge. The effects of each
-reset are in the interface specification's Resets section, and the minimum
+Either reset pin may change at any time. Each pin is asserted and released
+through a two-flop synchronizer in its own domain, and the reset acts
+synchronously. The core reset passes a third flop, and the port units clear
+their port flops from the second, one cycle ahead, so that no handshake
+output runs through the reset net. ``test_mode`` selects the pin in place of
+the synchronizer. The clocks must run during reset, because no flop is
+cleared without a clock edge. The edges at which each reset acts and its
+effects are in the interface specification's Resets section, and the minimum
 lengths follow from these terms.
 
 .. list-table::

@@ -161,11 +161,11 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.first_stage"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the core_clk reset synchroniser"
+reason = "asynchronous core reset pin, asserted and released through the two-flop reset synchroniser of core_clk, which must run while the pin is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.first_stage"]
 modes = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through the ring_clk reset synchroniser"
+reason = "asynchronous ring reset pin, asserted and released through the two-flop reset synchroniser of ring_clk, which must run while the pin is low"
