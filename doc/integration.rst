@@ -351,8 +351,7 @@ The block relies on these rules from its neighbours.
 
 * The line store must complete an accepted write before it answers a later
   read of the same address, because the write channel has no response. The
-  block writes a CTU row's bottom blocks at least one CTU before it reads them
-  back.
+  block can read an address back within a few cycles of writing it.
 * The line store must return read data in request order, and the core reset
   of this block must also clear the line store's read queue for this port. A
   read accepted before the reset must not return after it.

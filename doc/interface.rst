@@ -239,8 +239,8 @@ Tags
      - 0
    * - 15:14
      - set_id
-     - With picture_start, the settings set that gives the picture-level
-       fields; otherwise ignored
+     - On the first block of a picture by count, the settings set that gives
+       the picture-level fields. Ignored on every other block
 
 ``filt_tag`` uses the same position fields, with these differences:
 
@@ -283,8 +283,10 @@ h = 0 to ``width8`` - 1 along the picture row):
 
 Every block that enters leaves exactly once.
 
-Line-store writes and ``filt_`` blocks are sent one at a time, in the order
-above, from one output register. A block that waits on ``ls_wr_ready``
+Line-store writes and ``filt_`` blocks are sent one at a time from one output
+register. The line-store writes of half-stripe h leave after the ``filt_``
+blocks of earlier half-stripes and before those of later ones, and their place
+among the blocks of h is free. A block that waits on ``ls_wr_ready``
 therefore holds back ``filt_`` too, and a block that waits on ``filt_ready``
 holds back the next line-store write. Neither port can deadlock the other,
 because the line-store return path does not wait on output progress.
@@ -438,7 +440,7 @@ is counted, and every three bytes form a packet:
    * - 0
      - Node address; this block answers to 0x5D
    * - 1
-     - Bit 7: 1 write, 0 read. Bits 4:0: register index
+     - Bit 7: 1 write, 0 read. Bits 6:5: ignored. Bits 4:0: register index
    * - 2
      - Data: the value to write, or a placeholder for a read
 
@@ -520,9 +522,10 @@ reads of unused indexes return 0.
      - STATUS
      - 0
      - Read only. Bit 0 commit_busy: a committed copy still waits for, or is
-       in, its transfer to the core. Bit 1 core_waiting: the core has asked
-       for settings. Bit 2 tag_error (sticky in the core, cleared by the core
-       reset). Bits 7:4: valid committed copies, one bit per set
+       in, its transfer to the core. Bit 1 core_waiting: 1 from a core reset
+       until the first settings set has arrived after it. Bit 2 tag_error
+       (sticky in the core, cleared by the core reset). Bits 7:4: valid
+       committed copies, one bit per set
    * - 0x1E
      - RETIRED
      - 0
@@ -620,8 +623,8 @@ Requests that meet
      - The read wins, and the write waits.
    * - Line-store write and a later read of the same address
      - The line store must complete an accepted write before it answers a
-       later read of that address. This block writes a CTU row's bottom
-       blocks at least one CTU before it reads them back.
+       later read of that address. The block can read an address back
+       within a few cycles of writing it.
    * - Commit while a transfer is in progress
      - Queued; ``commit_busy`` stays 1 until every queued copy has arrived.
    * - Ring register write while its set is in transfer
