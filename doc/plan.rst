@@ -585,10 +585,10 @@ random, all-zero and all-one start states, with other seeds and with a 1 ns
 clock. If you change the design or the workload case, measure it again and
 move the bound with it.
 
-More lanes do not raise the window rate. At ``LANES`` of 7 or 8 the bounds
-are 2,341 and 2,048 cycles, which can be met only by cutting bank traffic,
-for example by carrying the two overlap blocks of an H window inside the
-lane.
+More lanes do not raise the window rate, which gives about 2,920 cycles per
+CTU at four lanes and at eight. At ``LANES`` of 6 to 8 the bounds are 2,731,
+2,341 and 2,048 cycles, which can be met only by cutting bank traffic, for
+example by carrying the two overlap blocks of an H window inside the lane.
 
 Clocks and timing
 -----------------
