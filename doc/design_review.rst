@@ -31,7 +31,9 @@ the table says so.
        standards take them from the slice that holds q0.
      - serious
      - Every parameter word names the set of the slice that holds its q0
-       samples in bits 31:30, and the core holds four sets.
+       samples in bits 31:30. The core holds two copies of each of the four
+       set numbers and binds each word to the current contents of its number
+       when its stripe's first parameter transfer is taken.
      - settings_order, hevc_slices
    * - R2
      - After a core reset alone with the ring idle, only the ring could start
@@ -129,9 +131,9 @@ the table says so.
        software committed early, and a later CTU that asked for new settings
        could wait forever for a commit that had already arrived.
      - serious
-     - Commits are numbered, and a window waits for exactly the set that its
-       word names. Software reuses a number only after ``RETIRED`` and
-       ``STATUS.commit_busy`` allow it.
+     - Commits are numbered, and a window waits for exactly the copy that its
+       word is bound to. Software commits and releases stripes by the rules
+       of the interface specification's Settings sets section.
      - settings_order
    * - S3
      - The reload after a core reset sent the ring's working registers,

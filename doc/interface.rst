@@ -403,25 +403,53 @@ by its word, which is the set of the slice that holds its q0 samples.
 Settings sets
 -------------
 
-The core keeps four settings sets, numbered 0 to 3. Software writes the ring
-registers of the next set and then writes its number to ``COMMIT``. The ring
-node copies the registers into a committed copy of that number, marks it
-valid, and sends it to the core, which stores it as set n. A parameter word
-names its set, and a picture's first block names the set whose picture-level
-fields (standard, width8, height8, ls_base) hold for the whole picture.
+Software writes the ring registers of a set and then writes its number n (0
+to 3) to ``COMMIT``. The ring node copies the registers into its committed
+copy of n, marks it valid and sends it to the core. A parameter word names the
+set of its slice, and a picture's first block names the set whose
+picture-level fields (standard, width8, height8, ls_base) hold for the whole
+picture.
 
-A window whose word names a set that the core does not hold yet waits for it,
-and ``recon_ready`` stays low at a picture start until the named set has
-arrived. A set is therefore applied only after its own commit, whatever the
-order in which commits and CTUs arrive.
+The core holds two copies of each set number, its current contents and the
+contents before them. When the first parameter transfer of a stripe is taken,
+every word of the stripe is bound to the current contents of the number that
+it names. A commit that arrives while a stripe is being delivered therefore
+applies from the next stripe on. A number that the core does not hold yet is
+bound to its first commit, and a window that needs it waits for it. A
+picture's first block takes the current contents of its set when the block is
+accepted, and ``recon_ready`` stays low at a picture start until that set has
+arrived.
 
-Software must not commit a set number while a CTU that uses the old contents
-of that set is still in the block. The ``RETIRED`` register counts the CTUs
-whose windows have all been written back since the core reset, modulo 256. A
-set may be committed again once ``RETIRED`` has passed the last CTU that
-named it and ``STATUS.commit_busy`` is 0. Software must also not let the
-parameter source deliver a word that names a newly committed set before
-``STATUS.commit_busy`` has returned to 0 after that commit.
+A commit of n whose contents equal the current contents of n in the core
+changes nothing and needs no wait. A commit with new contents replaces the
+older copy of n, and it waits, with ``STATUS.commit_busy`` at 1, while a
+stripe bound to that copy still has words in the block. A stripe's vertical
+words leave the block after its V pass, and its horizontal words after the H
+pass of the next stripe or the flush at the row end.
+
+You release a stripe when you let the parameter source deliver it. Software
+must follow these rules:
+
+a. Commit before the first transfer of the first stripe that needs the new
+   contents, and release that stripe only after ``STATUS.commit_busy`` has
+   returned to 0.
+b. After ``commit_busy`` has returned to 0 for a commit of n, release at least
+   one more stripe before you commit n again with other contents. Otherwise
+   the second commit can wait for a stripe that the source holds back, and
+   never end.
+c. Do not commit n with other contents while a released stripe whose words
+   name n has not had its first transfer taken, because that stripe's binding
+   would then depend on timing.
+d. A commit with unchanged contents needs no wait and can come at any time,
+   for example after a ring reset, when you do not know which commits reached
+   the core.
+
+A word names one of four set numbers, so the block serves every slice layout
+in which no 16-column stripe of a 128-row CTU row holds words of more than
+four slices. Before each stripe, commit each number at most once, so that the
+four numbers hold the slices of that stripe. HEVC CTBs of 32x32 and larger
+and every VVC CTU size meet this. Software needs no ``RETIRED`` count for
+settings.
 
 A new picture starts only after every block of the previous picture has left
 the block, so ``recon_ready`` stays low at a picture start until then.
@@ -522,14 +550,16 @@ reads of unused indexes return 0.
      - STATUS
      - 0
      - Read only. Bit 0 commit_busy: a committed copy still waits for, or is
-       in, its transfer to the core. Bit 1 core_waiting: 1 from a core reset
+       in, its transfer to the core, or waits for the older copy of its
+       number in the core to be free. Bit 1 core_waiting: 1 from a core reset
        until the first settings set has arrived after it. Bit 2 tag_error
        (sticky in the core, cleared by the core reset). Bits 7:4: valid
        committed copies, one bit per set
    * - 0x1E
      - RETIRED
      - 0
-     - Read only. CTUs retired since the core reset, modulo 256
+     - Read only. CTUs whose windows have all been written back since the
+       core reset, modulo 256
 
 Registers read back as written. The ring node keeps one committed copy and a
 valid bit per set. Only a commit loads a copy and sets its bit, so the core
@@ -582,11 +612,11 @@ first byte is taken on the third rising edge of ``ring_clk`` that sees
      - Effect
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - Drops every block, parameter word and CTU in flight. Clears the four
-       settings sets, the picture registers, ``tag_error`` and the retired
-       count. The core then raises "settings needed", and the ring node sends
-       every valid committed copy again. Input and parameters restart at a
-       picture start.
+     - Drops every block, parameter word and CTU in flight. Clears every
+       settings copy in the core, the picture registers, ``tag_error`` and
+       the retired count. The core then raises "settings needed", and the ring
+       node sends every valid committed copy again. Input and parameters
+       restart at a picture start.
    * - ``ring_rst_n``
      - 16 ``ring_clk`` cycles
      - Returns the ring registers to their reset values, clears the committed
@@ -626,7 +656,23 @@ Requests that meet
        later read of that address. The block can read an address back
        within a few cycles of writing it.
    * - Commit while a transfer is in progress
-     - Queued; ``commit_busy`` stays 1 until every queued copy has arrived.
+     - The commit is queued, and ``commit_busy`` stays 1 until every queued
+       copy has arrived.
+   * - Commit of n with the current contents of n in the core
+     - Nothing changes in the core, and the commit needs no wait.
+   * - Commit of n with new contents while a stripe bound to the older copy
+       of n still has words in the block
+     - The commit waits, with ``commit_busy`` at 1, until that stripe's
+       vertical and horizontal words have left the block.
+   * - Commit of n while a stripe is being delivered
+     - The stripe keeps the contents bound at its first transfer, and the
+       commit applies from the next stripe on.
+   * - Commit of n with new contents and the first transfer of a stripe
+       whose words name n
+     - The stripe takes the new contents only if the commit reached the core
+       first. Rule c of Settings sets forbids this case.
+   * - Commit of n and the acceptance of a picture's first block that names n
+     - The block takes the current contents of n when it is accepted.
    * - Ring register write while its set is in transfer
      - The transfer sends the committed copy, which the write does not change.
 

@@ -485,10 +485,12 @@ stages.
 Settings sets
 -------------
 
-Settings are bound to parameter words, not to CTUs or to time. Bits 31:30 of
-every word name the set of the slice that holds its q0 samples, so HEVC
-slices of 64x64 CTBs inside one 128x128 CTU get their own offsets. The core
-holds four sets.
+Bits 31:30 of every parameter word name the set of the slice that holds its
+q0 samples, so HEVC slices of 64x64 CTBs inside one 128x128 CTU get their own
+offsets. The ring node keeps one committed copy of each of the four set
+numbers. The core holds two copies of each number, eight in all, so that the
+stripes in the block can keep a number's older contents while its new
+contents arrive.
 
 .. list-table::
    :header-rows: 1
@@ -502,22 +504,28 @@ holds four sets.
      - The ring node copies the working registers into committed copy n and
        sets its valid bit. Commits are queued and sent in set-number order.
    * - Transfer
-     - The copy crosses to ``core_clk`` over the four-phase handshake, and the
-       settings store marks set n valid.
+     - The copy crosses to ``core_clk`` over the four-phase handshake. A copy
+       equal to the current contents of n in the core changes nothing.
+       Otherwise it replaces the older copy of n once no stripe bound to that
+       copy has vertical or horizontal words left in the block, and
+       ``STATUS.commit_busy`` stays 1 until then.
+   * - Binding
+     - When a stripe's first parameter transfer is taken, each of its words is
+       bound to the current contents of the number that it names. A number
+       that the core does not hold yet is bound to its first commit.
    * - Use
-     - A window waits until the set that its word names is valid. A picture
-       start waits until the set named by ``recon_tag[15:14]`` is valid, and
-       its picture-level fields (``vvc``, ``width8``, ``height8``,
-       ``ls_base``) hold for the whole picture.
-   * - Retire
-     - ``ctu_retired`` pulses when every window that uses a CTU's words has
-       written back, and it advances ``RETIRED``.
+     - A window waits until the copy bound to its word has arrived. A picture
+       start waits until the set named by ``recon_tag[15:14]`` has arrived,
+       and takes that set's picture-level fields (``vvc``, ``width8``,
+       ``height8``, ``ls_base``) for the whole picture when the block is
+       accepted.
 
-A commit therefore takes effect only where a word or a picture start names
-it, whatever the order in which commits and CTUs arrive. The ring node keeps
-the committed copies, so a reload after a core reset sends exactly what was
-committed and never the working registers. The software rule for reusing a
-set number is in the interface specification's Settings sets section.
+A commit therefore takes effect from the first stripe whose first transfer is
+taken after the commit has replaced its copy, and never within a stripe. The
+ring node keeps the committed copies, so a reload after a core reset sends
+exactly what was committed and never the working registers. The rules that
+software follows and the slice layouts that four set numbers can serve are in
+the interface specification's Settings sets section.
 
 Throughput
 ----------
