@@ -332,9 +332,10 @@ Tie ``scan_en`` and ``test_mode`` to 0 in functional operation. With
        ``RETIRED`` restarts at 0.
    * - Ring reset alone
      - 16 ``ring_clk`` cycles
-     - The core keeps running on the sets that it holds. The ring registers
-       return to their reset values and the committed copies become invalid,
-       so commit again every set that a later core reset must reload.
+     - The core keeps running on the copies that it holds. The ring
+       registers return to their reset values and the committed copies
+       become invalid, so write and commit every set again at once, as the
+       section Settings over the register ring says.
    * - Both resets
      - Both lengths
      - As at power-up: write and commit every set before the first picture
@@ -380,18 +381,23 @@ specification's Register ring section.
 To load a settings set n (0 to 3), software must do these steps in order:
 
 1. Write the registers 0x00 to 0x1B with the values for n.
-2. Write n to ``COMMIT`` (0x1C).
-3. Poll ``STATUS`` (0x1D) until ``commit_busy`` (bit 0) is 0.
-4. Let the parameter source deliver words that name n. A picture start that
-   names n may come earlier, because the block holds ``recon_ready`` low until
-   the set has arrived.
+2. Write n to ``COMMIT`` (0x1C), before the first transfer of the first
+   stripe that needs the new contents.
+3. Poll ``STATUS`` (0x1D) until ``commit_busy`` (bit 0) is 0. A commit with
+   new contents can stay busy until the stripes that use the older copy of n
+   have left the block. A commit with unchanged contents needs no wait.
+4. Release the first stripe that needs the new contents, that is, let the
+   parameter source deliver it. A picture start that names n may come
+   earlier when the core does not hold n yet, because the block then holds
+   ``recon_ready`` low until the set has arrived.
 
-Software may commit n again only once ``RETIRED`` (0x1E) has passed the last
-CTU that named it and ``commit_busy`` is 0. If that CTU was the c-th since the
-core reset, counting from 1, wait until ``(RETIRED - c) mod 256`` is below
-128. A set named at a picture start stays in use until the last CTU of that
-picture has retired. Keep fewer than 128 CTUs between the count that you wait
-for and the last one retired, so that the comparison stays unambiguous.
+Before you commit n again with other contents, release at least one more
+stripe after step 3, and wait until every released stripe whose words name n
+has had its first transfer taken. The interface specification's Settings sets
+section gives these rules and the slice layouts that the four set numbers can
+serve. To serve a layout, commit each number at most once before each stripe,
+so that the four numbers hold the slices of that stripe. ``RETIRED`` (0x1E)
+is not needed for settings.
 
 .. list-table::
    :header-rows: 1
@@ -400,12 +406,13 @@ for and the last one retired, so that the comparison stays unambiguous.
    * - After
      - Software action
    * - Core reset alone
-     - None for the settings. ``RETIRED`` restarts at 0, so restart your CTU
-       count.
+     - None for the settings. The ring node sends every valid committed copy
+       to the core again.
    * - Ring reset alone
-     - The core keeps its sets, but the ring node holds no valid copy, so a
-       later core reset would wait for a commit. Commit the sets you still
-       need again, each once the reuse rule allows it.
+     - The core keeps its copies, but the ring registers are at their reset
+       values and the ring node holds no valid copy, so a later core reset
+       would wait for a commit. Write and commit the sets again at once. A
+       set committed again with unchanged contents needs no wait.
    * - Both resets
      - Write and commit every set before the first picture that names it.
 
