@@ -423,7 +423,8 @@ arrived.
 A commit of n whose contents equal the current contents of n in the core
 changes nothing and needs no wait. A commit with new contents replaces the
 older copy of n, and it waits, with ``STATUS.commit_busy`` at 1, while a
-stripe bound to that copy still has words in the block. A stripe's vertical
+stripe bound to that copy still has words in the block. Commits queued in the
+ring node behind a waiting commit wait with it. A stripe's vertical
 words leave the block after its V pass, and its horizontal words after the H
 pass of the next stripe or the flush at the row end.
 
