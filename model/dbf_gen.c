@@ -832,14 +832,17 @@ static void case_settings_order(case_t *test)
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[4]);
 
-  /* reuse set 0 once CTU 0 has retired */
+  /* reuse set 0 once CTU 0 has retired and its stripes and picture start are taken */
   dbf_program_wait_retired(&test->program, 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_RECON, 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[0]);
   program_commit(test, &a2, 0);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[5]);
 
-  /* reuse set 1 once CTU 1 has retired */
+  /* reuse set 1 once CTU 1 has retired and its stripes are taken */
   dbf_program_wait_retired(&test->program, 2);
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[1]);
   program_commit(test, &b2, 1);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);

@@ -208,6 +208,7 @@ typedef struct {
   size_t picture_count;
   size_t ctu_count;
   size_t tag_errors;
+  size_t unchanged_commits;
 } dbf_run_output_t;
 
 /* runs the whole stream, 0 or -1 with a message; free the output with dbf_run_free */

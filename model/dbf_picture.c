@@ -145,12 +145,16 @@ void dbf_settings_from_registers(const uint8_t registers[DBF_REGISTERS], dbf_set
   settings->ls_base |= (uint32_t)(registers[DBF_REG_LS_BASE + 2] & 3) << 16;
 }
 
-/* committed contents of a set */
+/* committed contents of a set, and the streams' state at its commit */
 typedef struct {
   dbf_settings_t settings;
   int set;
   size_t commit_op;
-  int last_ctu;
+  int replaces;
+  size_t recon_released;
+  size_t recon_waited;
+  size_t param_released;
+  size_t param_waited;
 } version_t;
 
 /* commit state seen by an item when it is released */
@@ -165,6 +169,28 @@ typedef struct {
   size_t recon_released;
   size_t param_released;
 } retired_wait_t;
+
+/* last commit of a set that changed its contents */
+typedef struct {
+  size_t op;
+  int waited;
+  size_t param_released;
+} change_t;
+
+/* ring program position */
+typedef struct {
+  snapshot_t state;
+  change_t change[DBF_SETS];
+  size_t recon_released;
+  size_t recon_waited;
+  size_t param_released;
+  size_t param_waited;
+} program_t;
+
+typedef struct {
+  size_t block;
+  int set;
+} picture_start_t;
 
 /* one filtered segment's parameters */
 typedef struct {
@@ -201,6 +227,7 @@ typedef struct {
   version_t *versions;
   size_t version_count;
   int set_versions[DBF_SETS][256];
+  int final_commits[DBF_SETS];
   snapshot_t *recon_snapshots;
   snapshot_t *param_snapshots;
   retired_wait_t *waits;
@@ -209,7 +236,11 @@ typedef struct {
   size_t *ctu_param_end;
   size_t *ctu_commit_op;
   size_t *ctu_row_next;
+  unsigned *stripe_sets;
+  picture_start_t *starts;
+  size_t start_count;
   size_t ctu_capacity;
+  size_t start_capacity;
   size_t filt_capacity;
   size_t lswr_capacity;
   size_t picture_capacity;
@@ -256,23 +287,57 @@ static void ensure_ctu_capacity(run_t *run, size_t needed)
 }
 
 /* ring program pass */
-static int commit_set(run_t *run, int set, size_t op, const uint8_t registers[DBF_REGISTERS], snapshot_t *state)
+static int same_settings(const dbf_settings_t *a, const dbf_settings_t *b)
 {
-  version_t *version;
+  return memcmp(a, b, sizeof *a) == 0;
+}
 
-  if (state->commits[set] >= 256) {
-    return dbf_fail("ring program commits set %d more than 256 times", set);
+static int commit_set(run_t *run, int set, size_t op, const uint8_t registers[DBF_REGISTERS], program_t *program)
+{
+  dbf_settings_t settings;
+  version_t *version;
+  int commits = program->state.commits[set];
+
+  /* Contents equal to the set's newest copy change nothing and need no wait */
+  dbf_settings_from_registers(registers, &settings);
+  if (commits > 0 && same_settings(&settings, &run->versions[run->set_versions[set][commits - 1]].settings)) {
+    run->output->unchanged_commits++;
+    return 0;
+  }
+
+  /* wait and stripes since the set's last change */
+  if (commits > 0) {
+    const change_t *change = &program->change[set];
+    size_t needed;
+
+    /* A stripe released in part at the wait may hold the older copy, so the stripe after it must be released whole */
+    needed = DBF_WORDS_PER_STRIPE * ((change->param_released + DBF_WORDS_PER_STRIPE - 1) / DBF_WORDS_PER_STRIPE + 1);
+    if (!change->waited) {
+      return dbf_fail("ring op %zu commits set %d with new contents before commit_busy has returned to 0 after its commit at ring op %zu", op, set, change->op);
+    }
+    if (program->param_released < needed) {
+      return dbf_fail("ring op %zu commits set %d with new contents with %zu param transfers released, but one more stripe after commit_busy returned to 0 for its commit at ring op %zu needs %zu", op, set, program->param_released, change->op, needed);
+    }
+  }
+  if (commits >= 256) {
+    return dbf_fail("ring program commits set %d with new contents more than 256 times", set);
   }
   run->versions = realloc(run->versions, (run->version_count + 1) * sizeof *run->versions);
   version = &run->versions[run->version_count];
-  dbf_settings_from_registers(registers, &version->settings);
+  version->settings = settings;
   version->set = set;
   version->commit_op = op;
-  version->last_ctu = 0;
-  run->set_versions[set][state->commits[set]] = (int)run->version_count;
+  version->replaces = commits > 0;
+  version->recon_released = program->recon_released;
+  version->recon_waited = program->recon_waited;
+  version->param_released = program->param_released;
+  version->param_waited = program->param_waited;
+  run->set_versions[set][commits] = (int)run->version_count;
   run->version_count++;
-  state->commits[set]++;
-  state->delivered[set] = 0;
+  program->state.commits[set]++;
+  program->state.delivered[set] = 0;
+  program->change[set].op = op;
+  program->change[set].waited = 0;
   return 0;
 }
 
@@ -280,15 +345,13 @@ static int run_ring_program(run_t *run)
 {
   const dbf_run_input_t *input = run->input;
   uint8_t registers[DBF_REGISTERS];
-  snapshot_t state;
-  size_t recon_released = 0;
-  size_t param_released = 0;
+  program_t program;
   size_t op;
   size_t i;
   int ended = 0;
 
   memset(registers, 0, sizeof registers);
-  memset(&state, 0, sizeof state);
+  memset(&program, 0, sizeof program);
   for (op = 0; op < input->ring_count && !ended; op++) {
     uint32_t word = input->ring[op];
     int code = (int)(word >> 24);
@@ -302,7 +365,7 @@ static int run_ring_program(run_t *run)
       break;
     case DBF_OP_WRITE:
       if (a == DBF_REG_COMMIT) {
-        if (commit_set(run, b & 3, op, registers, &state) != 0) {
+        if (commit_set(run, b & 3, op, registers, &program) != 0) {
           return -1;
         }
       } else if (a < DBF_REG_COMMIT) {
@@ -313,23 +376,33 @@ static int run_ring_program(run_t *run)
       if (a > 3) {
         return dbf_fail("ring op %zu commits set %d", op, a);
       }
-      if (commit_set(run, a, op, registers, &state) != 0) {
+      if (commit_set(run, a, op, registers, &program) != 0) {
         return -1;
       }
       break;
     case DBF_OP_WAIT_RECON:
-      if (count > recon_released) {
-        return dbf_fail("ring op %zu waits for %zu recon blocks but only %zu are released", op, count, recon_released);
+      if (count > program.recon_released) {
+        return dbf_fail("ring op %zu waits for %zu recon blocks but only %zu are released", op, count, program.recon_released);
+      }
+      if (count > program.recon_waited) {
+        program.recon_waited = count;
       }
       break;
     case DBF_OP_WAIT_PARAM:
-      if (count > param_released) {
-        return dbf_fail("ring op %zu waits for %zu param transfers but only %zu are released", op, count, param_released);
+      if (count > program.param_released) {
+        return dbf_fail("ring op %zu waits for %zu param transfers but only %zu are released", op, count, program.param_released);
+      }
+      if (count > program.param_waited) {
+        program.param_waited = count;
       }
       break;
     case DBF_OP_WAIT_COMMIT:
       for (i = 0; i < DBF_SETS; i++) {
-        state.delivered[i] = state.commits[i] > 0;
+        program.state.delivered[i] = program.state.commits[i] > 0;
+        if (program.state.commits[i] > 0 && !program.change[i].waited) {
+          program.change[i].waited = 1;
+          program.change[i].param_released = program.param_released;
+        }
       }
       break;
     case DBF_OP_WAIT_RETIRED:
@@ -339,27 +412,27 @@ static int run_ring_program(run_t *run)
       run->waits = realloc(run->waits, (run->wait_count + 1) * sizeof *run->waits);
       run->waits[run->wait_count].op = op;
       run->waits[run->wait_count].value = a;
-      run->waits[run->wait_count].recon_released = recon_released;
-      run->waits[run->wait_count].param_released = param_released;
+      run->waits[run->wait_count].recon_released = program.recon_released;
+      run->waits[run->wait_count].param_released = program.param_released;
       run->wait_count++;
       break;
     case DBF_OP_RELEASE_RECON:
-      if (count < recon_released || count > input->recon_count) {
-        return dbf_fail("ring op %zu releases recon to %zu from %zu of %zu", op, count, recon_released, input->recon_count);
+      if (count < program.recon_released || count > input->recon_count) {
+        return dbf_fail("ring op %zu releases recon to %zu from %zu of %zu", op, count, program.recon_released, input->recon_count);
       }
-      for (i = recon_released; i < count; i++) {
-        run->recon_snapshots[i] = state;
+      for (i = program.recon_released; i < count; i++) {
+        run->recon_snapshots[i] = program.state;
       }
-      recon_released = count;
+      program.recon_released = count;
       break;
     case DBF_OP_RELEASE_PARAM:
-      if (count < param_released || count > input->param_count) {
-        return dbf_fail("ring op %zu releases param to %zu from %zu of %zu", op, count, param_released, input->param_count);
+      if (count < program.param_released || count > input->param_count) {
+        return dbf_fail("ring op %zu releases param to %zu from %zu of %zu", op, count, program.param_released, input->param_count);
       }
-      for (i = param_released; i < count; i++) {
-        run->param_snapshots[i] = state;
+      for (i = program.param_released; i < count; i++) {
+        run->param_snapshots[i] = program.state;
       }
-      param_released = count;
+      program.param_released = count;
       break;
     default:
       return dbf_fail("ring op %zu has unknown code %02x", op, code);
@@ -368,32 +441,36 @@ static int run_ring_program(run_t *run)
   if (!ended) {
     return dbf_fail("ring program has no end operation");
   }
-  if (recon_released != input->recon_count) {
-    return dbf_fail("ring program releases %zu of %zu recon blocks", recon_released, input->recon_count);
+  if (program.recon_released != input->recon_count) {
+    return dbf_fail("ring program releases %zu of %zu recon blocks", program.recon_released, input->recon_count);
   }
-  if (param_released != input->param_count) {
-    return dbf_fail("ring program releases %zu of %zu param transfers", param_released, input->param_count);
+  if (program.param_released != input->param_count) {
+    return dbf_fail("ring program releases %zu of %zu param transfers", program.param_released, input->param_count);
   }
-
-  /* record the final commit counts for binding */
   for (i = 0; i < DBF_SETS; i++) {
-    run->set_versions[i][255] = state.commits[i];
+    run->final_commits[i] = program.state.commits[i];
   }
   return 0;
 }
 
-/* version that an item naming a set uses, or -1 */
-static int bind_set(run_t *run, const snapshot_t *snapshot, int set, const char *item, size_t index)
+/*
+ * Version that an item naming a set uses, or -1. A word passes the snapshot of
+ * its stripe's first transfer, first; item and index name the item itself.
+ */
+static int bind_set(run_t *run, const snapshot_t *snapshot, int set, const char *item, size_t index, size_t first)
 {
   int commits = snapshot->commits[set];
 
   if (commits == 0) {
-    if (run->set_versions[set][255] == 0) {
+    if (run->final_commits[set] == 0) {
       return dbf_fail("%s %zu names set %d, which is never committed", item, index, set);
     }
     return run->set_versions[set][0];
   }
   if (!snapshot->delivered[set] && commits > 1) {
+    if (first != index) {
+      return dbf_fail("%s %zu names set %d, and its stripe's first transfer %zu is released before commit_busy returned to 0 after the set's commit", item, index, set, first);
+    }
     return dbf_fail("%s %zu names set %d and is released before commit_busy returned to 0 after its commit", item, index, set);
   }
   return run->set_versions[set][commits - 1];
@@ -401,11 +478,6 @@ static int bind_set(run_t *run, const snapshot_t *snapshot, int set, const char 
 
 static void use_version(run_t *run, int version, size_t ctu)
 {
-  int count = (int)ctu + 1;
-
-  if (run->versions[version].last_ctu < count) {
-    run->versions[version].last_ctu = count;
-  }
   if (run->ctu_commit_op[ctu] < run->versions[version].commit_op) {
     run->ctu_commit_op[ctu] = run->versions[version].commit_op;
   }
@@ -483,8 +555,22 @@ static void place_edge(edge_t *edge, uint32_t word, int first_field, int version
   edge->version = version;
 }
 
-/* Place both words of one transfer at their edges; words outside the picture are dropped */
-static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stripe, int index, uint32_t vertical, uint32_t horizontal, int version_vertical, int version_horizontal)
+/* edges of one parameter word inside the picture; a word with none is ignored */
+typedef struct {
+  edge_t *edge[2];
+  int first_field[2];
+  int count;
+} word_edges_t;
+
+static void add_word_edge(word_edges_t *word, edge_t *edge, int first_field)
+{
+  word->edge[word->count] = edge;
+  word->first_field[word->count] = first_field;
+  word->count++;
+}
+
+/* Find the edges of both words of one transfer; edges outside the picture or on its left or top boundary are dropped */
+static void transfer_edges(picture_t *picture, const dbf_stripe_position_t *stripe, int index, word_edges_t *vertical, word_edges_t *horizontal)
 {
   int luma_x = LUMA_CTU * stripe->ctu_x + 16 * stripe->stripe;
   int luma_y = LUMA_CTU * stripe->ctu_y;
@@ -494,6 +580,8 @@ static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stri
   int chroma_height = picture->plane_height[1];
   int f;
 
+  memset(vertical, 0, sizeof *vertical);
+  memset(horizontal, 0, sizeof *horizontal);
   if (index < 32) {
     /* vertical luma, block row index */
     int y = luma_y + 4 * index;
@@ -502,9 +590,7 @@ static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stri
       int x = luma_x + 8 * f;
 
       if (x > 0 && x < picture->width && y < picture->height) {
-        edge_t *edge = &picture->luma_vertical[(y / 4) * luma_vertical_columns(picture) + x / 8];
-
-        place_edge(edge, vertical, f == 0, version_vertical);
+        add_word_edge(vertical, &picture->luma_vertical[(y / 4) * luma_vertical_columns(picture) + x / 8], f == 0);
       }
     }
 
@@ -516,9 +602,7 @@ static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stri
         int edge_y = luma_y + 16 * (index % 8) + 8 * f;
 
         if (edge_y > 0 && edge_y < picture->height && x < picture->width) {
-          edge_t *edge = &picture->luma_horizontal[(edge_y / 8) * luma_horizontal_columns(picture) + x / 4];
-
-          place_edge(edge, horizontal, f == 0, version_horizontal);
+          add_word_edge(horizontal, &picture->luma_horizontal[(edge_y / 8) * luma_horizontal_columns(picture) + x / 4], f == 0);
         }
       }
     }
@@ -532,9 +616,7 @@ static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stri
     int y = chroma_y + 4 * (m / 2);
 
     if (chroma_x > 0 && chroma_x < chroma_width && y < chroma_height) {
-      edge_t *edge = &picture->chroma_vertical[component][(y / 4) * chroma_vertical_columns(picture) + chroma_x / 8];
-
-      place_edge(edge, vertical, 1, version_vertical);
+      add_word_edge(vertical, &picture->chroma_vertical[component][(y / 4) * chroma_vertical_columns(picture) + chroma_x / 8], 1);
     }
   }
 
@@ -546,9 +628,7 @@ static void place_transfer(picture_t *picture, const dbf_stripe_position_t *stri
     int edge_y = chroma_y + 8 * (m % 8);
 
     if (edge_y > 0 && edge_y < chroma_height && x < chroma_width) {
-      edge_t *edge = &picture->chroma_horizontal[component][(edge_y / 8) * chroma_horizontal_columns(picture) + x / 4];
-
-      place_edge(edge, horizontal, 1, version_horizontal);
+      add_word_edge(horizontal, &picture->chroma_horizontal[component][(edge_y / 8) * chroma_horizontal_columns(picture) + x / 4], 1);
     }
   }
 }
@@ -924,7 +1004,6 @@ static int filter_picture(run_t *run, picture_t *picture)
 static int check_retired_waits(run_t *run, size_t ctu_total)
 {
   size_t w;
-  size_t v;
 
   for (w = 0; w < run->wait_count; w++) {
     const retired_wait_t *wait = &run->waits[w];
@@ -952,26 +1031,38 @@ static int check_retired_waits(run_t *run, size_t ctu_total)
     }
   }
 
-  /* a set number is committed again only after its last user retired */
+  return 0;
+}
+
+/*
+ * Check each commit that changes a set's contents against the items released
+ * before it. A stripe whose words name the set must have had its first transfer
+ * taken, and so must a picture start block that names it, or the item's binding
+ * would depend on timing.
+ */
+static int check_recommits(const run_t *run)
+{
+  size_t v;
+
   for (v = 0; v < run->version_count; v++) {
     const version_t *version = &run->versions[v];
-    size_t next;
+    size_t first;
+    size_t p;
 
-    for (next = v + 1; next < run->version_count; next++) {
-      if (run->versions[next].set == version->set) {
-        break;
-      }
-    }
-    if (next == run->version_count || version->last_ctu == 0) {
+    if (!version->replaces) {
       continue;
     }
-    for (w = 0; w < run->wait_count; w++) {
-      if (run->waits[w].op < run->versions[next].commit_op && run->waits[w].value >= version->last_ctu) {
-        break;
+    for (first = 0; first < version->param_released; first += DBF_WORDS_PER_STRIPE) {
+      if (((run->stripe_sets[first / DBF_WORDS_PER_STRIPE] >> version->set) & 1) && version->param_waited <= first) {
+        return dbf_fail("ring op %zu commits set %d with new contents while the stripe from param transfer %zu, whose words name it, is released and its first transfer may not be taken yet (WAIT_PARAM reached %zu)", version->commit_op, version->set, first, version->param_waited);
       }
     }
-    if (w == run->wait_count) {
-      return dbf_fail("ring op %zu commits set %d again before RETIRED reaches %d, its last CTU", run->versions[next].commit_op, version->set, version->last_ctu);
+    for (p = 0; p < run->start_count; p++) {
+      const picture_start_t *start = &run->starts[p];
+
+      if (start->set == version->set && start->block < version->recon_released && version->recon_waited <= start->block) {
+        return dbf_fail("ring op %zu commits set %d with new contents while picture start block %zu, which names it, is released and may not be taken yet (WAIT_RECON reached %zu)", version->commit_op, version->set, start->block, version->recon_waited);
+      }
     }
   }
   return 0;
@@ -996,11 +1087,15 @@ static int run_pictures(run_t *run)
     size_t s;
     size_t ctu_count;
     int set = input->recon[recon_index].tag >> 14;
-    int version = bind_set(run, &run->recon_snapshots[recon_index], set, "picture start block", recon_index);
+    int version = bind_set(run, &run->recon_snapshots[recon_index], set, "picture start block", recon_index, recon_index);
 
     if (version < 0) {
       return -1;
     }
+    run->starts = grow(run->starts, &run->start_capacity, run->start_count + 1, sizeof *run->starts);
+    run->starts[run->start_count].block = recon_index;
+    run->starts[run->start_count].set = set;
+    run->start_count++;
     memset(&picture, 0, sizeof picture);
     picture.version = version;
     picture.settings = run->versions[version].settings;
@@ -1072,26 +1167,44 @@ static int run_pictures(run_t *run)
       return dbf_fail("param stream ends inside the picture that starts at recon block %zu", recon_index);
     }
     for (s = 0; s < stripe_count && status == 0; s++) {
+      size_t first = param_index + 64 * s;
+      const snapshot_t *snapshot = &run->param_snapshots[first];
+      size_t ctu = ctu_base + (size_t)stripes[s].ctu;
+      unsigned named = 0;
       int i;
 
-      for (i = 0; i < DBF_WORDS_PER_STRIPE; i++) {
-        size_t transfer = param_index + 64 * s + (size_t)i;
-        uint64_t data = input->param[transfer];
-        uint32_t vertical = (uint32_t)data;
-        uint32_t horizontal = (uint32_t)(data >> 32);
-        size_t ctu = ctu_base + (size_t)stripes[s].ctu;
-        int version_vertical = bind_set(run, &run->param_snapshots[transfer], (int)(vertical >> 30), "param transfer", transfer);
-        int version_horizontal = bind_set(run, &run->param_snapshots[transfer], (int)(horizontal >> 30), "param transfer", transfer);
+      /* every word of a stripe takes the sets as its first transfer found them */
+      for (i = 0; i < DBF_WORDS_PER_STRIPE && status == 0; i++) {
+        size_t transfer = first + (size_t)i;
+        uint32_t words[2];
+        word_edges_t edges[2];
+        int d;
 
-        if (version_vertical < 0 || version_horizontal < 0) {
-          status = -1;
-          break;
+        words[0] = (uint32_t)input->param[transfer];
+        words[1] = (uint32_t)(input->param[transfer] >> 32);
+        transfer_edges(&picture, &stripes[s], i, &edges[0], &edges[1]);
+        for (d = 0; d < 2; d++) {
+          int set = (int)(words[d] >> 30);
+          int version;
+          int e;
+
+          if (edges[d].count == 0) {
+            continue;
+          }
+          version = bind_set(run, snapshot, set, "param transfer", transfer, first);
+          if (version < 0) {
+            status = -1;
+            break;
+          }
+          named |= 1u << set;
+          use_version(run, version, ctu);
+          for (e = 0; e < edges[d].count; e++) {
+            place_edge(edges[d].edge[e], words[d], edges[d].first_field[e], version);
+          }
         }
-        use_version(run, version_vertical, ctu);
-        use_version(run, version_horizontal, ctu);
-        place_transfer(&picture, &stripes[s], i, vertical, horizontal, version_vertical, version_horizontal);
         run->ctu_param_end[ctu] = transfer + 1;
       }
+      run->stripe_sets[first / DBF_WORDS_PER_STRIPE] = named;
     }
     free(stripes);
     picture.param_count = 64 * stripe_count;
@@ -1118,7 +1231,10 @@ static int run_pictures(run_t *run)
     return dbf_fail("param stream has %zu transfers, the pictures take %zu", input->param_count, param_index);
   }
   output->ctu_count = ctu_base;
-  return check_retired_waits(run, ctu_base);
+  if (check_retired_waits(run, ctu_base) != 0) {
+    return -1;
+  }
+  return check_recommits(run);
 }
 
 int dbf_run(const dbf_run_input_t *input, dbf_run_output_t *output)
@@ -1132,6 +1248,7 @@ int dbf_run(const dbf_run_input_t *input, dbf_run_output_t *output)
   run.output = output;
   run.recon_snapshots = calloc(input->recon_count + 1, sizeof(snapshot_t));
   run.param_snapshots = calloc(input->param_count + 1, sizeof(snapshot_t));
+  run.stripe_sets = calloc(input->param_count / DBF_WORDS_PER_STRIPE + 1, sizeof(unsigned));
 
   status = run_ring_program(&run);
   if (status == 0) {
@@ -1146,6 +1263,8 @@ int dbf_run(const dbf_run_input_t *input, dbf_run_output_t *output)
   free(run.ctu_param_end);
   free(run.ctu_commit_op);
   free(run.ctu_row_next);
+  free(run.stripe_sets);
+  free(run.starts);
   if (status != 0) {
     dbf_run_free(output);
   }
