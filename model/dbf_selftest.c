@@ -276,6 +276,7 @@ typedef struct {
   size_t recon_count;
   uint64_t *param;
   size_t param_count;
+  size_t outside_words;
   dbf_program_t program;
 } stream_t;
 
@@ -284,8 +285,62 @@ static uint32_t word(int set, dbf_field_t field0, dbf_field_t field1)
   return ((uint32_t)set << 30) | (dbf_field_pack(&field1) << 15) | dbf_field_pack(&field0);
 }
 
-static void build_small_stream(stream_t *stream, int facing_violation)
+/* word sets of the small picture: per stripe, and for words with no edge inside the picture when outside_set >= 0 */
+typedef struct {
+  int facing_violation;
+  int stripe_sets[4];
+  int outside_set;
+} small_options_t;
+
+static const small_options_t small_default = {0, {0, 0, 0, 0}, -1};
+
+static void small_settings(dbf_settings_t *settings)
 {
+  memset(settings, 0, sizeof *settings);
+  settings->vvc = 1;
+  settings->width8 = 3;
+  settings->height8 = 17;
+  settings->ls_base = 100;
+}
+
+/* whether a word of the 24x136 picture has an edge inside it and off its left and top boundary */
+static int small_word_has_edge(const dbf_stripe_position_t *stripe, int index, int horizontal)
+{
+  int width = 24;
+  int height = 136;
+  int luma_x = 128 * stripe->ctu_x + 16 * stripe->stripe;
+  int luma_y = 128 * stripe->ctu_y;
+  int m = index - 32;
+  int y;
+  int f;
+
+  if (index < 32) {
+    for (f = 0; f < 2; f++) {
+      y = luma_y + 16 * (index % 8) + 8 * f;
+      if (!horizontal && luma_x + 8 * f > 0 && luma_x + 8 * f < width && luma_y + 4 * index < height) {
+        return 1;
+      }
+      if (horizontal && y > 0 && y < height && luma_x + 4 * (index / 8) < width) {
+        return 1;
+      }
+    }
+    return 0;
+  }
+  if (!horizontal) {
+    return luma_x / 2 > 0 && luma_x / 2 < width / 2 && luma_y / 2 + 4 * (m / 2) < height / 2;
+  }
+  y = luma_y / 2 + 8 * (m % 8);
+  return y > 0 && y < height / 2 && luma_x / 2 + 4 * ((m / 8) % 2) < width / 2;
+}
+
+static uint32_t with_set(uint32_t value, int set)
+{
+  return (value & 0x3FFFFFFFu) | ((uint32_t)set << 30);
+}
+
+static void build_small_stream(stream_t *stream, const small_options_t *options)
+{
+  int facing_violation = options->facing_violation;
   dbf_settings_t settings;
   dbf_image_t image;
   dbf_stripe_position_t stripes[8];
@@ -296,11 +351,7 @@ static void build_small_stream(stream_t *stream, int facing_violation)
   int y;
 
   memset(stream, 0, sizeof *stream);
-  memset(&settings, 0, sizeof settings);
-  settings.vvc = 1;
-  settings.width8 = 3;
-  settings.height8 = 17;
-  settings.ls_base = 100;
+  small_settings(&settings);
   dbf_image_alloc(&image, 3, 17);
   for (c = 0; c < 3; c++) {
     for (y = 0; y < dbf_image_height(&image, c); y++) {
@@ -347,6 +398,18 @@ static void build_small_stream(stream_t *stream, int facing_violation)
         if (stripes[s].ctu_y == 1 && (i - 32) % 8 == 0) {
           horizontal = word(0, chroma_top, chroma_top);
         }
+      }
+
+      /* sets by stripe, and for words that the picture ignores */
+      vertical = with_set(vertical, options->stripe_sets[s]);
+      horizontal = with_set(horizontal, options->stripe_sets[s]);
+      if (options->outside_set >= 0 && !small_word_has_edge(&stripes[s], i, 0)) {
+        vertical = with_set(vertical, options->outside_set);
+        stream->outside_words++;
+      }
+      if (options->outside_set >= 0 && !small_word_has_edge(&stripes[s], i, 1)) {
+        horizontal = with_set(horizontal, options->outside_set);
+        stream->outside_words++;
       }
       stream->param[64 * s + (size_t)i] = ((uint64_t)horizontal << 32) | vertical;
     }
@@ -396,7 +459,7 @@ static void test_picture(void)
   int order_ok = 1;
 
   printf("picture level, 24x136 VVC\n");
-  build_small_stream(&stream, 0);
+  build_small_stream(&stream, &small_default);
   status = run_stream(&stream, 0, &output);
   check_value(status, 0, "run status");
   check_value((int)output.filt_count, (int)stream.recon_count, "every block leaves once");
@@ -463,15 +526,283 @@ static void test_picture(void)
   free_stream(&stream);
 
   /* length 7 facing a bs 2 edge 8 samples on */
-  build_small_stream(&stream, 1);
+  {
+    small_options_t facing = small_default;
+
+    facing.facing_violation = 1;
+    build_small_stream(&stream, &facing);
+  }
   check(run_stream(&stream, 0, &output) == -1, "length_q 7 facing a bs 2 edge is rejected");
   free_stream(&stream);
 
   /* ring program that never releases the param stream */
-  build_small_stream(&stream, 0);
+  build_small_stream(&stream, &small_default);
   stream.program.words[stream.program.count - 2] = ((uint32_t)DBF_OP_RELEASE_PARAM << 24) | 64;
   check(run_stream(&stream, 0, &output) == -1, "ring program that releases too little is rejected");
   free_stream(&stream);
+}
+
+/* settings ring programs on the small picture; set 0 gives the picture, words name set 1 */
+typedef struct {
+  dbf_settings_t picture;
+  dbf_settings_t moved;
+  dbf_settings_t old;
+  dbf_settings_t fresh;
+  dbf_settings_t other;
+} settings_fixture_t;
+
+static void program_op(stream_t *stream, int op, size_t count)
+{
+  dbf_program_add(&stream->program, op, (uint32_t)count);
+}
+
+static void program_set(stream_t *stream, const dbf_settings_t *settings, int set)
+{
+  dbf_program_settings(&stream->program, settings);
+  dbf_program_commit(&stream->program, set);
+}
+
+/* Start a program: picture set 0 and set 1 committed, then recon released whole and param to count */
+static void program_start(stream_t *stream, const settings_fixture_t *fixture, size_t param_count)
+{
+  dbf_program_free(&stream->program);
+  program_set(stream, &fixture->picture, 0);
+  program_set(stream, &fixture->old, 1);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(stream, DBF_OP_RELEASE_RECON, stream->recon_count);
+  program_op(stream, DBF_OP_RELEASE_PARAM, param_count);
+}
+
+static void program_finish(stream_t *stream)
+{
+  program_op(stream, DBF_OP_RELEASE_PARAM, stream->param_count);
+  program_op(stream, DBF_OP_END, 0);
+}
+
+/* Commit set 1 again with param released to count and waited to waited, then release the rest */
+static void program_change(stream_t *stream, const settings_fixture_t *fixture, size_t count, size_t waited)
+{
+  program_start(stream, fixture, count);
+  if (waited > 0) {
+    program_op(stream, DBF_OP_WAIT_PARAM, waited);
+  }
+  program_set(stream, &fixture->fresh, 1);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(stream);
+}
+
+/* Commit set 1 first inside stripe 0, at transfer 32, and again once count transfers are released and taken */
+static void program_late_first(stream_t *stream, const settings_fixture_t *fixture, size_t count)
+{
+  dbf_program_free(&stream->program);
+  program_set(stream, &fixture->picture, 0);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(stream, DBF_OP_RELEASE_RECON, stream->recon_count);
+  program_op(stream, DBF_OP_RELEASE_PARAM, 32);
+  program_set(stream, &fixture->old, 1);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(stream, DBF_OP_RELEASE_PARAM, count);
+  program_op(stream, DBF_OP_WAIT_PARAM, count);
+  program_set(stream, &fixture->fresh, 1);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(stream);
+}
+
+/* Commit the picture's set 0 again after every release, with or without a wait for its start block */
+static void program_picture_change(stream_t *stream, const settings_fixture_t *fixture, int wait_recon)
+{
+  program_start(stream, fixture, stream->param_count);
+  program_op(stream, DBF_OP_WAIT_PARAM, stream->param_count);
+  if (wait_recon) {
+    program_op(stream, DBF_OP_WAIT_RECON, 1);
+  }
+  program_set(stream, &fixture->moved, 0);
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(stream, DBF_OP_END, 0);
+}
+
+/* run a stream that must pass; returns the status and keeps the output */
+static int run_passing(const stream_t *stream, dbf_run_output_t *output, const char *name)
+{
+  int status = run_stream(stream, 0, output);
+
+  check(status == 0, name);
+  if (status != 0) {
+    printf("        rejected: %s\n", dbf_last_error());
+  }
+  return status;
+}
+
+/* run a stream that must fail for the given reason, and print the model's message */
+static void check_rejected(const stream_t *stream, const char *reason, const char *name)
+{
+  dbf_run_output_t output;
+  int status = run_stream(stream, 0, &output);
+
+  check(status == -1 && strstr(dbf_last_error(), reason) != NULL, name);
+  if (status == 0) {
+    printf("        accepted\n");
+    dbf_run_free(&output);
+  } else {
+    printf("        rejected: %s\n", dbf_last_error());
+  }
+}
+
+static int same_output(const dbf_run_output_t *a, const dbf_run_output_t *b)
+{
+  return a->filt_count == b->filt_count && memcmp(a->filt, b->filt, a->filt_count * sizeof *a->filt) == 0 && a->lswr_count == b->lswr_count && memcmp(a->lswr, b->lswr, a->lswr_count * sizeof *a->lswr) == 0;
+}
+
+static void test_settings(void)
+{
+  settings_fixture_t fixture;
+  small_options_t options = small_default;
+  stream_t stream;
+  stream_t reference;
+  dbf_run_output_t all_old;
+  dbf_run_output_t by_row;
+  dbf_run_output_t by_stripe;
+  dbf_run_output_t output;
+  int i;
+
+  printf("settings sets, 24x136 VVC, stripes of 64 transfers\n");
+  dbf_set_quiet(1);
+  small_settings(&fixture.picture);
+  fixture.moved = fixture.picture;
+  fixture.moved.ls_base = 200;
+  fixture.old = fixture.picture;
+  fixture.fresh = fixture.picture;
+  fixture.fresh.deblock_disable = 1;
+  fixture.other = fixture.picture;
+  fixture.other.tc_offset_div2[0] = 6;
+  for (i = 0; i < 4; i++) {
+    options.stripe_sets[i] = 1;
+  }
+  build_small_stream(&stream, &options);
+
+  /* every stripe on the old contents */
+  program_start(&stream, &fixture, stream.param_count);
+  program_op(&stream, DBF_OP_END, 0);
+  run_passing(&stream, &all_old, "every stripe on set 1");
+
+  /* references: stripes 2 and 3, or stripe 3 alone, on a set of their own */
+  options.stripe_sets[2] = 2;
+  options.stripe_sets[3] = 2;
+  build_small_stream(&reference, &options);
+  program_start(&reference, &fixture, 0);
+  program_set(&reference, &fixture.fresh, 2);
+  program_op(&reference, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&reference);
+  run_passing(&reference, &by_row, "reference with CTU row 1 on set 2");
+  free_stream(&reference);
+  options.stripe_sets[2] = 1;
+  build_small_stream(&reference, &options);
+  program_start(&reference, &fixture, 0);
+  program_set(&reference, &fixture.fresh, 2);
+  program_op(&reference, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&reference);
+  run_passing(&reference, &by_stripe, "reference with stripe 3 on set 2");
+  free_stream(&reference);
+  check(!same_output(&all_old, &by_row) && !same_output(&by_row, &by_stripe), "the new contents change the outputs");
+
+  /* set 1 committed again between the CTU rows */
+  program_change(&stream, &fixture, 128, 128);
+  if (run_passing(&stream, &output, "set 1 committed again after stripes 0 and 1 are taken") == 0) {
+    check(same_output(&output, &by_row), "stripes 2 and 3 take the new contents");
+    dbf_run_free(&output);
+  }
+
+  /* committed again inside stripe 2: its rest keeps the old contents */
+  program_change(&stream, &fixture, 160, 160);
+  if (run_passing(&stream, &output, "set 1 committed again after transfer 160, inside stripe 2") == 0) {
+    check(same_output(&output, &by_stripe), "stripe 2 keeps the contents of its first transfer, stripe 3 takes the new");
+    dbf_run_free(&output);
+  }
+
+  /* unchanged contents need no wait */
+  program_start(&stream, &fixture, 96);
+  program_set(&stream, &fixture.old, 1);
+  program_op(&stream, DBF_OP_RELEASE_PARAM, stream.param_count);
+  program_set(&stream, &fixture.picture, 0);
+  program_op(&stream, DBF_OP_END, 0);
+  if (run_passing(&stream, &output, "unchanged commits inside stripe 1 and after the last release, with no wait") == 0) {
+    check_value((int)output.unchanged_commits, 2, "unchanged commits");
+    check(same_output(&output, &all_old), "unchanged commits leave the outputs");
+    dbf_run_free(&output);
+  }
+
+  /* rule a: the stripe after a commit waits for commit_busy */
+  program_start(&stream, &fixture, 128);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 128);
+  program_set(&stream, &fixture.fresh, 1);
+  program_finish(&stream);
+  check_rejected(&stream, "is released before commit_busy returned to 0", "stripe 2 released before commit_busy returned to 0 is rejected");
+
+  /* rule b: a wait, then one more stripe, between two changes of a set */
+  program_start(&stream, &fixture, 128);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 128);
+  program_set(&stream, &fixture.fresh, 1);
+  program_set(&stream, &fixture.other, 1);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&stream);
+  check_rejected(&stream, "before commit_busy has returned to 0 after its commit", "two changes of set 1 with no wait between are rejected");
+  program_change(&stream, &fixture, 32, 32);
+  check_rejected(&stream, "one more stripe after commit_busy returned to 0", "a change with stripe 0 released in part is rejected");
+  program_change(&stream, &fixture, 64, 64);
+  if (run_passing(&stream, &output, "a change with stripe 0 released whole passes") == 0) {
+    dbf_run_free(&output);
+  }
+
+  /* rule b: a wait inside stripe 0 needs stripe 1 released whole */
+  program_late_first(&stream, &fixture, 96);
+  check_rejected(&stream, "needs 128", "a change after a wait at transfer 32 with 96 released is rejected");
+  program_late_first(&stream, &fixture, 128);
+  if (run_passing(&stream, &output, "the same change with 128 released passes") == 0) {
+    dbf_run_free(&output);
+  }
+
+  /* rule c: a released stripe that names the set has its first transfer taken */
+  program_change(&stream, &fixture, 128, 0);
+  check_rejected(&stream, "its first transfer may not be taken yet", "a change with stripes 0 and 1 released and no WAIT_PARAM is rejected");
+  program_change(&stream, &fixture, 128, 64);
+  check_rejected(&stream, "stripe from param transfer 64", "a change after WAIT_PARAM 64, short of stripe 1's first transfer, is rejected");
+  program_change(&stream, &fixture, 128, 65);
+  if (run_passing(&stream, &output, "the same change after WAIT_PARAM 65 passes") == 0) {
+    check(same_output(&output, &by_row), "stripes 2 and 3 take the new contents");
+    dbf_run_free(&output);
+  }
+
+  /* picture start block taken before its set changes */
+  program_picture_change(&stream, &fixture, 0);
+  check_rejected(&stream, "picture start block 0", "a change of the picture's set before its start block is taken is rejected");
+  program_picture_change(&stream, &fixture, 1);
+  if (run_passing(&stream, &output, "the same change after WAIT_RECON 1 passes") == 0) {
+    check(same_output(&output, &all_old), "the picture keeps the set it started with");
+    dbf_run_free(&output);
+  }
+  free_stream(&stream);
+
+  /* words with no edge in the picture name set 3, which is never committed */
+  options.stripe_sets[2] = 1;
+  options.stripe_sets[3] = 1;
+  options.outside_set = 3;
+  build_small_stream(&stream, &options);
+  program_start(&stream, &fixture, stream.param_count);
+  program_op(&stream, DBF_OP_END, 0);
+  printf("        %zu of %zu words have no edge in the picture\n", stream.outside_words, 2 * stream.param_count);
+  check(stream.outside_words > 0, "some words lie outside the picture");
+  if (run_passing(&stream, &output, "words with no edge that name a set never committed are ignored") == 0) {
+    check(same_output(&output, &all_old), "ignored words leave the outputs");
+    dbf_run_free(&output);
+  }
+  stream.param[0] = with_set((uint32_t)stream.param[0], 3) | (stream.param[0] & 0xFFFFFFFF00000000ull);
+  check_rejected(&stream, "which is never committed", "a word with an edge that names a set never committed is rejected");
+  free_stream(&stream);
+
+  dbf_run_free(&all_old);
+  dbf_run_free(&by_row);
+  dbf_run_free(&by_stripe);
+  dbf_set_quiet(0);
 }
 
 int main(int argc, char **argv)
@@ -485,6 +816,7 @@ int main(int argc, char **argv)
   test_segments();
   test_rejections();
   test_picture();
+  test_settings();
   printf("selftest: %d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
