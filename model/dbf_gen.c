@@ -953,16 +953,25 @@ static void case_settings_order(case_t *test)
 }
 
 /*
- * Three pictures back to back with 26, 22 and 5 stripes. Stripe counts that are no
- * multiple of four leave parameter regions other than the last in use when the
- * next picture's words arrive.
+ * Four pictures back to back with 26, 22, 5 and 2 stripes. Stripe counts that
+ * are no multiple of four leave parameter regions other than the last in use
+ * when the next picture's words arrive. Picture 3 takes set 1 and picture 4
+ * set 0, each committed again once the pictures before have retired. In
+ * picture 4 (24x104) every word with no edge inside the picture names set 3,
+ * which the case never commits.
  */
 static void case_picture_edges(case_t *test)
 {
   picture_spec_t spec = default_spec(1, 25, 17);
   picture_spec_t second = default_spec(1, 21, 19);
   picture_spec_t third = default_spec(1, 9, 7);
+  picture_spec_t fourth = default_spec(1, 3, 13);
   dbf_settings_t sets[4];
+  dbf_settings_t narrow;
+  uint32_t second_recon_end;
+  uint32_t second_param_end;
+  uint32_t third_recon_end;
+  uint32_t third_param_end;
 
   spec.slice_sets[0] = 0;
   spec.slice_sets[1] = 1;
@@ -977,14 +986,48 @@ static void case_picture_edges(case_t *test)
   second.slice_sets[3] = 2;
   second.junk_ignored = 1;
   add_picture(test, &second);
-  third.picture_set = 3;
-  third.slice_sets[0] = 3;
+  second_recon_end = (uint32_t)test->recon_count;
+  second_param_end = (uint32_t)test->param_count;
+  third.picture_set = 1;
+  third.slice_sets[0] = 1;
   add_picture(test, &third);
+  third_recon_end = (uint32_t)test->recon_count;
+  third_param_end = (uint32_t)test->param_count;
   sets[0] = make_settings(&test->random, 1, 25, 17, 0x3FF9C, 3);
   sets[1] = make_settings(&test->random, 1, 25, 17, 0x3FF9C, 0);
   sets[2] = make_settings(&test->random, 1, 21, 19, 0x2D5A8, 2);
   sets[3] = make_settings(&test->random, 1, 9, 7, 0x1B2C4, 5);
-  program_up_front(test, sets, 4);
+
+  /* picture 4, drawn after the others so that they stay as they were */
+  fourth.slice_sets[0] = 0;
+  fourth.outside_set = 3;
+  fourth.junk_ignored = 1;
+  add_picture(test, &fourth);
+  narrow = make_settings(&test->random, 1, 3, 13, 0x0F000, 4);
+
+  /* pictures 1 and 2 on sets 0 to 2 */
+  program_commit(test, &sets[0], 0);
+  program_commit(test, &sets[1], 1);
+  program_commit(test, &sets[2], 2);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, second_recon_end);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, second_param_end);
+
+  /* picture 3 on set 1 */
+  dbf_program_wait_retired(&test->program, (int)test->picture_first_ctu[2]);
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, second_param_end);
+  program_commit(test, &sets[3], 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, third_recon_end);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, third_param_end);
+
+  /* picture 4 on set 0 */
+  dbf_program_add(&test->program, DBF_OP_WAIT_RECON, second_recon_end);
+  program_commit(test, &narrow, 0);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
+  dbf_program_add(&test->program, DBF_OP_END, 0);
 }
 
 /* two small pictures, VVC then HEVC or the given pair */
