@@ -59,6 +59,7 @@ module pupuke_dbf_tb;
   localparam logic [7:0] NODE = dbf_pkg::RING_NODE_ADDRESS;
   localparam logic [7:0] OTHER_NODE = 8'h12;
   localparam logic [4:0] REG_BETA_Y = 5'h01;
+  localparam logic [4:0] REG_LS_BASE = 5'h19;
   localparam logic [4:0] REG_COMMIT = 5'h1C;
   localparam logic [4:0] REG_STATUS = 5'h1D;
   localparam logic [4:0] REG_RETIRED = 5'h1E;
@@ -234,6 +235,7 @@ module pupuke_dbf_tb;
   bit ring_idle_done = 1'b0;
   bit plan_sweeps = 1'b0;
   bit sweeps_done = 1'b0;
+  int sweep_commits = 0;
   bit plan_first_cycle = 1'b0;
   int first_cycle_offers = 0;
   int first_cycle_transfers = 0;
@@ -1669,6 +1671,13 @@ module pupuke_dbf_tb;
     together_done++;
   endtask
 
+  // Give a commit of the free set a line-store base of its own, because a commit of unchanged contents need not cross to the core
+  task automatic vary_sweep_set();
+    if (free_set < 0) return;
+    sweep_commits++;
+    ring_write(REG_LS_BASE, working_registers[REG_LS_BASE] ^ 8'(sweep_commits % 255 + 1));
+  endtask
+
   // Sweep both resets over the cycles of one settings transfer
   task automatic run_sweeps(input logic [1:0] program_set);
     logic [1:0] sweep_set;
@@ -1695,6 +1704,7 @@ module pupuke_dbf_tb;
         hold_param_at_reset = 1'b1;
       end
       count_before = core_reset_count;
+      vary_sweep_set();
       ring_commit(sweep_set, 1'b0);
       core_reset_delay = offset;
       core_reset_request = 1'b1;
@@ -1707,6 +1717,7 @@ module pupuke_dbf_tb;
     // ring reset in each ring cycle of a transfer, the last one nearest the commit
     for (int offset = ring_span - 1; offset >= 0 && !finished; offset--) begin
       ring_write_image(working_registers);
+      vary_sweep_set();
       ring_commit(sweep_set, 1'b0);
       repeat (offset) @(posedge ring_clk);
       ring_reset_pulse(1'b0);
@@ -1717,12 +1728,14 @@ module pupuke_dbf_tb;
     // both resets together in each core cycle of a transfer
     for (int offset = 0; offset < core_span && !finished; offset++) begin
       ring_write_image(working_registers);
+      vary_sweep_set();
       ring_commit(sweep_set, 1'b0);
       both_resets_in_transfer(offset, sweep_set);
     end
     ring_write_image(working_registers);
     quiet_resets = 1'b0;
     $display("sweep: %0d resets of both domains together done, set %0d committed again after each", together_done, sweep_set);
+    if (free_set >= 0) $display("sweep: %0d commits of set %0d, each with a line-store base of its own", sweep_commits, sweep_set);
 
     // use the swept set for the first set's traffic
     recon_hold = 1'b0;
