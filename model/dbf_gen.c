@@ -1288,7 +1288,7 @@ static int generate(const char *root, const case_entry_t *entry)
         return -1;
       }
       same = in_place.filt_count == output.filt_count && memcmp(in_place.filt, output.filt, output.filt_count * sizeof *output.filt) == 0;
-      same = same && in_place.lswr_count == output.lswr_count && memcmp(in_place.lswr, output.lswr, output.lswr_count * sizeof *output.lswr) == 0;
+      same = same && in_place.lswr_count == output.lswr_count && (output.lswr_count == 0 || memcmp(in_place.lswr, output.lswr, output.lswr_count * sizeof *output.lswr) == 0);
       dbf_run_free(&in_place);
       if (!same) {
         fprintf(stderr, "dbf_gen: %s: in-place order %d changes the outputs, so two edges of one pass overlap\n", entry->name, order);
