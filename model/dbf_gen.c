@@ -956,7 +956,7 @@ static void case_settings_order(case_t *test)
  * Four pictures back to back with 26, 22, 5 and 2 stripes. Stripe counts that
  * are no multiple of four leave parameter regions other than the last in use
  * when the next picture's words arrive. Picture 3 takes set 1 and picture 4
- * set 0, each committed again once the pictures before have retired. In
+ * set 0, each committed again once the pictures that used it have retired. In
  * picture 4 (24x104) every word with no edge inside the picture names set 3,
  * which the case never commits.
  */
