@@ -435,12 +435,13 @@ a. Commit before the first transfer of the first stripe that needs the new
    contents, and release that stripe only after ``STATUS.commit_busy`` has
    returned to 0.
 b. After ``commit_busy`` has returned to 0 for a commit of n, release at least
-   one more stripe before you commit n again with other contents. Otherwise
-   the second commit can wait for a stripe that the source holds back, and
-   never end.
+   one more stripe, with its blocks, before you commit n again with other
+   contents. Otherwise the second commit can wait for a stripe that a source
+   holds back, and never end.
 c. Do not commit n with other contents while a released stripe whose words
-   name n has not had its first transfer taken, because that stripe's binding
-   would then depend on timing.
+   name n has not had its first transfer taken, or while a released picture
+   start block that names n has not been taken, because the binding would
+   then depend on timing.
 d. A commit with unchanged contents needs no wait and can come at any time,
    for example after a ring reset, when you do not know which commits reached
    the core.
