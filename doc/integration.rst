@@ -20,6 +20,13 @@ with 29. Setup, hold and port skew are met in both modes at every corner.
 The worst setup slack is 6.2 ps (SS) and the worst hold slack 11.0 ps
 (FF).
 
+The settings rules in these notes are those of the RTL from commit 52687a1
+on, which keeps two copies of each settings set in the core. Release 1.2 was
+built from the earlier RTL, which keeps one copy of each set and applies it
+when a window is filtered, so with release 1.2 a set must not be committed
+again while a CTU in the block still uses it. Release 1.3, the layout of the
+current RTL, is not finished, and no figure below comes from it.
+
 Each table names its run ("release 1.2, 81ac98b") and the report that its
 figures were read from. The one figure that release 1.2's reports do not
 give is named under Port budgets, with its release 1.0 value. Figures that

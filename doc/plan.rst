@@ -125,19 +125,21 @@ used only through their wrappers.
 Size
 ----
 
-The planned size is 139,811 cells at synthesis, which are 139,801 standard
-cells and the ten macros, and about 165,000 placed cells, both at ``LANES`` =
-4, the smallest lane count that the specification allows. It replaces the
-specification's first estimate of about 50,000 placed cells (47,000 at
-synthesis, from about 10,900 named flops). The sign-off size check passes
-the synthesized netlist against 150,000 cells. Both figures come from the
-frozen RTL: the synthesis of the flow, and route 1 of the run records, whose
-164,613 placed cells are counted without taps and fill.
+The RTL synthesizes to 149,878 cells in the flow, which are 149,868 standard
+cells and the ten macros, at ``LANES`` = 4, the smallest lane count that the
+specification allows (synthesis of run "release 1.3"). The sign-off size
+check counts 140,060 of them, buffers and ties aside, against its 150,000.
+The two copies of each settings set and their selection added about 8,200
+cells to the 141,693 of release 1.2, which placed 159,414 cells. These
+figures replace the specification's first estimate of about 50,000 placed
+cells (47,000 at synthesis, from about 10,900 named flops).
 
 Each unit was synthesized alone by ``scripts/unit_cells.sh`` with the flow's
-cell choices. Repeated on the frozen RTL, it gave the figures below, the same
-as the run records' cells-by-unit record. The units add up to 160,508 cells.
-The flat synthesis removes or shares about 20,700 of them across unit
+cell choices, which gave the figures below. The scheduler, the input writer,
+the settings store and the parameter writer were run on the RTL of commit
+52687a1, and the other units, which that commit left unchanged, on the RTL of
+release 1.2. The units add up to 170,098 cells. The flat synthesis removes or
+shares about 20,200 of them across unit
 boundaries, such as the constant upper 96 bits of every bank word.
 
 .. list-table::
@@ -173,11 +175,12 @@ boundaries, such as the constant upper 96 bits of every bank word.
        cuts two segments of 640 bits from the window
    * - ``dbf_stripe_scheduler``
      - 1
-     - 12,911
-     - 2,417
+     - 15,513
+     - 2,463
      - State of the eight H columns and their bank addresses (964 flops),
        window control and segment fields carried along the 13-cycle
-       pipeline, the scoreboard and the staged parameter words
+       pipeline, the scoreboard, the staged parameter words and the choice
+       among eight settings copies for each segment
    * - ``dbf_window_merge``
      - 1
      - 9,580
@@ -192,7 +195,7 @@ boundaries, such as the constant upper 96 bits of every bank word.
        output register shared by ``filt_`` and the line-store write
    * - ``dbf_input_writer``
      - 1
-     - 6,877
+     - 7,161
      - 1,502
      - The port register, three queue entries and one write register per
        bank pair, 160 bits each
@@ -210,13 +213,14 @@ boundaries, such as the constant upper 96 bits of every bank word.
        addresses
    * - ``dbf_settings_cdc``
      - 1
-     - 2,782
-     - 662
-     - Four settings sets of 150 bits and the synchronizers
+     - 9,320
+     - 1,427
+     - Two copies of each of the four 150-bit settings sets, the incoming
+       copy and its compare with the current one, and the synchronizers
    * - ``dbf_param_writer``
      - 1
-     - 1,675
-     - 347
+     - 1,841
+     - 375
      - The 64-bit port register and a short word queue per macro
    * - ``dbf_line_store_if``
      - 1
@@ -1165,12 +1169,16 @@ The figures are the mean placement of each unit's flops.
 RTL freeze
 ----------
 
-The RTL was frozen as it stands at commit 03ef583, once the lanes and
-port buffers had been narrowed and the synthesized netlist (139,811 cells)
-passed the size check. The outline above and the pin order in
-``flow/pupuke_dbf.pins`` were frozen with it. From then on every RTL change
-must cite its reason (a report, a review finding or a failing test) in its
-commit, and line and branch coverage run in CI.
+The RTL was frozen at commit 03ef583, once the lanes and port buffers had
+been narrowed and the synthesized netlist (139,811 cells) passed the size
+check. The outline above and the pin order in ``flow/pupuke_dbf.pins`` were
+frozen with it. From then on every RTL change must cite its reason (a report,
+a review finding or a failing test) in its commit, and line and branch
+coverage run in CI. Commit 52687a1 is the one change since: it gives each
+settings set two copies in the core, bound to each stripe when its first
+parameter transfer is taken, and lets a chroma window ignore the set of a
+word whose edge it does not filter. The bench runs ``settings_order`` and
+``picture_edges`` fail without it. Outline and pins are unchanged.
 
 Power grid
 ----------
