@@ -23,8 +23,10 @@ The worst setup slack is 6.2 ps (SS) and the worst hold slack 11.0 ps
 The settings rules in these notes are those of the RTL from commit 52687a1
 on, which keeps two copies of each settings set in the core. Release 1.2 was
 built from the earlier RTL, which keeps one copy of each set and applies it
-when a window is filtered, so with release 1.2 a set must not be committed
-again while a CTU in the block still uses it. Release 1.3, the layout of the
+when a window is filtered. Release 1.2 therefore cannot take new contents
+under a set number that the CTU before still uses, and some layouts of
+neighbouring slices stop it (two of them are pictures of the bench run
+``settings_order``). Release 1.3, the layout of the
 current RTL, is not finished, and no figure below comes from it.
 
 Each table names its run ("release 1.2, 81ac98b") and the report that its
