@@ -296,6 +296,8 @@ proc repair_tree {step} {
       set twins [twin_buffers $kind]
       use_wire_figure $kind
       incr resized [upsize_clock_drivers $kind]
+      # Estimate again before insert_buffer, which stops with EST-0104 on nets that a master swap left without parasitics
+      use_wire_figure $kind
       set repeats [repeat_far_loads $kind]
       puts "cts_finish: $step, round $round, $kind nets, $resized drivers resized, $twins twinned, $repeats given a buffer"
       incr changed [expr {$resized + $twins + $repeats}]
