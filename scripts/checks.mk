@@ -1,11 +1,32 @@
 # Pupuke-DBF own sign-off checks
 
-# Vt mix and leakage at SS and TT, on the placed database as the baseline and on the final one
+# Vt mix and leakage at SS and TT, on the placed database as the baseline
 vt-mix-placed: $(RESULTS)/3_place.odb
 	VT_DATABASE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/vt_mix.tcl | tee $(LOGS)/vt_mix_3_place.log
 
+# Run the Vt mix report on database $(1), log it as $(2) and copy its lines into the views as $(3).
+# The script ends on "vt_mix: passed" or "vt_mix: failed" once its table is complete, so a report that stopped before that line fails and leaves no copy, not even an older one.
+define vt_mix_report
+mkdir -p $(VIEWS)
+rm -f $(VIEWS)/$(3)
+status=0; \
+VT_DATABASE=$(1) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/vt_mix.tcl | tee $(LOGS)/$(2) || status=$$?; \
+tail -n 1 $(LOGS)/$(2) | grep -Eqx "vt_mix: (passed|failed)" || { echo "vt_mix: no report from $(1)"; exit 1; }; \
+grep "^vt_mix: " $(LOGS)/$(2) > $(VIEWS)/$(3); \
+echo "vt_mix: report copied to $(VIEWS)/$(3)"
+endef
+
+# the final database, held to the specification's bars
 vt-mix: $(RESULTS)/6_final.odb
-	VT_DATABASE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/vt_mix.tcl | tee $(LOGS)/vt_mix_6_final.log
+	$(call vt_mix_report,$<,vt_mix_6_final.log,pupuke_dbf_vt_mix_after_recovery.txt); \
+	exit $$status
+
+# the routed repair's database, where the recovery starts
+# The bars are shown here and not judged, because the recovery exists to meet them, so only a report that cannot be made fails.
+VT_ECO_DATABASE ?= $(RESULTS)/5_4_eco.odb
+vt-mix-eco: $(VT_ECO_DATABASE)
+	$(call vt_mix_report,$<,vt_mix_5_4_eco.log,pupuke_dbf_vt_mix_before_recovery.txt); \
+	[ $$status -eq 0 ] || echo "vt_mix: a bar is missed ahead of the recovery, reported only"
 
 # the same on any database, such as a copy from another checkout
 vt-mix-database:
@@ -58,5 +79,5 @@ $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	echo "read_db $<; write_verilog $@" > $(WORK)/write_final_netlist.tcl
 	openroad -no_splash -exit $(WORK)/write_final_netlist.tcl
 
-SIGNOFF_CHECKS += vt-mix clock-check four-state scan-shift bench-random
-.PHONY: vt-mix-placed vt-mix vt-mix-database clock-check clock-check-cts clock-check-grt four-state scan-shift bench-random
+SIGNOFF_CHECKS += vt-mix-eco vt-mix clock-check four-state scan-shift bench-random
+.PHONY: vt-mix-placed vt-mix vt-mix-eco vt-mix-database clock-check clock-check-cts clock-check-grt four-state scan-shift bench-random
