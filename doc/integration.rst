@@ -21,8 +21,9 @@ The worst setup slack is 6.2 ps (SS) and the worst hold slack 11.0 ps
 (FF).
 
 Each table names its run ("release 1.2, 81ac98b") and the report that its
-figures were read from. The one figure that release 1.2's reports do not
-give is named under Port budgets, with its release 1.0 value. Figures that
+figures were read from. Release 1.2's reports do not give two figures. One
+is named under Port budgets, with its release 1.0 value, and the other is
+the Vt mix from before the recovery (see Physical hand-off). Figures that
 rest on the SRAM models are estimates, because the kit's SRAM views are
 typical only.
 
@@ -447,8 +448,8 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
    * - Leakage, included above
      - 1.5
      - release 1.2, 81ac98b, sign-off power
-   * - Leakage at SS, of which 1.289 in the macros and 1.045 in the
-       standard cells (7.2% SLVT, 1.2% LVT, 91.7% RVT)
+   * - Leakage at SS after the Vt recovery, of which 1.289 in the macros
+       and 1.045 in the standard cells (7.2% SLVT, 1.2% LVT, 91.7% RVT)
      - 2.333
      - release 1.2, 81ac98b, ``scripts/vt_mix.tcl``
 
@@ -548,7 +549,12 @@ builds from a clean checkout.
    * - SDC
      - Constraints for modes ``func`` and ``shift``
    * - Vt mix and leakage
-     - Report of ``scripts/vt_mix.tcl`` on the final database, after the
-       recovery to RVT (``make vt-mix``, which ``make signoff`` runs). The
-       report from before the recovery is not made by ``make signoff``, and
-       release 1.2 has none.
+     - Two reports of ``scripts/vt_mix.tcl`` at SS and TT, which ``make
+       signoff`` writes beside the views. ``make vt-mix-eco`` reports the
+       routed and repaired database from which the recovery to RVT starts
+       (``pupuke_dbf_vt_mix_before_recovery.txt``), and ``make vt-mix`` the
+       final database (``pupuke_dbf_vt_mix_after_recovery.txt``). Only the
+       final database is held to the specification's bars. Release 1.2 was
+       built before the first report existed, so its views contain neither
+       file and its mix from before the recovery was not measured. Its
+       figures after the recovery are given under Power and IR drop.

@@ -374,6 +374,16 @@ included.
      - not routed
      - not read
      - not read
+   * - vt report 1
+     - 03ef583, with the Vt report before recovery (branch vt)
+     - global placement (``make place-checks NUM_CORES=4``), then ``make vt-mix-eco`` on that database (see the Vt mix record)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 148,737 standard cells (``scripts/vt_mix.tcl``)
+     - not read
 
 Records
 -------

@@ -9,8 +9,10 @@ corner in one session and prints one table: the count and share of SLVT,
 LVT and RVT cells against the specification's bars, and the leakage of each
 flavour at both corners, with the ten SRAM macros shown apart. It reports
 any database named by ``VT_DATABASE`` (``make vt-mix-database
-VT_DATABASE=...``), and ``make vt-mix`` and ``make vt-mix-placed`` point it
-at the final and the placed database of the flow. The bars can be tightened
+VT_DATABASE=...``), and ``make vt-mix``, ``make vt-mix-eco`` and ``make
+vt-mix-placed`` point it at the final database, the routed repair's
+database from which the recovery starts, and the placed database of the
+flow. The bars can be tightened
 through ``VT_SLVT_MAX_PCT`` and ``VT_RVT_MIN_PCT``, and a looser value is
 refused.
 
@@ -207,3 +209,70 @@ ad9dd9cd...), the database of the whole sign-off run of commit 2f73b53:
 Recovery took standard-cell leakage at SS from 1.531 to 1.050 mW and the
 total from 2.820 to 2.339 mW. The macros stay at 1.289 mW at both corners,
 from their typical-only Liberty.
+
+Report where the recovery starts
+--------------------------------
+
+Release 1.2's ``make signoff`` reported the Vt mix of the final database
+alone, and its views held no Vt report, so the hand-off lacked the report
+from before the recovery. ``make vt-mix-eco`` now runs the same script on
+``5_4_eco.odb``, the routed repair's database that the recovery stage
+reads, and ``make signoff`` runs it ahead of ``make vt-mix``. Each of the
+two targets copies the script's lines into ``build/views``
+(``pupuke_dbf_vt_mix_before_recovery.txt`` and
+``pupuke_dbf_vt_mix_after_recovery.txt``). Only ``make vt-mix`` fails on a
+missed bar, because the recovery exists to meet the bars. A report that
+stops before its verdict line fails either target and leaves no copy. The
+targets are inputs of no stage, so no stamp changes and no stage reruns.
+
+No routed database was at hand. The target was run on the globally placed
+database of a fresh build of this flow (``make place-checks NUM_CORES=4``,
+about 20 minutes, ``place_checks: passed``), with its input overridden by
+``make vt-mix-eco VT_ECO_DATABASE=build/flow/results/asap7/pupuke_dbf/base/3_3_place_gp.odb``.
+It took 114 s, exited 0, left every stamp as it was, and wrote::
+
+  vt_mix: classified 148737 standard cells and 10 macros
+  vt_mix: group            cells   share  bar              SS mW     TT mW
+  vt_mix: SLVT             16345   11.0%  at most 35%      0.782     0.128
+  vt_mix: LVT              16612   11.2%                   0.186     0.019
+  vt_mix: RVT             115780   77.8%  at least 35%     0.170     0.012
+  vt_mix: standard cells   148737  100.0%                   1.137     0.159
+  vt_mix: macros              10                           1.289     1.289
+  vt_mix: total                                            2.426     1.448
+  vt_mix: passed
+  vt_mix: report copied to /work/wt_vt/build/views/pupuke_dbf_vt_mix_before_recovery.txt
+
+These are the figures of a placed database before the tree, the routes and
+any repair, not those of a database before the recovery.
+
+Both targets were then run on inputs that must not pass as complete
+reports. ``make vt-mix`` was pointed at a scratch folder by ``RESULTS``,
+``LOGS`` and ``VIEWS`` on the command line, with ``-o`` on its
+``6_final.odb`` so that make built nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Input
+     - Outcome
+   * - The placed database with every standard cell swapped to SLVT by
+       ``tests/cases/vt_mix_all_slvt.tcl`` (132,392 cells), as
+       ``6_final.odb`` of ``make vt-mix``
+     - SLVT 100.0% and RVT 0.0%, both ``MISSED``, 10.646 mW at SS,
+       ``vt_mix: failed``, the report with that verdict copied, make exit 2
+   * - The same database through ``make vt-mix-eco``
+     - The same table and ``vt_mix: a bar is missed ahead of the recovery,
+       reported only``, exit 0, as intended for the report before recovery
+   * - The first 20,000,000 bytes of the placed database through ``make
+       vt-mix-eco``
+     - ``ORD-0054`` (``odb file ... is invalid``) and a segmentation fault
+       as the session ended, ``vt_mix: no report from ...``, make exit 2,
+       and the copy of the run before removed from the views folder
+
+Not checked: the target on a routed repair's database and inside a whole
+``make signoff``, so release 1.2 still has no figures from before its
+recovery. ``make views`` clears ``build/views`` before it writes, so after
+``make views`` alone the two reports are missing until the targets run
+again, as they do in ``make signoff``. ``scripts/release_figures.py``
+reads the final database's report only.

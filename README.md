@@ -66,7 +66,7 @@ names another run.
 | Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF, over the 288 ps bar at every corner on one net of 81 loads (release 1.1: 319.5 ps at SS) | sign-off `electrical` | 81ac98b |
 | DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 81ac98b |
 | Static IR drop | 3% per rail | 1.25% VDD, 1.35% VSS, from the M9 pins, at 84.1 mW (release 1.1: 0.80%, 0.78%) | sign-off `ir`, `power` | 81ac98b |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery: 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells); macros 1.29 mW (`make vt-mix`) | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; the last such figures are eco 8's (release 1.0), 11.6% SLVT, 78.1% RVT of 166,300 cells, 2.82 mW at SS | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; eco 8 2f73b53 |
 
 ## Status
 
@@ -97,6 +97,11 @@ Open:
   is not in the flow; a split of only such nets is not tried ([release 1.2
   record](runs/release_1_2.rst), [data slew at global
   route](runs/grt_slew.rst)).
+- Vt mix before recovery: release 1.2 has no report of the routed repair's
+  database, from which the recovery starts, because `make vt-mix-eco` came
+  after it was built. Its views hold no Vt report either. The target has
+  been run only on a globally placed database, since no routed database
+  was at hand ([Vt mix](runs/vt_mix.rst)).
 - Run time: the whole `make signoff` took 6 h 19 min at 14 threads, over
   the aim of 5 hours. The routed repair made three routes (96 min): one
   after its edits, one for round 1's clock and hold mends, one for round 2's
@@ -176,7 +181,8 @@ Other targets:
 | `make eco`, `make recover` | the repair of the routed and extracted database with its new route, and the Vt recovery, ahead of `make final` |
 | `make image-units`, `make image-clock`, `make image-routed` | pictures of the final layout by unit, of the clock tree and of the routed layout |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF for both corners, each written in a session of its own, netlist, and the SDC of both modes) |
-| `make vt-mix-placed`, `make vt-mix` | Vt mix and leakage at SS and TT, of the placed and the final database |
+| `make vt-mix-placed` | Vt mix and leakage at SS and TT of the placed database |
+| `make vt-mix-eco`, `make vt-mix` | the same of the routed repair's database, where the recovery starts, and of the final database, each copied into `build/views`; both run in `make signoff`, and only `make vt-mix` fails on the specification's bars |
 | `make vt-mix-database VT_DATABASE=...` | the same report on any database |
 | `make clock-check-cts`, `make clock-check` | clock skew, insertion delay and tree slew in every mode and corner |
 | `make four-state`, `make scan-shift` | the four-state netlist run and the shift through every scan chain |
@@ -192,7 +198,11 @@ edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
 scan, the SPEF of each corner (identical, since the kit has one extraction
 rule file), the Liberty timing model at SS and FF, each written in a session
 of its own from the `func` constraints without driving cells, and the SDC
-of the `func` and `shift` modes as read on the layout.
+of the `func` and `shift` modes as read on the layout. They hold no Vt
+report. `make signoff` also writes the reports from before and after the
+recovery there (`pupuke_dbf_vt_mix_before_recovery.txt` and
+`pupuke_dbf_vt_mix_after_recovery.txt`), so the views of the next layout
+that it builds will be the first to hold them.
 
 ## Repository
 
