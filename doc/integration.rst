@@ -26,8 +26,11 @@ built from the earlier RTL, which keeps one copy of each set and applies it
 when a window is filtered. Release 1.2 therefore cannot take new contents
 under a set number that the CTU before still uses, and some layouts of
 neighbouring slices stop it (two of them are pictures of the bench run
-``settings_order``). Release 1.3, the layout of the
-current RTL, is not finished, and no figure below comes from it.
+``settings_order``). Release 1.2 also holds a chroma horizontal window
+until the set of each of its two words has arrived, even where the window
+does not filter that word's edge, so with release 1.2 a word with no edge in
+the picture must name a committed set. Release 1.3, the layout of the current
+RTL, is not finished, and no figure below comes from it.
 
 Each table names its run ("release 1.2, 81ac98b") and the report that its
 figures were read from. Release 1.2's reports do not give two figures. One
