@@ -13,8 +13,15 @@ clock.
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
 Release 1.2 (run "release 1.2", one clean `make signoff` of commit 81ac98b)
-is the current release. Its RTL is frozen (commit 03ef583) and is
-synthesized with settings that keep every RTL register (141,693 cells).
+is the current signed-off release, built from the RTL of commit 03ef583,
+which is synthesized with settings that keep every RTL register (141,693
+cells). The RTL on this branch is that of commit 52687a1, which mends two
+faults that release 1.2 has: its settings store kept one copy of each set,
+so some layouts of neighbouring slices could never take their new settings
+and stopped the block, and a chroma window waited for the set of a word
+whose edge it does not filter. Its layout, run "release 1.3", is being
+built and is not signed off; the bench, coverage, mutant and size rows
+below are of this RTL, every layout figure is release 1.2's.
 One uninterrupted `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`
 from a clean clone, with `build` a link to an empty folder, built every
 stage to the views in 4 h 35 min, ran the sign-off command beside every own
@@ -198,11 +205,11 @@ edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
 scan, the SPEF of each corner (identical, since the kit has one extraction
 rule file), the Liberty timing model at SS and FF, each written in a session
 of its own from the `func` constraints without driving cells, and the SDC
-of the `func` and `shift` modes as read on the layout. They hold no Vt
-report. `make signoff` also writes the reports from before and after the
-recovery there (`pupuke_dbf_vt_mix_before_recovery.txt` and
-`pupuke_dbf_vt_mix_after_recovery.txt`), so the views of the next layout
-that it builds will be the first to hold them.
+of the `func` and `shift` modes as read on the layout. `make signoff` also
+writes the Vt reports from before and after the recovery there
+(`pupuke_dbf_vt_mix_before_recovery.txt` and
+`pupuke_dbf_vt_mix_after_recovery.txt`). Release 1.2's views were written
+without them.
 
 ## Repository
 
