@@ -405,9 +405,10 @@ To load a settings set n (0 to 3), software must do these steps in order:
    ``recon_ready`` low until the set has arrived.
 
 Before you commit n again with other contents, release at least one more
-stripe, with its blocks, after step 3, and wait until every released stripe
-whose words name n has had its first transfer taken and every released
-picture start block that names n has been taken. The interface specification's Settings sets
+stripe after step 3, and wait until every released stripe whose words name
+n has had its first transfer taken and every released picture start block
+that names n has been taken. Release that stripe's blocks before you poll
+for the second commit. The interface specification's Settings sets
 section gives these rules and the slice layouts that the four set numbers can
 serve. To serve a layout, commit each number at most once before each stripe,
 so that the four numbers hold the slices of that stripe. ``RETIRED`` (0x1E)

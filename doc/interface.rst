@@ -435,9 +435,10 @@ a. Commit before the first transfer of the first stripe that needs the new
    contents, and release that stripe only after ``STATUS.commit_busy`` has
    returned to 0.
 b. After ``commit_busy`` has returned to 0 for a commit of n, release at least
-   one more stripe, with its blocks, before you commit n again with other
-   contents. Otherwise the second commit can wait for a stripe that a source
-   holds back, and never end.
+   one more stripe before you commit n again with other contents, and release
+   that stripe's blocks before you wait for the second commit. Otherwise the
+   second commit can wait for a stripe that a source holds back, and never
+   end.
 c. Do not commit n with other contents while a released stripe whose words
    name n has not had its first transfer taken, or while a released picture
    start block that names n has not been taken, because the binding would

@@ -816,7 +816,8 @@ static void same_offsets(dbf_settings_t *settings, int offset)
  * Pictures 3 and 4 need a set committed again while the CTU before still holds
  * words of its old contents, which the last stripe of that CTU keeps until the
  * next CTU's first stripe is in. Picture 3 (VVC, two CTUs) names set 1 in both
- * CTUs, with new offsets from CTU 1 on. Picture 4 (HEVC, 64x64 CTBs) has slices
+ * CTUs, with new offsets from CTU 1 on and others again from CTU 1's second
+ * stripe, whose commit waits for CTU 0's copy to be free. Picture 4 (HEVC, 64x64 CTBs) has slices
  * A, B, E in its top CTB row and C, D, F below, so CTU 0 names all four sets
  * (A to D) and CTU 1 needs E and F, which replace B and D.
  */
@@ -835,6 +836,7 @@ static void case_settings_order(case_t *test)
   dbf_settings_t third_picture;
   dbf_settings_t third_old;
   dbf_settings_t third_new;
+  dbf_settings_t third_last;
   dbf_settings_t slices[6];
   int ctb;
 
@@ -875,8 +877,10 @@ static void case_settings_order(case_t *test)
   third_picture = make_settings(&test->random, 1, 22, 9, 0x2A400, 0);
   third_old = make_settings(&test->random, 1, 22, 9, 0x2A400, 3);
   third_new = make_settings(&test->random, 1, 22, 9, 0x2A400, 0);
+  third_last = make_settings(&test->random, 1, 22, 9, 0x2A400, 2);
   same_offsets(&third_old, -6);
   same_offsets(&third_new, 6);
+  same_offsets(&third_last, 2);
   for (ctb = 0; ctb < 6; ctb++) {
     slices[ctb] = make_settings(&test->random, 0, 22, 10, 0x31000, 0);
   }
@@ -926,10 +930,25 @@ static void case_settings_order(case_t *test)
   program_commit(test, &third_picture, 0);
   program_commit(test, &third_old, 1);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
-  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[9]);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[8]);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[8]);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[8]);
   program_commit(test, &third_new, 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+
+  /* Commit the same contents again, which the core takes at once although its older copy of set 1 is still in use */
+  program_commit(test, &third_new, 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+
+  /*
+   * CTU 1's first stripe takes the new set 1, and set 1 changes again for its other stripes. That commit replaces
+   * the copy that CTU 0 still uses, so it waits until CTU 0's last horizontal words are released, which needs
+   * CTU 1's blocks; they are released only after the commit, so that the wait happens.
+   */
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[8] + 64);
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[8] + 64);
+  program_commit(test, &third_last, 1);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[9]);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[9]);
 
