@@ -26,10 +26,17 @@ module dbf_settings_cdc (
   logic       request_synced;
   logic       ack;
   logic       loaded;
+  logic       compared;
+  logic       judged;
   logic       capture;
+  localparam int PART_BITS = 15;
+  localparam int PARTS = dbf_pkg::SETTINGS_BITS / PART_BITS;
+
+  logic [PARTS-1:0] part_equal;
   logic       unchanged;
   logic       target_free;
   logic [dbf_pkg::COPY_BITS-1:0] target;
+  logic [dbf_pkg::COPY_BITS-1:0] target_next;
   logic [dbf_pkg::COPY_BITS-1:0] held_copy;
   logic [dbf_pkg::SET_ID_BITS-1:0] incoming_set_id;
   dbf_pkg::settings_t              incoming_settings;
@@ -57,27 +64,42 @@ module dbf_settings_cdc (
     end
   end
 
-  // Replace the older copy of the set, or take unchanged contents as they are.
-  // The older copy may still serve a stripe in the block, so the write waits until no stripe holds it.
+  // Judge the loaded copy a cycle before it is stored: unchanged contents are taken as they are, and new contents
+  // replace the older copy of the set once no stripe in the block holds that copy. Only this capture changes the
+  // copies, and a stripe can newly take only the current copy, so neither term can turn false while it waits.
+  // Compare in two cycles, in parts of 15 bits, so that the copy select stays off the store's enables
   assign held_copy = {incoming_set_id, set_current[incoming_set_id]};
-  assign unchanged = set_valid[incoming_set_id] && incoming_settings == sets[held_copy];
-  assign target = {incoming_set_id, set_current[incoming_set_id] ^ set_valid[incoming_set_id]};
-  assign target_free = !copy_valid[target] || !copy_busy[target];
-  assign capture = loaded && !ack && !core_reset && (unchanged || target_free);
+  assign target_next = {incoming_set_id, set_current[incoming_set_id] ^ set_valid[incoming_set_id]};
+
+  always_ff @(posedge core_clk) begin
+    for (int part = 0; part < PARTS; part++)
+      part_equal[part] <= incoming_settings[PART_BITS * part +: PART_BITS] == sets[held_copy][PART_BITS * part +: PART_BITS];
+    unchanged <= set_valid[incoming_set_id] && (&part_equal);
+    target <= target_next;
+    target_free <= !copy_valid[target_next] || !copy_busy[target_next];
+  end
+
+  assign capture = judged && !ack && !core_reset && (unchanged || target_free);
 
   // Acknowledge four-phase handshake
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       loaded <= 1'b0;
+      compared <= 1'b0;
+      judged <= 1'b0;
       ack <= 1'b0;
     end else begin
       if (request_synced && !ack)
         loaded <= 1'b1;
+      compared <= loaded && !ack;
+      judged <= compared && !ack;
       if (capture)
         ack <= 1'b1;
       else if (!request_synced) begin
         ack <= 1'b0;
         loaded <= 1'b0;
+        compared <= 1'b0;
+        judged <= 1'b0;
       end
     end
   end
