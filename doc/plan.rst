@@ -125,21 +125,22 @@ used only through their wrappers.
 Size
 ----
 
-The RTL synthesizes to 149,878 cells in the flow, which are 149,868 standard
+The RTL synthesizes to 148,748 cells in the flow, which are 148,738 standard
 cells and the ten macros, at ``LANES`` = 4, the smallest lane count that the
 specification allows (synthesis of run "release 1.3"). The sign-off size
-check counts 140,060 of them, buffers and ties aside, against its 150,000.
-The two copies of each settings set and their selection added about 8,200
+check counts 139,219 of them, buffers and ties aside, against its 150,000.
+The two copies of each settings set and their selection added about 7,000
 cells to the 141,693 of release 1.2, which placed 159,414 cells. These
 figures replace the specification's first estimate of about 50,000 placed
 cells (47,000 at synthesis, from about 10,900 named flops).
 
 Each unit was synthesized alone by ``scripts/unit_cells.sh`` with the flow's
-cell choices, which gave the figures below. The scheduler, the input writer,
-the settings store and the parameter writer were run on the RTL of commit
-52687a1, and the other units, which that commit left unchanged, on the RTL of
-release 1.2. The units add up to 170,098 cells. The flat synthesis removes or
-shares about 20,200 of them across unit
+cell choices, which gave the figures below. The settings store was run on the
+RTL of commit e8411cc, the scheduler, the input writer and the parameter
+writer on that of commit 52687a1, which e8411cc leaves unchanged in them,
+and the other units on the RTL of release 1.2, which neither commit
+changed. The units add up to 169,950 cells. The flat synthesis removes or
+shares about 21,200 of them across unit
 boundaries, such as the constant upper 96 bits of every bank word.
 
 .. list-table::
@@ -213,8 +214,8 @@ boundaries, such as the constant upper 96 bits of every bank word.
        addresses
    * - ``dbf_settings_cdc``
      - 1
-     - 9,320
-     - 1,427
+     - 9,172
+     - 1,444
      - Two copies of each of the four 150-bit settings sets, the incoming
        copy and its compare with the current one, and the synchronizers
    * - ``dbf_param_writer``
