@@ -1,3 +1,19 @@
+Since release 1.2
+=================
+
+The RTL on the main branch (commits 52687a1 and e8411cc) is not in any
+release yet. It keeps two copies of each settings set in the core, bound to
+each stripe when its first parameter transfer is taken, so that a set
+number can take new contents while the CTU before still uses the old ones,
+and a commit with unchanged contents needs no wait. A chroma horizontal
+window now waits only for the sets of the words whose edges it filters. The
+interface specification's Settings sets section gives the rules that
+software follows. The flow's clock tree step estimates the parasitics again
+before its halfway clock buffers, and ``make signoff`` also reports the Vt
+mix and leakage of the database from which the recovery starts. Run
+"release 1.3", the layout of this RTL, is not finished, and no layout
+figure of it is given here.
+
 Release 1.2
 ===========
 
