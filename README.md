@@ -50,19 +50,20 @@ traced. The whole run took 6 h 19 min, over the aim of 5 hours.
 
 ## Targets and results
 
-Figures are from release 1.2 (run "release 1.2", one clean `make signoff`
-of commit 81ac98b; sign-off figures from its release run) unless the row
-names another run.
+Layout figures are from release 1.2 (run "release 1.2", one clean `make
+signoff` of commit 81ac98b; sign-off figures from its release run), which
+was built from the earlier RTL. Bench, coverage, mutant and size figures
+are of the current RTL where the row says so.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | 81ac98b |
-| Lanes | 4 to 8 | 4 | sign-off bench check | 81ac98b |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 81ac98b |
-| Bench runs against the C model | all pass | 12 of 12 | sign-off bench check | 81ac98b |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.2 the same) | bench `workload`, sign-off bench check | eaf0bf7 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | eaf0bf7 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | eaf0bf7 |
+| Bench runs against the C model | all pass | 12 of 12 on the current RTL; on release 1.2's RTL the current vectors fail `settings_order` and `picture_edges` | sign-off bench check, [settings copies](runs/settings_copies.rst) | eaf0bf7 |
 | Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 81ac98b |
 | Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | 81ac98b |
-| Size | planned 139,811 cells at synthesis and about 165,000 placed at LANES = 4 (first estimate about 50,000 placed); at most 150,000 synthesized | 141,693 at synthesis with every register kept (1.3287e+05 counted by the size check, buffers and ties aside, passed), 159,414 placed (release 1.1: 164,047) | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 81ac98b |
+| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | current RTL: 148,748 at synthesis with every register kept (139,219 counted by the size check, buffers and ties aside, passed; run "release 1.3"); release 1.2: 141,693 at synthesis, 159,414 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst), [settings copies](runs/settings_copies.rst) | eaf0bf7; 81ac98b |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 81ac98b |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
 | Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.2 ps at SS in `func` (release 1.1: +7.5 ps) | sign-off `slack` | 81ac98b |
@@ -80,8 +81,9 @@ names another run.
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
 the C reference model with its self-test and vector generator, the RTL at
-`LANES = 4`, frozen as it stands at commit 03ef583 with its outline and pin
-order, the self-checking testbench, the constraints for the `func` and
+`LANES = 4`, frozen at commit 03ef583 with its outline and pin order and
+changed since only in its settings store and chroma window wait (commits
+52687a1 and e8411cc), the self-checking testbench, the constraints for the `func` and
 `shift` modes, the flow with its own floorplan, pin order, power grid,
 scan-flop swap, scan stitching, clock tree, routing hooks, routed repair and
 Vt recovery, and the project's own scan-shift, four-state, Vt-mix and clock
@@ -92,6 +94,18 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
+- Release 1.3, the layout of the current RTL, is not finished, so nothing
+  of the current RTL is signed off and release 1.2's layout keeps the two
+  faults that it mends. The run's tree step first stopped on EST-0104 (the
+  flow now estimates again before its halfway clock buffers), and its first
+  placement showed a 222.8 ps miss in the new settings store, which now
+  judges a commit over two registered cycles ([settings
+  copies](runs/settings_copies.rst)).
+- Settings: a word names one of four set numbers, so a layout with more
+  than four slices in one 16-column stripe of a CTU row (possible with
+  HEVC CTBs of 16x16) is not served. That a ring program that follows the
+  interface specification's settings rules can never stop the block rests
+  on reasoning and on the bench's pictures, not on a proof.
 - Data slew: release 1.2 misses the plan's 288 ps bar at every corner
   (292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF; Liberty's 320 ps is
   met). The worst pins are loads of `place43873`, a `BUFx10` that drives 81
