@@ -820,6 +820,10 @@ static void same_offsets(dbf_settings_t *settings, int offset)
  * stripe, whose commit waits for CTU 0's copy to be free. Picture 4 (HEVC, 64x64 CTBs) has slices
  * A, B, E in its top CTB row and C, D, F below, so CTU 0 names all four sets
  * (A to D) and CTU 1 needs E and F, which replace B and D.
+ *
+ * Picture 5 (VVC, four CTUs on sets 3, 2, 2, 3) commits sets 2 and 3 twice each
+ * with luma-adaptive QP tables, so that the four copies that held only HEVC or
+ * table-free contents before are read by VVC luma windows.
  */
 static void case_settings_order(case_t *test)
 {
@@ -827,6 +831,7 @@ static void case_settings_order(case_t *test)
   picture_spec_t second = default_spec(0, 32, 32);
   picture_spec_t third = default_spec(1, 22, 9);
   picture_spec_t fourth = default_spec(0, 22, 10);
+  picture_spec_t fifth = default_spec(1, 64, 8);
   dbf_settings_t a = make_settings(&test->random, 1, 32, 32, 0x200, 0);
   dbf_settings_t b = make_settings(&test->random, 1, 32, 32, 0x200, 2);
   dbf_settings_t c = make_settings(&test->random, 1, 32, 32, 0x200, 0);
@@ -838,7 +843,11 @@ static void case_settings_order(case_t *test)
   dbf_settings_t third_new;
   dbf_settings_t third_last;
   dbf_settings_t slices[6];
+  dbf_settings_t fifth_slices[4];
+  uint32_t fourth_recon_end;
+  uint32_t fourth_param_end;
   int ctb;
+  int ctu;
 
   first.slice_sets[0] = 0;
   first.slice_sets[1] = 1;
@@ -890,6 +899,23 @@ static void case_settings_order(case_t *test)
   same_offsets(&slices[2], 6);
   same_offsets(&slices[4], 6);
   same_offsets(&slices[5], -6);
+  fourth_recon_end = (uint32_t)test->recon_count;
+  fourth_param_end = (uint32_t)test->param_count;
+
+  /* picture 5, drawn after the others so that they stay as they were */
+  fifth.slice_sets[0] = 3;
+  fifth.slice_sets[1] = 2;
+  fifth.slice_sets[2] = 2;
+  fifth.slice_sets[3] = 3;
+  fifth.picture_set = 3;
+  fifth.junk_ignored = 1;
+  add_picture(test, &fifth);
+  for (ctu = 0; ctu < 4; ctu++) {
+    fifth_slices[ctu] = make_settings(&test->random, 1, 64, 8, 0x18C00, ctu + 2);
+  }
+
+  /* Two intervals put nearly every luma level in interval 1, and an odd offset there makes its bit 0 change the QP */
+  fifth_slices[0].ladf.qp_offset[1] |= 1;
 
   /* sets A and B before any CTU */
   program_commit(test, &a, 0);
@@ -961,11 +987,27 @@ static void case_settings_order(case_t *test)
   program_commit(test, &slices[3], 2);
   program_commit(test, &slices[4], 3);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
-  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, fourth_recon_end);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[10]);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[10]);
   program_commit(test, &slices[2], 1);
   program_commit(test, &slices[5], 3);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, fourth_param_end);
+
+  /* picture 5 once picture 4's words are taken, CTU 0 on set 3 and CTU 1 on set 2 */
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, fourth_param_end);
+  program_commit(test, &fifth_slices[0], 3);
+  program_commit(test, &fifth_slices[1], 2);
+  dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[13]);
+
+  /* Commit sets 2 and 3 again for CTUs 2 and 3 once the picture start block and the words of CTUs 0 and 1 are taken. Each commit replaces the older copy, so every copy of both sets has held VVC tables. */
+  dbf_program_add(&test->program, DBF_OP_WAIT_RECON, fourth_recon_end + 1);
+  dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[13]);
+  program_commit(test, &fifth_slices[2], 2);
+  program_commit(test, &fifth_slices[3], 3);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
   dbf_program_add(&test->program, DBF_OP_END, 0);
