@@ -205,6 +205,7 @@ module pupuke_dbf_tb;
   int seed = 1;
   real core_period_ns = DEFAULT_CORE_PERIOD_NS;
   bit random_stalls = 1'b0;
+  int long_stall_left = 0;
   bit readback_writes = 1'b0;
   bit print_figures = 1'b0;
   int ls_latency_min = 2;
@@ -1205,8 +1206,18 @@ module pupuke_dbf_tb;
       end
     end
 
+    // Hold filt_ready low for a few hundred cycles now and then, so that the core fills up behind the output
+    // and the input waits for a free slot. A slot freed before all of its blocks are read then shows as wrong data.
+    if (long_stall_left > 0) begin
+      long_stall_left--;
+    end else if (stalls && random_between(9, 0, 1499) == 0) begin
+      long_stall_left = random_between(9, 200, 600);
+      $display("backpressure: filt_ready held low for %0d cycles from core cycle %0d, after %0d filtered blocks", long_stall_left,
+               core_cycle, filt_index);
+    end
+
     // ready inputs
-    filt_ready <= #DRIVE_DELAY stalls ? chance(2, 70) : 1'b1;
+    filt_ready <= #DRIVE_DELAY stalls ? chance(2, 70) && long_stall_left == 0 : 1'b1;
     ls_rd_ready <= #DRIVE_DELAY stalls ? chance(4, 70) : 1'b1;
     ls_wr_ready <= #DRIVE_DELAY stalls ? chance(5, 70) : 1'b1;
 
