@@ -298,6 +298,34 @@ check fails there once bank 0's ``ce_in`` is tied high in a copy of it.
      - Caught by workload: "CTUs take 2930 cycles on average, over the
        regression bound of 2925 on the measured rate".
 
+The settings store's two copies changed the draw. On commit 43f0168 the
+check caught 29 of 30 over all modules and 18 of 20 in control logic, with
+mutants 10 and 109 surviving beside 100. With the tests in the table below,
+the check on commit b69a106 caught 30 of 30 and 19 of 20 in 664 s, and
+mutant 100 is the one survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mutant
+     - Effect
+     - Covering test
+   * - 10: bit 87 of settings copy 7 (bit 0 of ``LADF_QP_OFFSET1`` in the
+       second copy of set 3) stuck at 0
+     - VVC luma windows that use that copy take a wrong luma-adaptive QP
+       offset.
+     - Caught by settings_order, whose fifth picture (VVC, 512x64) puts a
+       table of its own into each copy of sets 2 and 3: "filt block 14797
+       (picture 4) mismatch".
+   * - 109: output unit, the countdown of ``slot_left`` for group 1
+       inverted
+     - Group 1's input slot is freed too early or too late. Freed early
+       while the output is stopped, it lets the input overwrite blocks that
+       have not left, so ``filt_data`` is wrong.
+     - Caught by backpressure, whose ``filt_ready`` now also stops for 200
+       to 600 cycles now and then: "filt block 2213 (picture 1) mismatch".
+
 The workload's bound is a regression bound on the measured rate, not a rule
 that a neighbour needs. No bound is specified or checked on the cycle timing
 of ``recon_ready`` or ``filt_valid`` themselves, because it would restate the

@@ -61,8 +61,8 @@ are of the current RTL where the row says so.
 | Lanes | 4 to 8 | 4 | sign-off bench check | eaf0bf7 |
 | Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | eaf0bf7 |
 | Bench runs against the C model | all pass | 12 of 12 on the current RTL; on release 1.2's RTL the current vectors fail `settings_order` and `picture_edges` | sign-off bench check, [settings copies](runs/settings_copies.rst) | eaf0bf7 |
-| Coverage, lines and branches | 90% | 99.8% lines, 99.6% branches | sign-off coverage check | 81ac98b |
-| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | 81ac98b |
+| Coverage, lines and branches | 90% | 99.8% lines (2,194 of 2,198), 99.6% branches (920 of 924) | sign-off coverage check | b69a106 |
+| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | b69a106 |
 | Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | current RTL: 148,748 at synthesis with every register kept (139,219 counted by the size check, buffers and ties aside, passed; run "release 1.3"); release 1.2: 141,693 at synthesis, 159,414 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst), [settings copies](runs/settings_copies.rst) | eaf0bf7; 81ac98b |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 81ac98b |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
