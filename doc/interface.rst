@@ -423,7 +423,8 @@ arrived.
 A commit of n whose contents equal the current contents of n in the core
 changes nothing and needs no wait. A commit with new contents replaces the
 older copy of n, and it waits, with ``STATUS.commit_busy`` at 1, while a
-stripe bound to that copy still has words in the block. Commits queued in the
+stripe whose first transfer was taken when that copy was current still has
+words in the block, whether or not its words name n. Commits queued in the
 ring node behind a waiting commit wait with it. A stripe's vertical
 words leave the block after its V pass, and its horizontal words after the H
 pass of the next stripe or the flush at the row end.
@@ -663,8 +664,9 @@ Requests that meet
        copy has arrived.
    * - Commit of n with the current contents of n in the core
      - Nothing changes in the core, and the commit needs no wait.
-   * - Commit of n with new contents while a stripe bound to the older copy
-       of n still has words in the block
+   * - Commit of n with new contents while a stripe taken when the older
+       copy of n was current still has words in the block, whether or not
+       its words name n
      - The commit waits, with ``commit_busy`` at 1, until that stripe's
        vertical and horizontal words have left the block.
    * - Commit of n while a stripe is being delivered

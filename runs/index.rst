@@ -384,6 +384,36 @@ included.
      - not routed
      - 148,737 standard cells (``scripts/vt_mix.tcl``)
      - not read
+   * - release 1.3 try 1
+     - 52687a1 (two settings copies)
+     - ``make signoff NUM_CORES=14`` from a clean clone, stopped in the tree step on ``[ERROR EST-0104] inconsistent parasitics state`` (see the settings copies record)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 149,878 at synthesis
+     - not read
+   * - release 1.3 try 2
+     - 52687a1, with the tree step's estimate before the halfway buffers (ef29842)
+     - placement, then stopped in the tree step once an own timing report of the placement read -222.8 ps into the settings store (see the settings copies record)
+     - -222.8 at placement (own report, placement parasitics)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 149,878 at synthesis
+     - not read
+   * - release 1.3
+     - e8411cc (settings store judged over two registered cycles)
+     - ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone, started 23:04 and not finished; see the closing lines of the settings copies record for the stage reached
+     - -2.19 after the tree step, -16.35 after global route (flow's reports)
+     - -0.156 after global route
+     - +15.59 after the tree step, +2.08 after global route
+     - 0 after global route
+     - not routed
+     - 148,748 at synthesis, 165,547 after global route
+     - not read
 
 Records
 -------
@@ -412,3 +442,4 @@ Records
 * `Data slew at global route <grt_slew.rst>`_
 * `Scan chains stitched clock gate by clock gate <scan_order.rst>`_
 * `Routed repair in fewer routes <repair_rounds.rst>`_
+* `Settings copies bound per stripe <settings_copies.rst>`_
