@@ -406,14 +406,14 @@ included.
      - not read
    * - release 1.3
      - e8411cc (settings store judged over two registered cycles)
-     - ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone, started 23:04 and not finished; see the closing lines of the settings copies record for the stage reached
-     - -2.19 after the tree step, -16.35 after global route (flow's reports)
-     - -0.156 after global route
-     - +15.59 after the tree step, +2.08 after global route
+     - ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone: every stage to the views in 4 h 28 min, then stopped with the session during the sign-off command (see the settings copies record)
+     - -2.19 after the tree step, -16.35 after global route, +13.0 after the routed repair's edits (estimate), +6.84 final (flow's reports)
+     - -0.156 after global route, 0 final
+     - +15.59 after the tree step, +2.08 after global route, +10.5 after the repair's second check round (extracted), +11.56 final
      - 0 after global route
-     - not routed
-     - 148,748 at synthesis, 165,547 after global route
-     - not read
+     - 0 (router)
+     - 148,748 at synthesis, 165,547 after global route, 165,560 standard cells final
+     - 22,421 cells final (flow's report, without taps and fill)
 
 Records
 -------

@@ -19,9 +19,11 @@ cells). The RTL on this branch is that of commit 52687a1, which mends two
 faults that release 1.2 has: its settings store kept one copy of each set,
 so some layouts of neighbouring slices could never take their new settings
 and stopped the block, and a chroma window waited for the set of a word
-whose edge it does not filter. Its layout, run "release 1.3", is being
-built and is not signed off; the bench, coverage, mutant and size rows
-below are of this RTL, every layout figure is release 1.2's.
+whose edge it does not filter. Its layout, run "release 1.3", was built
+to the views (flow's final report +6.84 ps setup, +11.56 ps hold), but its
+sign-off command was stopped before it ended, so it is not signed off. The
+bench, coverage, mutant and size rows below are of this RTL, and every
+other figure is release 1.2's.
 One uninterrupted `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`
 from a clean clone, with `build` a link to an empty folder, built every
 stage to the views in 4 h 35 min, ran the sign-off command beside every own
@@ -74,7 +76,7 @@ are of the current RTL where the row says so.
 | Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF, over the 288 ps bar at every corner on one net of 81 loads (release 1.1: 319.5 ps at SS) | sign-off `electrical` | 81ac98b |
 | DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 81ac98b |
 | Static IR drop | 3% per rail | 1.25% VDD, 1.35% VSS, from the M9 pins, at 84.1 mW (release 1.1: 0.80%, 0.78%) | sign-off `ir`, `power` | 81ac98b |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; the last such figures are eco 8's (release 1.0), 11.6% SLVT, 78.1% RVT of 166,300 cells, 2.82 mW at SS | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; eco 8 2f73b53 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; run "release 1.3" (not signed off) read 12.1% SLVT, 77.3% RVT of 165,560 cells, 2.87 mW at SS before and 7.1% SLVT, 91.7% RVT, 2.36 mW after | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; eco 8 2f73b53 |
 
 ## Status
 
@@ -94,9 +96,11 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
-- Release 1.3, the layout of the current RTL, is not finished, so nothing
-  of the current RTL is signed off and release 1.2's layout keeps the two
-  faults that it mends. The run's tree step first stopped on EST-0104 (the
+- Release 1.3, the layout of the current RTL, reached the views, but its
+  sign-off command was stopped before it ended, so nothing of the current
+  RTL is signed off and release 1.2's layout keeps the two faults that it
+  mends. Because the synthesized cell count moved by 5%, the release run
+  must follow the recording run rather than run beside it. The run's tree step first stopped on EST-0104 (the
   flow now estimates again before its halfway clock buffers), and its first
   placement showed a 222.8 ps miss in the new settings store, which now
   judges a commit over two registered cycles ([settings
