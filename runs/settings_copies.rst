@@ -137,8 +137,8 @@ Not checked
   which HEVC CTBs of 16x16 allow, cannot be named by the word's two-bit set
   number and is not served.
 * Sign-off of the new RTL. Run "release 1.3" (``make signoff NUM_CORES=14
-  "SIGNOFF_ARGS=--record -j 7"`` in a clean clone of e8411cc's successor
-  eaf0bf7, with later commits that change no stage input pulled in) built
+  "SIGNOFF_ARGS=--record -j 7"`` in a clean clone of e8411cc, with later
+  commits that change no stage input pulled in) built
   every stage to the views in 4 h 28 min. The flow's final report read
   +6.84 ps setup and +11.56 ps hold, with 165,560 standard cells, and the
   router left no violation. ``make vt-mix-eco`` read 12.1% SLVT, 10.6% LVT

@@ -76,7 +76,7 @@ are of the current RTL where the row says so.
 | Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF, over the 288 ps bar at every corner on one net of 81 loads (release 1.1: 319.5 ps at SS) | sign-off `electrical` | 81ac98b |
 | DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 81ac98b |
 | Static IR drop | 3% per rail | 1.25% VDD, 1.35% VSS, from the M9 pins, at 84.1 mW (release 1.1: 0.80%, 0.78%) | sign-off `ir`, `power` | 81ac98b |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; run "release 1.3" (not signed off) read 12.1% SLVT, 77.3% RVT of 165,560 cells, 2.87 mW at SS before and 7.1% SLVT, 91.7% RVT, 2.36 mW after | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; eco 8 2f73b53 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; run "release 1.3" (not signed off) read 12.1% SLVT, 77.3% RVT of 165,560 cells, 2.87 mW at SS before and 7.1% SLVT, 91.7% RVT, 2.36 mW after | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; e8411cc |
 
 ## Status
 
@@ -124,9 +124,9 @@ Open:
   route](runs/grt_slew.rst)).
 - Vt mix before recovery: release 1.2 has no report of the routed repair's
   database, from which the recovery starts, because `make vt-mix-eco` came
-  after it was built. Its views hold no Vt report either. The target has
-  been run only on a globally placed database, since no routed database
-  was at hand ([Vt mix](runs/vt_mix.rst)).
+  after it was built, and its views hold no Vt report. Run "release 1.3"
+  wrote both reports into its views, but that layout is not signed off
+  ([Vt mix](runs/vt_mix.rst)).
 - Run time: the whole `make signoff` took 6 h 19 min at 14 threads, over
   the aim of 5 hours. The routed repair made three routes (96 min): one
   after its edits, one for round 1's clock and hold mends, one for round 2's
