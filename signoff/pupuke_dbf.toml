@@ -132,6 +132,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the eight chains are stitched by location after global placement, where scan_out loses its tie"
 
+# equivalence
+[[retimed]]
+registers = ["u_output_unit.read_history*"]
+reason = "memory mapping in synthesis packs the output unit's twelve 8-bit read-history stages into wider words (six 16-bit words in run release 1.3), so a stage's flops can carry another stage's RTL name; listed, the check pairs them by their next states instead of by name"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_7"]
