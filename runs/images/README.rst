@@ -2,11 +2,12 @@ Layout pictures
 ===============
 
 The unit and clock pictures here (``units.png``, ``clock_tree.png`` and
-``clock_arrival.png``) are drawn from the final database of release 1.2
-(``base/6_final.odb`` of run "release 1.2", built from commit 81ac98b, RTL
-of 03ef583) with the slow-corner SPEF of its hand-off views, by the scripts
-below at commit 81ac98b's versions, outside ``make`` (the build was still
-running its sign-off). All are committed with their generator. The branch
+``clock_arrival.png``) are drawn from the final database of release 1.3
+(``base/6_final.odb`` of run "release 1.3", RTL of commit e8411cc) with the
+slow-corner SPEF of its hand-off views, by ``make image-units image-clock``
+at commit aeab752 in a clone whose ``build`` is that run's build folder;
+the scripts are unchanged since the run's commit. All are committed with
+their generator. The branch
 and arrival tables below are read off those pictures' legends and the draw
 script's log, and so are the cell counts of the unit picture; its
 description of where each unit sits, first written on route 1's picture,
@@ -72,9 +73,9 @@ Placement by unit
 ``units.png`` colours every logic cell by the unit that it belongs to, with
 the macros in grey and the west pin groups marked in spine order. Synthesis
 flattened the design, so only registers, gates and macros keep a
-hierarchical name (24,405 cells). Every other cell is given the unit of the
+hierarchical name (25,301 cells). Every other cell is given the unit of the
 nearest register or SRAM that its output reaches, searching backwards through
-the netlist (129,161 cells), and the 5,058 cells that reach none (port
+the netlist (134,047 cells), and the 5,422 cells that reach none (port
 drivers and their logic) take the unit of their nearest labelled neighbour.
 Nets of more than 32 pins and the clock, scan and supply pins are not
 followed. Logic that feeds an SRAM is counted with the bank's read registers.
@@ -116,16 +117,16 @@ bank register (B) gates are labelled.
      - Nets
      - Sinks
    * - Trunk to the lane and bank register gates
-     - 33
+     - 31
      - 0
    * - Ungated registers
-     - 616
-     - 10,155
+     - 657
+     - 11,011
    * - Lane gates 0 to 3
-     - 143, 158, 150, 156
+     - 143, 155, 149, 155
      - 2,392, 2,400, 2,392, 2,400
    * - Bank register gates
-     - 191
+     - 197
      - 1,280
    * - SRAM gates (banks and parameter macros)
      - 20
@@ -137,7 +138,8 @@ bank register (B) gates are labelled.
 ``core_clk`` enters mid-south, and its pin buffer and trunk run north into
 the centre band, where the four lane gates stand. Bank 0's register gate
 stands west of the lanes beside the parameter macros, bank 1's in the
-north-west just south of bank 1, and the other six at the south channel. The
+north-west just south of bank 1, banks 2 and 3's a little north of the
+south channel above bank 6, and the other four at the south channel. The
 ungated tree covers the west half and both bank rows. The SRAM gates sit at
 the die edge in the gap between the two banks of each pair and beside the
 parameter macros, hung on the ungated tree by ``flow/cts_finish.tcl``.
@@ -154,8 +156,8 @@ in 20 ps steps, at the slow corner on the extracted parasitics of the
 hand-off SPEF, as the late rise arrival with the 5% derate of
 ``constraints/func.sdc``. Latches, SRAM clock pins and ``ring_clk`` are left
 out. The figures agree with the flow's final report on the same database
-(``final_finish``: ``core_clk`` register clock arrival 342.5 to 457.7 ps,
-mean 389.6 ps, at the slow corner).
+(``final_finish``: ``core_clk`` register clock arrival 336.0 to 419.8 ps,
+mean 379.7 ps, at the slow corner).
 
 .. list-table::
    :header-rows: 1
@@ -166,29 +168,29 @@ mean 389.6 ps, at the slow corner).
      - Median (ps)
      - Latest (ps)
    * - All ``core_clk`` flops
-     - 21,018
-     - 342.5
-     - 389.5
-     - 457.7
+     - 21,874
+     - 336.0
+     - 379.3
+     - 419.8
    * - Behind the lane gates
      - 9,584
-     - 342.5
-     - 385.8
-     - 416.8
+     - 336.0
+     - 378.8
+     - 403.2
    * - Behind the bank register gates
      - 1,280
-     - 354.1
-     - 377.2
-     - 457.7
+     - 349.0
+     - 375.1
+     - 419.6
    * - Ungated
-     - 10,154
-     - 373.7
-     - 392.0
-     - 437.5
+     - 11,010
+     - 350.0
+     - 380.5
+     - 419.8
 
-The spread is 115.2 ps, and 1st to 99th percentile 363.0 to 424.5 ps. The
-lane registers arrive about 6 ps earlier than the ungated ones at the
-median. The latest flops (420 ps and more, 400 of them) lie in two spots:
+The spread is 83.8 ps, and 1st to 99th percentile 360.2 to 409.5 ps. The
+lane registers arrive about 2 ps earlier than the ungated ones at the
+median. The latest flops (400 ps and more, 655 of them) lie in two spots:
 the north channel between banks 1 and 2 (the write rotation) and the south
 channel between banks 5 and 6 below the read rotation, with a few along the
-west edge above bank 4. The fast corner and the shift mode were not drawn.
+west edge beside bank 4 (the ``filt_`` pins). The fast corner and the shift mode were not drawn.
