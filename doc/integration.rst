@@ -9,35 +9,30 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below are those of release 1.2. They come from run
-"release 1.2": one ``make signoff`` of commit 81ac98b in a clean clone with
-an empty build folder, which built the frozen RTL (commit 03ef583) through
-every stage to the hand-off views, ran the sign-off command beside the
-block's own checks and exited 0. The sign-off command ended ``SIGNOFF
-PASS`` with 28 checks passed, and every own check passed, the clock check
-among them; the release run on the same results ended ``SIGNOFF PASS``
-with 29. Setup, hold and port skew are met in both modes at every corner.
-The worst setup slack is 6.2 ps (SS) and the worst hold slack 11.0 ps
-(FF).
+The measured figures below are those of release 1.3, the layout of the
+current RTL (commit e8411cc). They come from run "release 1.3": one ``make
+signoff`` of commit 8e6b549 in a clean clone, which built that RTL through
+every stage to the hand-off views. Its sign-off command was stopped before
+it ended, and the sign-off command, run afterwards on the same results at
+commit aeab752, ended ``SIGNOFF PASS`` with 28 checks passed. Every own check
+of the block passed on those results, among them the floorplan check, both
+Vt reports, the clock check in both modes at SS and FF, the four-state run,
+the scan shift and the 24 reset runs from a random start state.
+RELEASE_RUN_SENTENCE
+Setup, hold and port skew are met in both modes at every corner. The worst
+setup slack is 6.8 ps (SS, mode ``func``) and the worst hold slack 10.9 ps
+(FF, both modes).
 
-The settings rules in these notes are those of the RTL from commit 52687a1
-on, which keeps two copies of each settings set in the core. Release 1.2 was
-built from the earlier RTL, which keeps one copy of each set and applies it
-when a window is filtered. Release 1.2 therefore cannot take new contents
-under a set number that the CTU before still uses, and some layouts of
-neighbouring slices stop it (two of them are pictures of the bench run
-``settings_order``). Release 1.2 also holds a chroma horizontal window
-until the set of each of its two words has arrived, even where the window
-does not filter that word's edge, so with release 1.2 a word with no edge in
-the picture must name a committed set. Release 1.3, the layout of the current
-RTL, is not finished, and no figure below comes from it.
+The settings rules in these notes are those of the current RTL, which keeps
+two copies of each settings set in the core. Release 1.2 was built from the
+earlier RTL, which keeps one copy of each set, and it should not be
+integrated with the software rules given here.
 
-Each table names its run ("release 1.2, 81ac98b") and the report that its
-figures were read from. Release 1.2's reports do not give two figures. One
-is named under Port budgets, with its release 1.0 value, and the other is
-the Vt mix from before the recovery (see Physical hand-off). Figures that
-rest on the SRAM models are estimates, because the kit's SRAM views are
-typical only.
+Each table names its run ("release 1.3, e8411cc") and the report that its
+figures were read from. Release 1.3's reports do not give one figure, which
+is named under Port budgets with its release 1.0 value. Figures that rest on
+the SRAM models are estimates, because the kit's SRAM views are typical
+only.
 
 Outline and pins
 ----------------
@@ -68,34 +63,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -103,12 +98,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - release 1.2, 81ac98b, LEF view
+     - release 1.3, e8411cc, LEF view
 
 Clocks
 ------
@@ -151,64 +146,63 @@ latch.
      - Run
    * - ``core_clk``
      - SS
-     - 21,019
-     - 318.9
-     - 363.0
-     - 426.5
-     - release 1.2, 81ac98b, sign-off timing
+     - 21,875
+     - 313.1
+     - 353.8
+     - 391.6
+     - release 1.3, e8411cc, sign-off timing
    * - ``core_clk``
      - TT
-     - 21,019
-     - 253.4
-     - 287.6
-     - 340.4
-     - release 1.2, 81ac98b, sign-off timing
+     - 21,875
+     - 247.9
+     - 281.2
+     - 317.0
+     - release 1.3, e8411cc, sign-off timing
    * - ``core_clk``
      - FF
-     - 21,019
-     - 219.3
-     - 249.2
-     - 294.9
-     - release 1.2, 81ac98b, sign-off timing
+     - 21,875
+     - 214.3
+     - 244.2
+     - 279.7
+     - release 1.3, e8411cc, sign-off timing
    * - ``ring_clk``
      - SS
      - 1,046
-     - 150.3
-     - 155.6
-     - 161.0
-     - release 1.2, 81ac98b, sign-off timing
+     - 150.6
+     - 155.3
+     - 160.5
+     - release 1.3, e8411cc, sign-off timing
    * - ``ring_clk``
      - TT
      - 1,046
-     - 117.4
-     - 122.2
-     - 127.3
-     - release 1.2, 81ac98b, sign-off timing
+     - 117.6
+     - 121.7
+     - 126.1
+     - release 1.3, e8411cc, sign-off timing
    * - ``ring_clk``
      - FF
      - 1,046
      - 100.1
-     - 104.7
-     - 109.6
-     - release 1.2, 81ac98b, sign-off timing
+     - 103.9
+     - 107.9
+     - release 1.3, e8411cc, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
-corner (363.0 ps at SS and 249.2 ps at FF on ``core_clk``; release 1.1 had
-377.2 ps and 258.5 ps), so that a neighbour's register and this block's
-registers see the same edge. The specification's target puts the block's
-port registers within 5% of the period (44.45 ps) of the mean, and every
-port register meets it on release 1.2. The farthest of the 662
+corner (the Mean column above), so that a neighbour's register and this
+block's registers see the same edge. The specification's target puts the
+block's port registers within 5% of the period (44.45 ps) of the mean, and
+every port register meets it on release 1.3. The farthest of the 661
 ``core_clk`` port registers in mode ``func``
-(``u_output_unit.filt_data[26]``) is 35.1 ps after the mean at SS, 32.7 ps
-at TT and 32.3 ps at FF, and the 853 ``ring_clk`` port registers are all
-within 5.4 ps of their mean at every corner.
+(``u_output_unit.filt_data[25]``) is 30.8 ps after the mean at SS, 31.4 ps
+at TT and 32.7 ps at FF, and the 854 ``ring_clk`` port registers are all
+within 5.2 ps of their mean at every corner.
 
-The slew at the register clock pins is at most 42.8 ps at TT on release
-1.2, against the kit's 60 ps. The block's own clock check
+The slew at the register clock pins is at most 49.5 ps at TT on release
+1.3, against the kit's 60 ps. The block's own clock check
 (``scripts/clock_check.tcl``) reads every pin of both trees with the
-hand-off SPEF in both modes, and on release 1.2 it passes: no pin of either
-tree is over 60 ps at SS or FF. The two modes give the same figures.
+hand-off SPEF in both modes, and on release 1.3 no pin of either tree is
+over 60 ps at SS or FF. The two modes give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +212,14 @@ tree is over 60 ps at SS or FF. The two modes give the same figures.
      - Worst pin at SS (ps)
      - Worst pin at FF (ps)
      - Run
-   * - ``core_clk`` (24,165 pins)
-     - 51.3
-     - 45.1
-     - release 1.2, 81ac98b, own clock check
+   * - ``core_clk`` (25,104 pins)
+     - 53.8
+     - 51.1
+     - release 1.3, e8411cc, own clock check
    * - ``ring_clk`` (1,172 pins)
-     - 30.7
-     - 25.1
-     - release 1.2, 81ac98b, own clock check
+     - 29.9
+     - 22.0
+     - release 1.3, e8411cc, own clock check
 
 Port budgets
 ------------
@@ -255,61 +249,64 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 220.0 / 244.5
-     - 19.4 / 102.2
-     - release 1.2, 81ac98b, sign-off timing
+     - 206.7 / 253.8
+     - 15.5 / 91.7
+     - release 1.3, e8411cc, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - not reported / 129.6
-     - 36.6 / 76.7
-     - release 1.2, 81ac98b, sign-off timing
+     - not reported / 53.8
+     - 31.0 / 73.9
+     - release 1.3, e8411cc, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 176.9 / 193.5
-     - 17.0 / 99.2
-     - release 1.2, 81ac98b, sign-off timing
+     - 175.0 / 161.1
+     - 21.3 / 112.2
+     - release 1.3, e8411cc, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 6.2 / 25.1
-     - 15.7 / 74.0
-     - release 1.2, 81ac98b, sign-off timing
+     - 8.6 / 26.6
+     - 13.2 / 63.9
+     - release 1.3, e8411cc, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,378.8 / 1,924.0
-     - 21.2 / 70.1
-     - release 1.2, 81ac98b, sign-off timing
+     - 1,455.6 / 1,971.3
+     - 31.2 / 67.2
+     - release 1.3, e8411cc, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 109.6 / 20.7
-     - 14.2 / 101.9
-     - release 1.2, 81ac98b, sign-off timing
+     - 106.7 / 10.4
+     - 10.9 / 94.7
+     - release 1.3, e8411cc, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
-output pin, both in mode ``func``. ``ls_wr_ready`` has the least margin,
-6.2 ps at SS on its path to ``u_output_unit.filt_data[24]``, so it fails
-there if it arrives more than that after its budget; it is the worst setup
-path of the block at SS. The other line-store inputs have at least
-110.0 ps. At TT and FF the worst setup paths of the block also start at
-``ls_wr_ready`` (to ``u_output_unit.filt_tag[10]`` and
-``u_output_unit.filt_valid``), with 122.6 ps and 175.8 ps.
+output pin, both in mode ``func``. The line-store input figure is that of
+``ls_wr_ready``, on its path to ``u_output_unit.line_store_index[11]``, so
+that pin fails at SS if it arrives more than that margin after its budget. The
+other line-store inputs have at least 113.5 ps. At SS the worst setup path
+of the block lies inside lane 1 and touches no port. At TT and FF the worst
+setup paths of the block start at ``ls_wr_ready`` (to
+``u_output_unit.filt_data[11]`` and ``u_output_unit.filt_data[33]``), with
+125.4 ps and 180.0 ps.
 
-The setup margin of ``filt_ready`` is not reported for release 1.2. None of
+The setup margin of ``filt_ready`` is not reported for release 1.3. None of
 the registers that it reaches has its worst setup path starting at that pin
 at any corner, and the timing report lists only each register's worst
 path.
 On release 1.0 (eco 8, 2f73b53) it had 15.7 ps at SS.
 
 Every port meets hold in both modes at every corner. The least margin at a
-pin is 14.2 ps at FF, at ``scan_in[1]``. The hold check of ``core_rst_n``
-is dropped in mode ``func``, because the pin is asynchronous, and in mode
-``shift`` its first synchronizer stage has 17.4 ps at FF.
+pin is that of ``scan_in[0]`` at FF (the scan input figure in the table),
+which is also the worst hold path of the block. The hold check of
+``core_rst_n`` is dropped in mode ``func``, because the pin is
+asynchronous, and in mode ``shift`` its first synchronizer stage has
+19.1 ps at FF.
 
 Resets
 ------
@@ -436,7 +433,7 @@ Power and IR drop
 
 The power was computed by the sign-off command at the typical corner (TT,
 0.7 V) in mode ``func``, with the activity of the testbench's sustained
-workload run (19,817 ns, 1,669.0 nJ) and the extracted parasitics. Glitch
+workload run (19,817 ns, 1,704.5 nJ) and the extracted parasitics. Glitch
 power is left out. Each bank is charged 2.0 mW and each parameter macro
 0.8 mW on top of what its Liberty gives, as the specification requires.
 
@@ -447,33 +444,61 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
    * - Power on the workload
      - mW
      - Run
-   * - Total (120 mA at 0.7 V)
-     - 84.1
-     - release 1.2, 81ac98b, sign-off power
+   * - Total (122.9 mA at 0.7 V)
+     - 86.0
+     - release 1.3, e8411cc, sign-off power
    * - Clock tree
-     - 13.9
-     - release 1.2, 81ac98b, sign-off power
+     - 14.5
+     - release 1.3, e8411cc, sign-off power
    * - Flops and latches
-     - 22.6
-     - release 1.2, 81ac98b, sign-off power
+     - 23.8
+     - release 1.3, e8411cc, sign-off power
    * - Combinational cells
-     - 17.5
-     - release 1.2, 81ac98b, sign-off power
+     - 17.6
+     - release 1.3, e8411cc, sign-off power
    * - Eight banks (10.5 from Liberty, 16.0 added)
      - 26.5
-     - release 1.2, 81ac98b, sign-off power
+     - release 1.3, e8411cc, sign-off power
    * - Two parameter macros (1.9 from Liberty, 1.6 added)
      - 3.5
-     - release 1.2, 81ac98b, sign-off power
+     - release 1.3, e8411cc, sign-off power
    * - Leakage, included above
      - 1.5
-     - release 1.2, 81ac98b, sign-off power
-   * - Leakage at SS after the Vt recovery, of which 1.289 in the macros
-       and 1.045 in the standard cells (7.2% SLVT, 1.2% LVT, 91.7% RVT)
-     - 2.333
-     - release 1.2, 81ac98b, ``scripts/vt_mix.tcl``
+     - release 1.3, e8411cc, sign-off power
 
-The drop is static, with that power and with ideal supplies at the 33 M9 pin
+The Vt mix and its leakage are read from the two Vt reports in the views
+(see Physical hand-off). Both classify 165,560 standard cells and 10 macros
+and leave out the well taps and fillers. The final database meets the
+specification's Vt bars. The macros leak 1.289 mW at both corners, because
+the kit's SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 13 13 17 10 14
+
+   * - Database
+     - SLVT cells
+     - LVT cells
+     - RVT cells
+     - Leakage at SS, standard cells / total (mW)
+     - Leakage at TT, total (mW)
+     - Run
+   * - Routed and repaired, before recovery
+     - 19,966 (12.1%)
+     - 17,570 (10.6%)
+     - 128,024 (77.3%)
+     - 1.577 / 2.866
+     - 1.517
+     - release 1.3, e8411cc, ``make vt-mix-eco``
+   * - Final, after recovery
+     - 11,732 (7.1%)
+     - 1,954 (1.2%)
+     - 151,874 (91.7%)
+     - 1.072 / 2.361
+     - 1.443
+     - release 1.3, e8411cc, ``make vt-mix``
+
+The drop is static, with the workload power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
 specification allows 3% in all. What the block does not use is left to the
 top's mesh, measured to the block's M9 pins.
@@ -487,17 +512,17 @@ top's mesh, measured to the block's M9 pins.
      - Left to the top of the 3% (21 mV)
      - Run
    * - VDD
-     - 8.74 mV (1.25%)
-     - 12.3 mV (1.75%)
-     - release 1.2, 81ac98b, sign-off ir
+     - 7.84 mV (1.12%)
+     - 13.2 mV (1.88%)
+     - release 1.3, e8411cc, sign-off ir
    * - VSS
-     - 9.48 mV (1.35%)
-     - 11.5 mV (1.65%)
-     - release 1.2, 81ac98b, sign-off ir
+     - 10.90 mV (1.56%)
+     - 10.1 mV (1.44%)
+     - release 1.3, e8411cc, sign-off ir
 
 The worst point of both rails is a ``core_clk`` tree buffer beside the
 parameter macros, ``clkbuf_4_9_0_core_clk_regs`` (a ``BUFx16f``) at
-(38.3, 184.4) um on VDD and (38.3, 184.1) um on VSS.
+(38.3, 177.9) um on VDD and (38.3, 178.2) um on VSS.
 
 Scan
 ----
@@ -505,7 +530,7 @@ Scan
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Drive ``ring_clk`` in phase with ``core_clk`` while you
 shift, because the shift mode is timed that way. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,758 shift cycles.
+``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,865 shift cycles.
 Chain 7 ends with the ring flops, behind a lockup latch that is transparent
 while ``core_clk`` is low.
 
@@ -519,22 +544,22 @@ while ``core_clk`` is low.
      - Content
      - Run
    * - 0 to 6
-     - 2,758
+     - 2,865
      - ``core_clk``
      - Core flops of one strip of the die each
-     - release 1.2, 81ac98b, final netlist
+     - release 1.3, e8411cc, final netlist
    * - 7
-     - 2,758
+     - 2,865
      - ``core_clk``, then ``ring_clk``
-     - 1,712 core flops, the lockup latch ``scan_lockup_7``, then 1,046
+     - 1,819 core flops, the lockup latch ``scan_lockup_7``, then 1,046
        ``ring_clk`` flops
-     - release 1.2, 81ac98b, final netlist
+     - release 1.3, e8411cc, final netlist
 
-The chains hold all 22,064 flops. Inside ``make signoff`` of release 1.2,
-``make scan-shift`` followed each chain back from its ``scan_out`` pin
-through the buffers and inverters that repair added in the final netlist.
+The chains hold all 22,920 flops. On release 1.3, ``make scan-shift``
+followed each chain back from its ``scan_out`` pin through the buffers and
+inverters that repair added in the final netlist.
 It found the lengths and the order of the stitching list of the same
-build, with the one lockup latch in chain 7, and shifted 2,858 cycles
+build, with the one lockup latch in chain 7, and shifted 2,965 cycles
 through every chain with no error. The split of chain 7 by clock is read
 from the stitching list and the ``ring_clk`` registers of the sign-off
 timing.
@@ -574,7 +599,5 @@ builds from a clean checkout.
        routed and repaired database from which the recovery to RVT starts
        (``pupuke_dbf_vt_mix_before_recovery.txt``), and ``make vt-mix`` the
        final database (``pupuke_dbf_vt_mix_after_recovery.txt``). Only the
-       final database is held to the specification's bars. Release 1.2 was
-       built before the first report existed, so its views contain neither
-       file and its mix from before the recovery was not measured. Its
-       figures after the recovery are given under Power and IR drop.
+       final database is held to the specification's bars. Release 1.3's
+       figures are given under Power and IR drop.
