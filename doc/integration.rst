@@ -18,7 +18,8 @@ commit aeab752, ended ``SIGNOFF PASS`` with 28 checks passed. Every own check
 of the block passed on those results, among them the floorplan check, both
 Vt reports, the clock check in both modes at SS and FF, the four-state run,
 the scan shift and the 24 reset runs from a random start state.
-RELEASE_RUN_SENTENCE
+The release run on the same results, ``signoff run signoff/pupuke_dbf.toml
+--release``, ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 Setup, hold and port skew are met in both modes at every corner. The worst
 setup slack is 6.8 ps (SS, mode ``func``) and the worst hold slack 10.9 ps
 (FF, both modes).

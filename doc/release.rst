@@ -1,18 +1,95 @@
-Since release 1.2
-=================
+Release 1.3
+===========
 
-The RTL on the main branch (commits 52687a1 and e8411cc) is not in any
-release yet. It keeps two copies of each settings set in the core, bound to
-each stripe when its first parameter transfer is taken, so that a set
-number can take new contents while the CTU before still uses the old ones,
-and a commit with unchanged contents needs no wait. A chroma horizontal
-window now waits only for the sets of the words whose edges it filters. The
-interface specification's Settings sets section gives the rules that
-software follows. The flow's clock tree step estimates the parasitics again
-before its halfway clock buffers, and ``make signoff`` also reports the Vt
-mix and leakage of the database from which the recovery starts. Run
-"release 1.3", the layout of this RTL, is not finished, and no layout
-figure of it is given here.
+Release 1.3 of Pupuke-DBF is the RTL of commit e8411cc hardened flat on
+ASAP7 at 1.125 GHz, built in run "release 1.3" at commit 8e6b549. Its
+settings store keeps two copies of each settings set in the core, bound to
+each stripe when its first parameter transfer is taken, so a set number can
+take new contents while the CTU before still uses the old ones, and a
+commit with unchanged contents needs no wait. A chroma horizontal window
+waits only for the sets of the words whose edges it filters. The interface
+specification's Settings sets section gives the rules that software
+follows. No limit changed. In the flow, the clock tree step estimates the
+parasitics again before its halfway clock buffers, and ``make signoff``
+also reports the Vt mix and leakage of the routed repair's database, from
+which the recovery starts. The sign-off configuration lists the output
+unit's read history under ``[[retimed]]``, because synthesis packs that
+array's stages into wider words with other stages' names.
+
+``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean
+clone built every stage to the views in 4 h 24 min, and its sign-off
+command was stopped before it ended. On the same results, ``signoff run
+signoff/pupuke_dbf.toml --record`` ended ``SIGNOFF PASS pupuke_dbf: 28
+passed``, every own check passed, and ``signoff run signoff/pupuke_dbf.toml
+--release`` ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The `release 1.3 record
+<../runs/release_1_3.rst>`_ gives the commands, the stage times and a
+before-and-after table against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or plan
+     - Release 1.2
+     - Release 1.3
+   * - Worst setup slack, both modes, SS to FF
+     - 0 or more
+     - +6.2 ps (``func``, SS)
+     - +6.8 ps (``func``, SS)
+   * - Worst hold slack, both modes, SS to FF
+     - 0 or more; the plan's margin 10 ps
+     - +11.0 ps (FF)
+     - +10.9 ps (FF), +22.3 ps (TT), +42.9 ps (SS)
+   * - Data slew, worst
+     - Liberty's 320 ps; the plan's bar 288 ps
+     - 292.7 ps (SS), 291.9 ps (TT), 304.6 ps (FF): over the bar
+     - 291.9 ps (SS), 284.3 ps (TT), 293.5 ps (FF): over the bar at SS and FF
+   * - Port registers from the mean clock arrival
+     - at most 44.45 ps
+     - 35.1 ps (SS)
+     - 30.8 ps (SS)
+   * - Clock tree pins over 60 ps (own check), worst SS / FF
+     - none
+     - none, 51.3 / 45.1 ps
+     - none, 53.8 / 51.1 ps
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 1.25% / 1.35%
+     - 1.12% / 1.56%
+   * - Power on the workload
+     - none set
+     - 84.1 mW
+     - 86.0 mW
+   * - Vt mix and leakage at SS, before recovery
+     - none set
+     - not measured
+     - 12.1% SLVT, 77.3% RVT, 2.866 mW
+   * - Vt mix and leakage at SS, after recovery
+     - SLVT at most 35%, RVT at least 35%
+     - 7.2% SLVT, 91.7% RVT, 2.333 mW
+     - 7.1% SLVT, 91.7% RVT, 2.361 mW
+   * - Standard cells at synthesis, placed, cell area
+     - at most 150,000 at synthesis
+     - 141,693, 159,414, 21,567 um2
+     - 148,738, 165,560, 22,421 um2
+
+The views are those of release 1.0's list below, with both Vt reports
+added, written by ``make views`` and the Vt targets inside the same
+``make signoff`` from the final database of release 1.3.
+
+Open items of release 1.3
+-------------------------
+
+* The plan's 288 ps data slew bar is missed at SS and FF, on the loads of
+  one SLVT buffer that drives 70 inputs. The recovery's slew pass does not
+  look at SLVT drivers, and nothing in the flow splits such a net.
+* No single ``make signoff`` of this release ran to its end. Its parts add
+  up to about 7 hours, over the aim of 5 hours.
+* Why synthesis packs the read history into other words on this RTL, and
+  why the tree step needed 6,666 hold buffers, are not traced.
+* A word names one of four set numbers, so a layout with more than four
+  slices in one 16-column stripe of a CTU row is not served.
+* Mutant 100 still survives.
 
 Release 1.2
 ===========

@@ -406,7 +406,7 @@ included.
      - not read
    * - release 1.3
      - e8411cc (settings store judged over two registered cycles)
-     - ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone: every stage to the views in 4 h 28 min, then stopped with the session during the sign-off command (see the settings copies record)
+     - ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean clone: every stage to the views in 4 h 24 min, then stopped during the sign-off command; on the same results the sign-off command with ``--record`` passed (28 checks) and the release run passed (29 checks) (see the release 1.3 record)
      - -2.19 after the tree step, -16.35 after global route, +13.0 after the routed repair's edits (estimate), +6.84 final (flow's reports)
      - -0.156 after global route, 0 final
      - +15.59 after the tree step, +2.08 after global route, +10.5 after the repair's second check round (extracted), +11.56 final
@@ -443,3 +443,4 @@ Records
 * `Scan chains stitched clock gate by clock gate <scan_order.rst>`_
 * `Routed repair in fewer routes <repair_rounds.rst>`_
 * `Settings copies bound per stripe <settings_copies.rst>`_
+* `Release 1.3: two settings copies per set, laid out and signed off <release_1_3.rst>`_

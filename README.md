@@ -12,71 +12,66 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-Release 1.2 (run "release 1.2", one clean `make signoff` of commit 81ac98b)
-is the current signed-off release, built from the RTL of commit 03ef583,
-which is synthesized with settings that keep every RTL register (141,693
-cells). The RTL on this branch is that of commit 52687a1, which mends two
-faults that release 1.2 has: its settings store kept one copy of each set,
-so some layouts of neighbouring slices could never take their new settings
-and stopped the block, and a chroma window waited for the set of a word
-whose edge it does not filter. Its layout, run "release 1.3", was built
-to the views (flow's final report +6.84 ps setup, +11.56 ps hold), but its
-sign-off command was stopped before it ended, so it is not signed off. The
-bench, coverage, mutant and size rows below are of this RTL, and every
-other figure is release 1.2's.
-One uninterrupted `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`
-from a clean clone, with `build` a link to an empty folder, built every
-stage to the views in 4 h 35 min, ran the sign-off command beside every own
-check, and exited 0 after 6 h 19 min. `signoff run
-signoff/pupuke_dbf.toml --release` on its results ended `SIGNOFF PASS
-pupuke_dbf: 29 passed`, among them setup and hold in `func` and `shift` at
-SS, TT and FF (worst setup +6.2 ps at SS, worst hold +11.0 ps at FF), port
-skew (35.1 ps against 44.45 ps), clock pin slew, data slew and
-capacitance, DRC, LVS, routing, parasitics, the RTL and netlist benches,
-equivalence, crossings, IR drop and power. Every own check passed on the
-same results, among them the clock check (no clock tree pin over the kit's
-60 ps at SS or FF; worst 51.3 ps and 45.1 ps). The block is signed off at
-release 1.2 ([release notes](doc/release.rst), [release 1.2
-record](runs/release_1_2.rst)).
+Release 1.3 (run "release 1.3", built from the RTL of commit e8411cc) is
+the current signed-off release. Its settings store keeps two copies of each
+set, bound to each stripe when its first parameter transfer is taken, so a
+set number can take new contents while the CTU before still uses the old
+ones, and a chroma window waits only for the sets of the words whose edges
+it filters. Release 1.2 keeps one copy of each set, so some layouts of
+neighbouring slices that the standards allow stop it.
 
-Release 1.2 closes hold to the plan's 10 ps margin in both modes at every
-corner (release 1.1: +1.7 ps at FF). It does not meet the plan's 288 ps
-data slew bar: the worst data slew is 292.7 ps at SS, 291.9 ps at TT and
-304.6 ps at FF (release 1.1: 319.5 ps at SS), all at the loads of one
-buffer that drives 81 inputs; Liberty's 320 ps is met. Against release
-1.1, setup gave 1.3 ps, port skew 4.5 ps and static IR drop 0.45 points
-on VDD (1.25%); the record says where each came from as far as it was
-traced. The whole run took 6 h 19 min, over the aim of 5 hours.
+One `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"` from a clean
+clone, with `build` a link to an empty folder, built every stage to the
+views in 4 h 24 min, and its sign-off command was stopped before it ended.
+On the same results, `signoff run signoff/pupuke_dbf.toml --record` ended
+`SIGNOFF PASS pupuke_dbf: 28 passed`, and `signoff run
+signoff/pupuke_dbf.toml --release` ended `SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, among them
+setup and hold in `func` and `shift` at SS, TT and FF (worst setup +6.8 ps
+at SS, worst hold +10.9 ps at FF), port skew (30.8 ps against 44.45 ps),
+clock pin slew, data slew and capacitance, DRC, LVS, routing, parasitics,
+the RTL and netlist benches, equivalence, crossings, IR drop and power.
+Every own check passed on the same results, among them the clock check (no
+clock tree pin over the kit's 60 ps at SS or FF; worst 53.8 ps and
+51.1 ps). The block is signed off at release 1.3 ([release
+notes](doc/release.rst), [release 1.3 record](runs/release_1_3.rst)).
+
+Release 1.3 closes hold to the plan's 10 ps margin in both modes at every
+corner. It does not meet the plan's 288 ps data slew bar at SS (291.9 ps)
+or FF (293.5 ps); TT reads 284.3 ps, and Liberty's 320 ps is met. The
+worst pins are loads of one SLVT buffer that drives 70 inputs. The whole
+run's time was not measured in one piece, and its parts add up to about
+7 hours, over the aim of 5 hours.
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
-Layout figures are from release 1.2 (run "release 1.2", one clean `make
-signoff` of commit 81ac98b; sign-off figures from its release run), which
-was built from the earlier RTL. Bench, coverage, mutant and size figures
-are of the current RTL where the row says so.
+Layout figures are from release 1.3 (run "release 1.3", built at commit
+8e6b549 from the RTL of commit e8411cc; sign-off figures from its release
+run on the same results). Bench, coverage and mutant figures are from the
+same run's sign-off command at commit aeab752, whose RTL and tests equal
+8e6b549's.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.2 the same) | bench `workload`, sign-off bench check | eaf0bf7 |
-| Lanes | 4 to 8 | 4 | sign-off bench check | eaf0bf7 |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | eaf0bf7 |
-| Bench runs against the C model | all pass | 12 of 12 on the current RTL; on release 1.2's RTL the current vectors fail `settings_order` and `picture_edges` | sign-off bench check, [settings copies](runs/settings_copies.rst) | eaf0bf7 |
-| Coverage, lines and branches | 90% | 99.8% lines (2,194 of 2,198), 99.6% branches (920 of 924) | sign-off coverage check | b69a106 |
-| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | b69a106 |
-| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | current RTL: 148,748 at synthesis with every register kept (139,219 counted by the size check, buffers and ties aside, passed; run "release 1.3"); release 1.2: 141,693 at synthesis, 159,414 placed | [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst), [settings copies](runs/settings_copies.rst) | eaf0bf7; 81ac98b |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 81ac98b |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.2 the same) | bench `workload`, sign-off bench check | aeab752 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | aeab752 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | aeab752 |
+| Bench runs against the C model | all pass | 12 of 12; on release 1.2's RTL the current vectors fail `settings_order` and `picture_edges` | sign-off bench check, [settings copies](runs/settings_copies.rst) | aeab752 |
+| Coverage, lines and branches | 90% | 99.8% lines (2,194 of 2,198), 99.6% branches (920 of 924) | sign-off coverage check | aeab752 |
+| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | aeab752 |
+| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,738 standard cells at synthesis with every register kept (139,219 counted by the size check, buffers and ties aside), 165,560 placed (release 1.2: 141,693 and 159,414) | sign-off `size`, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 8e6b549 |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 8e6b549 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
-| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.2 ps at SS in `func` (release 1.1: +7.5 ps) | sign-off `slack` | 81ac98b |
-| Hold at SS and FF | no violation; the plan's margin 10 ps | met in both modes at every corner with the margin: +11.0 ps at FF, +24.8 ps at TT, +44.3 ps at SS (release 1.1: +1.7 ps at FF) | sign-off `slack` | 81ac98b |
-| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 35.1 ps at SS, 32.7 ps at TT, 32.3 ps at FF (`core_clk`, 662 port registers; release 1.1: 30.6 ps at SS); 5.4 ps on `ring_clk` | sign-off `clocks` | 81ac98b |
-| Clock pin slew at TT | 60 ps | 42.8 ps, 0 of 22,065 pins over | sign-off `clocks` | 81ac98b |
-| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 24,165 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 51.3 ps at SS and 45.1 ps at FF (release 1.1: 51.9 and 47.7 ps) | `make clock-check` | 81ac98b |
-| Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF, over the 288 ps bar at every corner on one net of 81 loads (release 1.1: 319.5 ps at SS) | sign-off `electrical` | 81ac98b |
-| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 81ac98b |
-| Static IR drop | 3% per rail | 1.25% VDD, 1.35% VSS, from the M9 pins, at 84.1 mW (release 1.1: 0.80%, 0.78%) | sign-off `ir`, `power` | 81ac98b |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`, release 1.2): 7.2% SLVT, 91.7% RVT of 159,414 cells, 2.33 mW at SS (1.045 mW in standard cells), macros 1.29 mW. Before recovery (`make vt-mix-eco`): not measured for release 1.2, which was built before that report existed; run "release 1.3" (not signed off) read 12.1% SLVT, 77.3% RVT of 165,560 cells, 2.87 mW at SS before and 7.1% SLVT, 91.7% RVT, 2.36 mW after | [release 1.2 record](runs/release_1_2.rst), [Vt mix](runs/vt_mix.rst) | 81ac98b; e8411cc |
+| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.8 ps at SS in `func` (release 1.2: +6.2 ps) | sign-off `slack` | 8e6b549 |
+| Hold at SS and FF | no violation; the plan's margin 10 ps | met in both modes at every corner with the margin: +10.9 ps at FF, +22.3 ps at TT, +42.9 ps at SS (release 1.2: +11.0 ps at FF) | sign-off `slack` | 8e6b549 |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 30.8 ps at SS, 31.4 ps at TT, 32.7 ps at FF (`core_clk`, 661 port registers; release 1.2: 35.1 ps at SS); 5.2 ps on `ring_clk` | sign-off `clocks` | 8e6b549 |
+| Clock pin slew at TT | 60 ps | 49.5 ps, 0 of 22,921 pins over | sign-off `clocks` | 8e6b549 |
+| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 25,104 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 53.8 ps at SS and 51.1 ps at FF (release 1.2: 51.3 and 45.1 ps) | `make clock-check` | 8e6b549 |
+| Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 291.9 ps at SS, 284.3 ps at TT, 293.5 ps at FF, over the 288 ps bar at SS and FF on one net of 70 loads (release 1.2: 292.7 ps at SS, 304.6 ps at FF) | sign-off `electrical` | 8e6b549 |
+| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 8e6b549 |
+| Static IR drop | 3% per rail | 1.12% VDD, 1.56% VSS, from the M9 pins, at 86.0 mW (release 1.2: 1.25%, 1.35%) | sign-off `ir`, `power` | 8e6b549 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`): 7.1% SLVT, 1.2% LVT, 91.7% RVT of 165,560 cells, 2.361 mW at SS (1.072 mW in standard cells, 1.289 mW in the macros). Before recovery (`make vt-mix-eco`, the routed repair's database): 12.1% SLVT, 10.6% LVT, 77.3% RVT, 2.866 mW at SS | [release 1.3 record](runs/release_1_3.rst), [Vt mix](runs/vt_mix.rst) | 8e6b549 |
 
 ## Status
 
@@ -96,49 +91,46 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
-- Release 1.3, the layout of the current RTL, reached the views, but its
-  sign-off command was stopped before it ended, so nothing of the current
-  RTL is signed off and release 1.2's layout keeps the two faults that it
-  mends. Because the synthesized cell count moved by 5%, the release run
-  must follow the recording run rather than run beside it. The run's tree step first stopped on EST-0104 (the
-  flow now estimates again before its halfway clock buffers), and its first
-  placement showed a 222.8 ps miss in the new settings store, which now
-  judges a commit over two registered cycles ([settings
-  copies](runs/settings_copies.rst)).
 - Settings: a word names one of four set numbers, so a layout with more
   than four slices in one 16-column stripe of a CTU row (possible with
   HEVC CTBs of 16x16) is not served. That a ring program that follows the
   interface specification's settings rules can never stop the block rests
   on reasoning and on the bench's pictures, not on a proof.
-- Data slew: release 1.2 misses the plan's 288 ps bar at every corner
-  (292.7 ps at SS, 291.9 ps at TT, 304.6 ps at FF; Liberty's 320 ps is
-  met). The worst pins are loads of `place43873`, a `BUFx10` that drives 81
-  inputs within 13 by 26 um; its own output slew is 74.5 ps at SS, and the
-  far loads read 282.7 ps behind 62 fF of pin capacitance and the net's
-  wire resistance; the
-  global route's 220 ps repair left it and the recovery's slew pass could
-  only give it SLVT. A fanout limit of 32 on every net at global route,
-  tried after the release on a copy, cost 300 ps of setup before repair and
-  is not in the flow; a split of only such nets is not tried ([release 1.2
-  record](runs/release_1_2.rst), [data slew at global
-  route](runs/grt_slew.rst)).
-- Vt mix before recovery: release 1.2 has no report of the routed repair's
-  database, from which the recovery starts, because `make vt-mix-eco` came
-  after it was built, and its views hold no Vt report. Run "release 1.3"
-  wrote both reports into its views, but that layout is not signed off
-  ([Vt mix](runs/vt_mix.rst)).
-- Run time: the whole `make signoff` took 6 h 19 min at 14 threads, over
-  the aim of 5 hours. The routed repair made three routes (96 min): one
-  after its edits, one for round 1's clock and hold mends, one for round 2's
-  single hold endpoint.
-- The routed repair moved 24 port registers onto the net above their leaf
-  buffer on the placement estimate (20.4 ps on that net), which read
-  71.4 ps once routed; round 1 mended it with a halfway buffer and a route.
-  The worst port register is at 35.1 ps (release 1.1: 30.6 ps). Why the
-  estimate reads so low is not traced.
-- Static IR drop rose from 0.80% to 1.25% (VDD) and 0.78% to 1.35% (VSS),
-  at one clock buffer (`clkbuf_4_9_0_core_clk_regs`, a `BUFx16f`); not
-  traced.
+- Data slew: release 1.3 misses the plan's 288 ps bar at SS (291.9 ps)
+  and FF (293.5 ps), and meets it at TT (284.3 ps); Liberty's 320 ps is
+  met. The worst pins are loads of `place38173`, a `BUFx5_ASAP7_75t_SL`
+  that drives 70 `AO221x1` inputs on about 50 fF; its own output slew is
+  118.5 ps at SS. The recovery's slew pass takes only RVT and LVT drivers,
+  so it did not count this net, and its log line "0 drivers over the
+  288.0 ps slew bar" does not mean that no net is over. Nothing in the flow
+  splits such a net; a fanout limit of 32 on every net at global route,
+  tried on a copy of release 1.2, cost 300 ps of setup before repair and is
+  not in the flow ([release 1.3 record](runs/release_1_3.rst), [data slew
+  at global route](runs/grt_slew.rst)).
+- Vt mix before recovery: release 1.3's views hold both Vt reports. Release
+  1.2 has none of the routed repair's database, because `make vt-mix-eco`
+  came after it was built ([Vt mix](runs/vt_mix.rst)).
+- Run time: release 1.3 was built to the views in 4 h 24 min, and its
+  sign-off command ran on its own afterwards (2 h 1 min), so no single
+  `make signoff` of it ran to its end. Its parts add up to about 7 hours,
+  over the aim of 5 hours. Release 1.2's whole `make signoff` took
+  6 h 19 min.
+- The `rtl` check needs `u_output_unit.read_history*` under `[[retimed]]`
+  in the sign-off configuration: synthesis maps that array as a memory and
+  packs its stages into wider words (on this RTL six 16-bit words for
+  twelve 8-bit stages), so netlist names match other stages' RTL names.
+  With the entry the check proves every register; why the packing differs
+  from release 1.2's RTL is not traced ([release 1.3
+  record](runs/release_1_3.rst)).
+- The tree step's hold repair put in 6,666 buffers (release 1.2: 3,810);
+  not traced.
+- Static IR drop is 1.12% (VDD) and 1.56% (VSS), at one clock buffer
+  (`clkbuf_4_9_0_core_clk_regs`, a `BUFx16f`), as in release 1.2 (1.25%
+  and 1.35%); not traced.
+- The routed repair judges a port register move on the placement
+  estimate, which on release 1.2's moved net read 20.4 ps against 71.4 ps
+  once routed, and the mend cost a route. Release 1.3 moved no port
+  register. Why the estimate reads so low is not traced.
 - The router's DRT-1231 stop in the routed repair is traced to wire contacts
   outside the access point's routing worker, and such nets' wires are taken
   off before each route (no stop in release 1.2). The retry on DRT-1231
@@ -216,18 +208,16 @@ Other targets:
 | `scripts/unit_cells.sh` | synthesis of each unit alone, for its cell count |
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
-The last hand-off views were written by `make views` (inside `make signoff`)
-from the final database of release 1.2 (built from commit 81ac98b). They lie in
-`build/views`: the GDS, the LEF abstract (826 pins on the west and south
-edges, obstructions through M7, VDD and VSS on M8 and M9), the netlist with
-scan, the SPEF of each corner (identical, since the kit has one extraction
-rule file), the Liberty timing model at SS and FF, each written in a session
-of its own from the `func` constraints without driving cells, and the SDC
-of the `func` and `shift` modes as read on the layout. `make signoff` also
-writes the Vt reports from before and after the recovery there
-(`pupuke_dbf_vt_mix_before_recovery.txt` and
-`pupuke_dbf_vt_mix_after_recovery.txt`). Release 1.2's views were written
-without them.
+The hand-off views of release 1.3 were written by `make views` (inside
+`make signoff`) from its final database. They lie in `build/views`: the
+GDS, the LEF abstract (826 pins on the west and south edges, obstructions
+through M7, VDD and VSS on M8 and M9), the netlist with scan, the SPEF of
+each corner (identical, since the kit has one extraction rule file), the
+Liberty timing model at SS and FF, each written in a session of its own
+from the `func` constraints without driving cells, the SDC of the `func`
+and `shift` modes as read on the layout, and the Vt reports from before
+and after the recovery (`pupuke_dbf_vt_mix_before_recovery.txt` and
+`pupuke_dbf_vt_mix_after_recovery.txt`).
 
 ## Repository
 
