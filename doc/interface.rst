@@ -239,8 +239,8 @@ Tags
      - 0
    * - 15:14
      - set_id
-     - On the first block of a picture by count, the settings set that gives
-       the picture-level fields. Ignored on every other block
+     - On the first block of a picture by count, the settings set (0 to 3)
+       that gives the picture fields. Ignored on every other block
 
 ``filt_tag`` uses the same position fields, with these differences:
 
@@ -312,8 +312,9 @@ A word holds two 15-bit fields and a settings set number:
    * - 29:15
      - field1
    * - 31:30
-     - set_id, the settings set of the slice that holds the q0 samples of
-       both fields
+     - set_id, which names the settings set of the slice that holds the q0
+       samples of both fields, together with the half of the CTU row that
+       holds them (Settings sets)
 
 A field is:
 
@@ -403,31 +404,61 @@ by its word, which is the set of the slice that holds its q0 samples.
 Settings sets
 -------------
 
-Software writes the ring registers of a set and then writes its number n (0
-to 3) to ``COMMIT``. The ring node copies the registers into its committed
-copy of n, marks it valid and sends it to the core. A parameter word names the
-set of its slice, and a picture's first block names the set whose
-picture-level fields (standard, width8, height8, ls_base) hold for the whole
-picture.
+A settings set holds slice fields, which apply to the edges of the words that
+name the set, and picture fields, which apply to a whole picture:
 
-The core holds two copies of each set number, its current contents and the
-contents before them. When the first parameter transfer of a stripe is taken,
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Fields
+     - Registers
+     - Taken from
+   * - Slice fields
+     - CONTROL bit 1, BETA_Y, TC_Y, BETA_CB, TC_CB, BETA_CR, TC_CR
+     - The set that a parameter word names
+   * - Picture fields
+     - CONTROL bit 0, LADF_INTERVALS to LADF_BOUND4, WIDTH8, HEIGHT8,
+       LS_BASE
+     - The set that a picture's first block names
+
+There are eight set numbers. Numbers 0 to 3 hold both kinds of field, and
+numbers 4 to 7 hold slice fields only. A picture's first block names one of
+the numbers 0 to 3 in ``recon_tag[15:14]``. A parameter word names number
+set_id when the q0 samples of its edges lie in the upper half of the CTU row
+(rows 0 to 63) and number set_id + 4 when they lie in the lower half (rows 64
+to 127). By word index i, the words of the lower half are:
+
+* the vertical words with i mod 32 of 16 or more (luma block rows 16 to 31,
+  and chroma words m = 16 to 31)
+* the horizontal words with i mod 8 of 4 or more (luma edges y = 64 to 112,
+  and chroma edges at chroma y = 32 to 56)
+
+Software writes the ring registers of a set and then writes its number n (0
+to 7) to ``COMMIT``. The ring node copies the registers into its committed
+copy of n, marks it valid and sends it to the core. For n of 4 or more it
+keeps and sends the slice fields only.
+
+The core holds two copies of the slice fields of each number, its current
+contents and the contents before them, and the current picture fields of
+numbers 0 to 3. When the first parameter transfer of a stripe is taken,
 every word of the stripe is bound to the current contents of the number that
 it names. A commit that arrives while a stripe is being delivered therefore
 applies from the next stripe on. A number that the core does not hold yet is
 bound to its first commit, and a window that needs it waits for it. A
-picture's first block takes the current contents of its set when the block is
-accepted, and ``recon_ready`` stays low at a picture start until that set has
-arrived.
+picture's first block takes the current picture fields of its set when the
+block is accepted, and ``recon_ready`` stays low at a picture start until that
+set has arrived.
 
 A commit of n whose contents equal the current contents of n in the core
-changes nothing and needs no wait. A commit with new contents replaces the
-older copy of n, and it waits, with ``STATUS.commit_busy`` at 1, while a
-stripe whose first transfer was taken when that copy was current still has
-words in the block, whether or not its words name n. Commits queued in the
-ring node behind a waiting commit wait with it. A stripe's vertical
-words leave the block after its V pass, and its horizontal words after the H
-pass of the next stripe or the flush at the row end.
+changes nothing and needs no wait. For n of 4 or more only the slice fields
+are compared. A commit with new contents replaces the older copy of n, and it
+waits, with ``STATUS.commit_busy`` at 1, while a stripe whose first transfer
+was taken when that copy was current still has words in the block, whether or
+not its words name n. Commits queued in the ring node behind a waiting commit
+wait with it. A stripe's vertical words leave the block after its V pass, and
+its horizontal words after the H pass of the next stripe or the flush at the
+row end.
 
 You release a stripe when you let the parameter source deliver it. Software
 must follow these rules:
@@ -448,12 +479,15 @@ d. A commit with unchanged contents needs no wait and can come at any time,
    for example after a ring reset, when you do not know which commits reached
    the core.
 
-A word names one of four set numbers, so the block serves every slice layout
-in which no 16-column stripe of a 128-row CTU row holds words of more than
-four slices. Before each stripe, commit each number at most once, so that the
-four numbers hold the slices of that stripe. HEVC CTBs of 32x32 and larger
-and every VVC CTU size meet this. Software needs no ``RETIRED`` count for
-settings.
+Each half of the CTU row has its own four numbers, so the block serves every
+slice layout in which the q0 samples of the upper or the lower half of a
+16-column stripe belong to no more than four slices. A slice holds whole
+CTBs, and one half of a stripe holds at most four CTBs of 16x16, so every
+layout that HEVC and VVC Main 10 allow meets this. Before each stripe, commit
+each number at most once, so that numbers 0 to 3 hold the slices of the
+stripe's upper half and numbers 4 to 7 those of its lower half. A slice that
+reaches into both halves takes one number in each. Software needs no
+``RETIRED`` count for settings.
 
 A new picture starts only after every block of the previous picture has left
 the block, so ``recon_ready`` stays low at a picture start until then.
@@ -548,7 +582,7 @@ reads of unused indexes return 0.
    * - 0x1C
      - COMMIT
      - 0
-     - Write: bits 1:0 name the set to commit. Read: the last number
+     - Write: bits 2:0 name the set to commit. Read: the last number
        committed
    * - 0x1D
      - STATUS
@@ -558,15 +592,19 @@ reads of unused indexes return 0.
        number in the core to be free. Bit 1 core_waiting: 1 from a core reset
        until the first settings set has arrived after it. Bit 2 tag_error
        (sticky in the core, cleared by the core reset). Bits 7:4: valid
-       committed copies, one bit per set
+       committed copies of sets 0 to 3, one bit per set
    * - 0x1E
      - RETIRED
      - 0
      - Read only. CTUs whose windows have all been written back since the
        core reset, modulo 256
+   * - 0x1F
+     - VALID
+     - 0
+     - Read only. Valid committed copies of sets 0 to 7, bit n for set n
 
 Registers read back as written. The ring node keeps one committed copy and a
-valid bit per set. Only a commit loads a copy and sets its bit, so the core
+valid bit per set, and the copies of sets 4 to 7 hold the slice fields only. Only a commit loads a copy and sets its bit, so the core
 never receives registers that were written after the last commit. A commit
 that arrives while another copy waits for its transfer is queued, and the
 copies are sent in order of set number.
