@@ -63,9 +63,14 @@ module pupuke_dbf_tb;
   localparam logic [4:0] REG_COMMIT = 5'h1C;
   localparam logic [4:0] REG_STATUS = 5'h1D;
   localparam logic [4:0] REG_RETIRED = 5'h1E;
-  localparam logic [4:0] REG_UNUSED = 5'h1F;
+  localparam logic [4:0] REG_VALID = 5'h1F;
   localparam int SETTING_REGISTERS = 28;
   localparam logic [7:0] READ_PLACEHOLDER = 8'hA5;
+
+  // settings set numbers
+  localparam int SET_NUMBERS = 8;
+  localparam int PICTURE_SETS = 4;
+  localparam int STRIPE_TRANSFERS = 64;
 
   // ring program operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -185,14 +190,16 @@ module pupuke_dbf_tb;
   int lswr_start [MAX_PICTURES];
   int ctus_before [MAX_PICTURES];
   int ctus_in_picture [MAX_PICTURES];
-  int first_use [MAX_PICTURES][4];
+  int first_use [MAX_PICTURES][SET_NUMBERS];
   int ctu_first_block [MAX_CTUS];
   longint ctu_accept_cycle [MAX_CTUS];
   int ctu_of_block [MAX_RECON];
   int picture_of_block [MAX_RECON];
-  bit [3:0] sets_in_case = '0;
-  bit [3:0] sets_committed_in_program = '0;
-  int free_set = -1;
+  bit [SET_NUMBERS-1:0] sets_in_case = '0;
+  bit [SET_NUMBERS-1:0] sets_committed_in_program = '0;
+
+  // highest number that the case never uses, in sets 0 to 3 and in sets 4 to 7
+  int free_set [2] = '{-1, -1};
 
   // ring program layout
   int write_run_length [MAX_RING];
@@ -226,7 +233,7 @@ module pupuke_dbf_tb;
   bit ring_commit_done = 1'b0;
   int ring_half_trigger = 0;
   int ring_commit_trigger = 0;
-  logic [1:0] spare_source = '0;
+  logic [2:0] spare_source = '0;
   bit plan_ring_idle = 1'b0;
   bit plan_core_half = 1'b0;
   int core_half_trigger = 0;
@@ -305,8 +312,8 @@ module pupuke_dbf_tb;
 
   // retagging onto the sweep set
   bit retag_active = 1'b0;
-  logic [1:0] retag_from = '0;
-  logic [1:0] retag_to = '0;
+  logic [2:0] retag_from = '0;
+  logic [2:0] retag_to = '0;
   int retag_from_commits = 0;
 
   // sampled outputs of the previous edge
@@ -369,12 +376,12 @@ module pupuke_dbf_tb;
   // register shadows
   logic [7:0] working_registers [SETTING_REGISTERS];
   logic [7:0] ring_registers [SETTING_REGISTERS];
-  logic [7:0] committed_image [4][SETTING_REGISTERS];
-  bit [3:0] committed_ever = '0;
-  bit [3:0] ring_valid = '0;
-  bit [3:0] core_may_hold = '0;
-  int commit_param_index [4] = '{0, 0, 0, 0};
-  logic [1:0] pending_sets [$];
+  logic [7:0] committed_image [SET_NUMBERS][SETTING_REGISTERS];
+  bit [SET_NUMBERS-1:0] committed_ever = '0;
+  bit [SET_NUMBERS-1:0] ring_valid = '0;
+  bit [SET_NUMBERS-1:0] core_may_hold = '0;
+  int commit_param_index [SET_NUMBERS] = '{default: 0};
+  logic [2:0] pending_sets [$];
   int last_committed_set = 0;
 
   // random start
@@ -461,6 +468,15 @@ module pupuke_dbf_tb;
     return {tag[11:9], tag[1:0], tag[6:2], tag[8:7]};
   endfunction
 
+  // Find a parameter word's set number from set_id and the half of the CTU row that holds q0
+  function automatic logic [2:0] word_set(input logic [31:0] word, input int index, input bit horizontal);
+    int position;
+    bit lower;
+    position = index % STRIPE_TRANSFERS;
+    lower = horizontal ? position % 8 >= 4 : position % 32 >= 16;
+    return {lower, word[31:30]};
+  endfunction
+
   // case tables
   function automatic int picture_end_recon(input int picture);
     return picture + 1 < picture_count ? recon_start[picture + 1] : recon_count;
@@ -499,7 +515,8 @@ module pupuke_dbf_tb;
     int count;
     int position;
     logic [15:0] tag;
-    logic [63:0] word;
+    logic [2:0] vertical_set;
+    logic [2:0] horizontal_set;
     if (!file_exists({case_folder, "meta.hex"})) begin
       fatal_error($sformatf("case %s not found: %smeta.hex is missing", case_name, case_folder));
       return;
@@ -589,18 +606,26 @@ module pupuke_dbf_tb;
       end
     end
 
+    // Check stripe alignment, because a word's set depends on its index within the stripe
+    if (param_count % STRIPE_TRANSFERS != 0) report_error($sformatf("case: %0d parameter transfers, not whole stripes", param_count));
+    for (int picture = 0; picture < picture_count; picture++) begin
+      if (param_start[picture] % STRIPE_TRANSFERS != 0)
+        report_error($sformatf("case: picture %0d starts at parameter transfer %0d, inside a stripe", picture, param_start[picture]));
+    end
+
     // settings sets each picture uses, and their first parameter word
     for (int picture = 0; picture < picture_count; picture++) begin
-      for (int set = 0; set < 4; set++) first_use[picture][set] = -1;
+      for (int set = 0; set < SET_NUMBERS; set++) first_use[picture][set] = -1;
       tag = recon_lines[recon_start[picture]][175:160];
       first_use[picture][tag[15:14]] = param_start[picture];
       sets_in_case[tag[15:14]] = 1'b1;
       for (int index = param_start[picture]; index < picture_end_param(picture); index++) begin
-        word = param_lines[index];
-        if (first_use[picture][word[31:30]] < 0) first_use[picture][word[31:30]] = index;
-        if (first_use[picture][word[63:62]] < 0) first_use[picture][word[63:62]] = index;
-        sets_in_case[word[31:30]] = 1'b1;
-        sets_in_case[word[63:62]] = 1'b1;
+        vertical_set = word_set(param_lines[index][31:0], index, 1'b0);
+        horizontal_set = word_set(param_lines[index][63:32], index, 1'b1);
+        if (first_use[picture][vertical_set] < 0) first_use[picture][vertical_set] = index;
+        if (first_use[picture][horizontal_set] < 0) first_use[picture][horizontal_set] = index;
+        sets_in_case[vertical_set] = 1'b1;
+        sets_in_case[horizontal_set] = 1'b1;
       end
     end
 
@@ -608,7 +633,7 @@ module pupuke_dbf_tb;
     for (int pc = 0; pc < ring_count; pc++) begin
       write_run_length[pc] = 0;
       write_run_position[pc] = -1;
-      if (ring_lines[pc][31:24] == OP_COMMIT) sets_committed_in_program[ring_lines[pc][17:16]] = 1'b1;
+      if (ring_lines[pc][31:24] == OP_COMMIT) sets_committed_in_program[ring_lines[pc][18:16]] = 1'b1;
     end
     position = 0;
     for (int pc = 0; pc < ring_count; pc++) begin
@@ -627,8 +652,8 @@ module pupuke_dbf_tb;
         position++;
       end
     end
-    for (int set = 3; set >= 0; set--) begin
-      if (!sets_in_case[set] && !sets_committed_in_program[set] && free_set < 0) free_set = set;
+    for (int set = SET_NUMBERS - 1; set >= 0; set--) begin
+      if (!sets_in_case[set] && !sets_committed_in_program[set] && free_set[set / PICTURE_SETS] < 0) free_set[set / PICTURE_SETS] = set;
     end
 
     global_limit_cycles = 400000 + 60000 * longint'(ctu_count);
@@ -657,7 +682,7 @@ module pupuke_dbf_tb;
     end
     case (test_name)
       "workload": print_figures = 1'b1;
-      "hevc_slices", "vvc_long", "chroma_units", "picture_edges": ;
+      "hevc_slices", "hevc_ctb16", "vvc_long", "chroma_units", "picture_edges": ;
       "settings_order": readback_writes = 1'b1;
       "backpressure": begin
         random_stalls = 1'b1;
@@ -919,17 +944,30 @@ module pupuke_dbf_tb;
     logic [15:0] tag;
     tag = recon_lines[index][175:160];
     if (inject_tag_error && index == tag_error_index) tag[2] = ~tag[2];
-    if (retag_active && tag[12] && tag[15:14] == retag_from) tag[15:14] = retag_to;
+
+    // A first block can name only sets 0 to 3, so a retag between sets 4 to 7 leaves picture starts alone
+    if (retag_active && tag[12] && retag_from < PICTURE_SETS && retag_to < PICTURE_SETS && tag[15:14] == retag_from[1:0])
+      tag[15:14] = retag_to[1:0];
     return tag;
   endfunction
 
+  // Retag by set number, which keeps the half of the CTU row that set_id cannot change
   function automatic logic [63:0] param_word_of(input int index);
     logic [63:0] word;
     word = param_lines[index];
-    if (retag_active && word[31:30] == retag_from) word[31:30] = retag_to;
-    if (retag_active && word[63:62] == retag_from) word[63:62] = retag_to;
+    if (retag_active && word_set(word[31:0], index, 1'b0) == retag_from) word[31:30] = retag_to[1:0];
+    if (retag_active && word_set(word[63:32], index, 1'b1) == retag_from) word[63:62] = retag_to[1:0];
     return word;
   endfunction
+
+  // Move the traffic of one set onto another of the same half, until the first set is committed again
+  task automatic plan_retag(input logic [2:0] from, input logic [2:0] to, input int commits_seen);
+    if (from / PICTURE_SETS != to / PICTURE_SETS)
+      fatal_error($sformatf("bench: a retag from set %0d to set %0d crosses the halves of the CTU row", from, to));
+    retag_from = from;
+    retag_to = to;
+    retag_from_commits = commits_seen;
+  endtask
 
   int refused_before_commit = 0;
   bit refusal_reported = 1'b0;
@@ -950,7 +988,7 @@ module pupuke_dbf_tb;
     if (!core_counting) return;
 
     // first CTU offered ahead of any commit
-    if (recon_valid && recon_ready !== 1'b1 && committed_ever == 4'b0000) refused_before_commit++;
+    if (recon_valid && recon_ready !== 1'b1 && committed_ever == '0) refused_before_commit++;
 
     // reconstructed block taken
     if (recon_valid && recon_ready === 1'b1) begin
@@ -1082,7 +1120,7 @@ module pupuke_dbf_tb;
 
       // Retag the restart picture's set onto a set that is only half written, so that its start waits for the commit.
       if (retag_after_reset) begin
-        if (recon_lines[recon_start[picture]][175:174] != retag_from)
+        if ({1'b0, recon_lines[recon_start[picture]][175:174]} != retag_from)
           report_error($sformatf("core reset: picture %0d starts on set %0d, not on set %0d whose copy is half written", picture,
                                  recon_lines[recon_start[picture]][175:174], retag_from));
         retag_active = 1'b1;
@@ -1103,7 +1141,7 @@ module pupuke_dbf_tb;
   function automatic bit restart_safe(input bit ring_cleared);
     int picture;
     picture = current_picture();
-    for (int set = 0; set < 4; set++) begin
+    for (int set = 0; set < SET_NUMBERS; set++) begin
       if (first_use[picture][set] >= 0) begin
         if (!committed_ever[set]) return 1'b0;
         if (commit_param_index[set] > first_use[picture][set]) return 1'b0;
@@ -1382,9 +1420,9 @@ module pupuke_dbf_tb;
   endtask
 
   // Commit a set; only the program's commits change what the set holds
-  task automatic ring_commit(input logic [1:0] set, input bit from_program);
+  task automatic ring_commit(input logic [2:0] set, input bit from_program);
     for (int index = 0; index < SETTING_REGISTERS; index++) committed_image[set][index] = ring_registers[index];
-    ring_packet(NODE, {3'b100, REG_COMMIT}, {6'b000000, set});
+    ring_packet(NODE, {3'b100, REG_COMMIT}, {5'b00000, set});
     committed_ever[set] = 1'b1;
     ring_valid[set] = 1'b1;
     core_may_hold[set] = 1'b1;
@@ -1420,9 +1458,25 @@ module pupuke_dbf_tb;
     if (index >= 13 && index <= 20) return index % 2 == 0 ? 8'hFF : 8'h03;
     if (index == 21 || index == 23 || index == 25 || index == 26) return 8'hFF;
     if (index == 22 || index == 24) return 8'h07;
-    if (index == 27 || index == 28) return 8'h03;
+    if (index == 27) return 8'h03;
+    if (index == 28) return 8'h07;
     return 8'h00;
   endfunction
+
+  // Bits of a register that the committed copy of a set holds
+  function automatic logic [7:0] held_mask(input int set, input int index);
+    if (set < PICTURE_SETS) return register_mask(index);
+    if (index == 0) return 8'h02;
+    if (index >= 1 && index <= 6) return 8'h1F;
+    return 8'h00;
+  endfunction
+
+  // Compare the VALID register with the valid committed copies that the bench expects
+  task automatic check_valid_copies(input logic [7:0] expected, input string when);
+    logic [7:0] value;
+    ring_read(REG_VALID, value);
+    if (value !== expected) report_error($sformatf("VALID reads %b %s, valid copies expected %b", value, when, expected));
+  endtask
 
   // Pause between packets, with no commit in flight, while the core side places a reset
   task automatic ring_check_pause();
@@ -1458,6 +1512,7 @@ module pupuke_dbf_tb;
     if (value !== 8'h00) report_error($sformatf("COMMIT reads %h in the first cycle after the ring reset, reset value 00", value));
     ring_read(REG_STATUS, value);
     if (value[7:4] !== 4'h0) report_error($sformatf("STATUS reads %h after the ring reset: committed copies still valid", value));
+    check_valid_copies(8'h00, "after the ring reset");
     if (every_register) begin
       for (int index = 0; index < SETTING_REGISTERS; index++) begin
         ring_read(5'(index), value);
@@ -1467,7 +1522,7 @@ module pupuke_dbf_tb;
   endtask
 
   // Recommit what the ring reset may have dropped, then restore the working registers
-  task automatic ring_recover(input logic [1:0] sets [$]);
+  task automatic ring_recover(input logic [2:0] sets [$]);
     foreach (sets[position]) begin
       ring_write_image(committed_image[sets[position]]);
       ring_commit(sets[position], 1'b0);
@@ -1477,7 +1532,7 @@ module pupuke_dbf_tb;
   endtask
 
   task automatic ring_reset_alone(input string reason, input bit every_register);
-    logic [1:0] dropped [$];
+    logic [2:0] dropped [$];
     int filt_before;
     dropped = pending_sets;
     filt_before = filt_index;
@@ -1491,7 +1546,7 @@ module pupuke_dbf_tb;
 
   // Recommit after both resets, with a core reset alone while the first copy is in transfer.
   // Settings needed is still raised from the last reset, so only the held request brings the copy.
-  task automatic recover_across_core_reset(input logic [1:0] sets [$]);
+  task automatic recover_across_core_reset(input logic [2:0] sets [$]);
     logic [7:0] status;
     foreach (sets[position]) begin
       ring_write_image(committed_image[sets[position]]);
@@ -1515,13 +1570,13 @@ module pupuke_dbf_tb;
 
   // Both resets together in mid-traffic, then commit every set again
   task automatic both_resets();
-    logic [1:0] sets [$];
+    logic [2:0] sets [$];
     $display("both resets at ring cycle %0d (core cycle %0d), restart picture %0d", ring_cycle, core_cycle, current_picture());
     hold_param_at_reset = 1'b1;
     ring_reset_pulse(1'b1);
     ring_after_reset_checks(1'b0);
     while ((core_reset_request || !core_rst_n || core_high_edges <= RELEASE_EDGES) && !finished) @(posedge ring_clk);
-    for (int set = 0; set < 4; set++) if (committed_ever[set]) sets.push_back(2'(set));
+    for (int set = 0; set < SET_NUMBERS; set++) if (committed_ever[set]) sets.push_back(3'(set));
     $display("both resets: committing %0d sets again", sets.size());
     recover_across_core_reset(sets);
     param_hold = 1'b0;
@@ -1529,71 +1584,115 @@ module pupuke_dbf_tb;
     both_resets_done = 1'b1;
   endtask
 
+  // Whether a half of the CTU row has a set number that the case never uses
+  function automatic bit spare_available();
+    return free_set[0] >= 0 || free_set[1] >= 0;
+  endfunction
+
+  // Choose the set that a spare copies: that of the next vertical word, else the last one committed, else any committed
+  // set. A retag keeps the half of the CTU row, so the set's half must have a free number.
+  function automatic logic [2:0] choose_spare_source();
+    logic [2:0] set;
+    set = param_index < param_count ? word_set(param_lines[param_index][31:0], param_index, 1'b0) : 3'd0;
+    if (committed_ever[set] && free_set[set / PICTURE_SETS] >= 0) return set;
+    set = 3'(last_committed_set);
+    if (committed_ever[set] && free_set[set / PICTURE_SETS] >= 0) return set;
+    for (int number = 0; number < SET_NUMBERS; number++)
+      if (committed_ever[number] && free_set[number / PICTURE_SETS] >= 0) return 3'(number);
+    return set;
+  endfunction
+
   // Write half of a spare set in mid-traffic, then reset the ring
   task automatic spare_half_written();
-    spare_source = param_index < param_count ? param_lines[param_index][31:30] : 2'd0;
-    if (!committed_ever[spare_source]) spare_source = 2'(last_committed_set);
+    spare_source = choose_spare_source();
     for (int index = 0; index < SETTING_REGISTERS / 2; index++) ring_write(5'(index), committed_image[spare_source][index]);
-    ring_reset_alone($sformatf("after writing half of spare set %0d (a copy of set %0d)", free_set, spare_source), 1'b1);
+    ring_reset_alone($sformatf("after writing half of spare set %0d (a copy of set %0d)", free_set[spare_source / PICTURE_SETS],
+                               spare_source), 1'b1);
     ring_half_done = 1'b1;
   endtask
 
   // Commit the spare set in mid-traffic and reset the ring during its transfer
   task automatic spare_commit_in_transfer();
-    logic [1:0] spare;
-    spare = 2'(free_set);
-    if (!committed_ever[spare_source]) spare_source = 2'(last_committed_set);
+    logic [2:0] spare;
+    if (!committed_ever[spare_source] || free_set[spare_source / PICTURE_SETS] < 0) spare_source = choose_spare_source();
+    spare = 3'(free_set[spare_source / PICTURE_SETS]);
     ring_write_image(committed_image[spare_source]);
     ring_commit(spare, 1'b0);
     @(posedge ring_clk);
     ring_reset_alone($sformatf("while spare set %0d is in transfer", spare), 1'b1);
-    retag_from = spare_source;
-    retag_to = spare;
-    retag_from_commits = 1;
+    plan_retag(spare_source, spare, 1);
     retag_active = 1'b1;
     $display("traffic of set %0d now uses spare set %0d, committed again after the ring reset", spare_source, spare);
     ring_commit_done = 1'b1;
   endtask
 
+  // Whether a valid copy holds this BETA_Y
+  function automatic bit beta_in_valid_copy(input logic [4:0] beta);
+    for (int set = 0; set < SET_NUMBERS; set++)
+      if (ring_valid[set] && committed_image[set][REG_BETA_Y][4:0] == beta) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Find a valid copy that the registers equal in every field that the copy holds, or -1
+  function automatic int copy_equal_to_registers();
+    bit same;
+    for (int set = 0; set < SET_NUMBERS; set++) begin
+      if (!ring_valid[set]) continue;
+      same = 1'b1;
+      for (int index = 0; index < SETTING_REGISTERS; index++)
+        if ((ring_registers[index] & held_mask(set, index)) !== (committed_image[set][index] & held_mask(set, index))) same = 1'b0;
+      if (same) return set;
+    end
+    return -1;
+  endfunction
+
   // Write half of a set, reset the core alone with the ring running, then complete and commit the set
   task automatic core_reset_half_written();
-    logic [1:0] source;
-    logic [1:0] spare;
+    logic [2:0] source;
+    logic [2:0] spare;
     logic [7:0] status;
+    logic [4:0] beta;
     int count_before;
     int polls;
     int half;
-    bit same;
-    source = recon_lines[recon_start[current_picture()]][175:174];
-    spare = 2'(free_set);
+    int equal_set;
+    bit beta_changed;
+    source = {1'b0, recon_lines[recon_start[current_picture()]][175:174]};
+    spare = 3'(free_set[0]);
     half = SETTING_REGISTERS / 2;
 
     // write the first half
     for (int index = 0; index < half; index++) ring_write(5'(index), committed_image[source][index]);
 
-    // A half-written image equal to a valid copy would hide a resend of the working registers.
-    for (int set = 0; set < 4; set++) begin
-      if (!ring_valid[set]) continue;
-      same = 1'b1;
-      for (int index = 0; index < SETTING_REGISTERS; index++)
-        if ((ring_registers[index] & register_mask(index)) !== (committed_image[set][index] & register_mask(index))) same = 1'b0;
-      if (same) report_error($sformatf("core reset: the half-written registers equal the copy of set %0d, so a resend of them is not seen", set));
+    // A half-written image equal to a valid copy in the fields that it holds would hide a resend of the working
+    // registers. Sets 4 to 7 often hold the slice fields of sets 0 to 3, so BETA_Y then takes a value that no valid copy has.
+    beta_changed = 1'b0;
+    equal_set = copy_equal_to_registers();
+    if (equal_set >= 0) begin
+      beta = 5'd0;
+      for (int value = 0; value < 32; value++) begin
+        beta = 5'(value);
+        if (!beta_in_valid_copy(beta)) break;
+      end
+      ring_write(REG_BETA_Y, {3'b000, beta});
+      beta_changed = 1'b1;
+      $display("core reset: the half-written registers equal the copy of set %0d, so BETA_Y is written %h until the set is completed",
+               equal_set, beta);
     end
     $display("core reset alone after writing %0d of %0d registers of set %0d (a copy of set %0d) at ring cycle %0d (core cycle %0d)", half,
              SETTING_REGISTERS, spare, source, ring_cycle, core_cycle);
 
-    // reset the core, reading STATUS meanwhile
-    retag_from = source;
-    retag_to = spare;
-    retag_from_commits = 1;
+    // reset the core, reading STATUS and VALID meanwhile
+    plan_retag(source, spare, 1);
     retag_after_reset = 1'b1;
     count_before = core_reset_count;
     core_reset_delay = 0;
     core_reset_request = 1'b1;
     while ((core_reset_count == count_before || !core_rst_n || core_high_edges <= RELEASE_EDGES) && !finished) begin
       ring_read(REG_STATUS, status);
-      if (status[7:4] !== ring_valid)
+      if (status[7:4] !== ring_valid[3:0])
         report_error($sformatf("STATUS reads %h during the core reset, valid copies expected %b", status, ring_valid));
+      check_valid_copies(ring_valid, "during the core reset");
     end
 
     // wait for the resend of the valid copies
@@ -1605,11 +1704,13 @@ module pupuke_dbf_tb;
     end while ((status[0] || status[1]) && polls < BUSY_POLLS && !finished);
     if (status[0] || status[1])
       report_error($sformatf("STATUS reads %h %0d polls after the core reset: the valid copies were not all sent", status, polls));
-    if (status[7:4] !== ring_valid)
+    if (status[7:4] !== ring_valid[3:0])
       report_error($sformatf("STATUS reads %h after the core reset, valid copies expected %b", status, ring_valid));
+    check_valid_copies(ring_valid, "after the core reset");
     $display("core reset: valid copies %b sent again by ring cycle %0d, set %0d still half written", ring_valid, ring_cycle, spare);
 
     // complete and commit the set
+    if (beta_changed) ring_write(REG_BETA_Y, committed_image[source][REG_BETA_Y]);
     for (int index = half; index < SETTING_REGISTERS; index++) ring_write(5'(index), committed_image[source][index]);
     ring_commit(spare, 1'b0);
     ring_wait_commit_idle();
@@ -1620,16 +1721,16 @@ module pupuke_dbf_tb;
   // Events that the ring driver places between packets
   task automatic ring_plan_hooks();
     ring_check_pause();
-    if (plan_ring_half && !ring_half_done && free_set >= 0 && recon_index >= ring_half_trigger && traffic_active()
+    if (plan_ring_half && !ring_half_done && spare_available() && recon_index >= ring_half_trigger && traffic_active()
         && pending_sets.size() == 0)
       spare_half_written();
-    if (plan_ring_commit && !ring_commit_done && ring_half_done && free_set >= 0 && recon_index >= ring_commit_trigger
+    if (plan_ring_commit && !ring_commit_done && ring_half_done && spare_available() && recon_index >= ring_commit_trigger
         && traffic_active() && pending_sets.size() == 0)
       spare_commit_in_transfer();
     if (plan_both_resets && !both_resets_done && recon_index >= both_reset_trigger && traffic_active() && restart_safe(1'b1)
         && pending_sets.size() == 0)
       both_resets();
-    if (plan_core_half && !core_half_done && free_set >= 0 && core_resets_done >= core_reset_plan && !ring_pause_request && core_rst_n
+    if (plan_core_half && !core_half_done && free_set[0] >= 0 && core_resets_done >= core_reset_plan && !ring_pause_request && core_rst_n
         && !core_reset_request && core_high_edges > RELEASE_EDGES && recon_index >= core_half_trigger && traffic_active()
         && pending_sets.size() == 0 && restart_safe(1'b0))
       core_reset_half_written();
@@ -1641,7 +1742,7 @@ module pupuke_dbf_tb;
   endtask
 
   // Reset both domains together, offset cycles after a commit, each pin for its minimum length
-  task automatic both_resets_in_transfer(input int offset, input logic [1:0] set);
+  task automatic both_resets_in_transfer(input int offset, input logic [2:0] set);
     logic [7:0] status;
     int count_before;
     int polls;
@@ -1671,32 +1772,40 @@ module pupuke_dbf_tb;
     if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[7:4] !== 4'h0)
       report_error($sformatf("STATUS reads %h after both resets at offset %0d, expected core_waiting 1, commit_busy 0, no valid copies", status,
                              offset));
+    check_valid_copies(8'h00, $sformatf("after both resets at offset %0d", offset));
 
     // commit the set again and check that it arrives
     ring_write_image(working_registers);
     ring_commit(set, 1'b0);
     ring_wait_commit_idle();
     ring_read(REG_STATUS, status);
-    if (status[1] !== 1'b0 || status[7:4] !== ring_valid)
+    if (status[1] !== 1'b0 || status[7:4] !== ring_valid[3:0])
       report_error($sformatf("STATUS reads %h after set %0d was committed again following both resets at offset %0d", status, set, offset));
+    check_valid_copies(ring_valid, $sformatf("after set %0d was committed again following both resets at offset %0d", set, offset));
     together_done++;
   endtask
 
-  // Give a commit of the free set a line-store base of its own, because a commit of unchanged contents need not cross to the core
-  task automatic vary_sweep_set();
-    if (free_set < 0) return;
+  // Give each commit of a free sweep set contents of its own, because a commit of unchanged contents need not cross to the
+  // core. Sets 4 to 7 compare only their slice fields, so those take a beta offset of their own instead of a line-store base.
+  task automatic vary_sweep_set(input logic [2:0] set, input bit set_free);
+    if (!set_free) return;
     sweep_commits++;
-    ring_write(REG_LS_BASE, working_registers[REG_LS_BASE] ^ 8'(sweep_commits % 255 + 1));
+    if (set < PICTURE_SETS) ring_write(REG_LS_BASE, working_registers[REG_LS_BASE] ^ 8'(sweep_commits % 255 + 1));
+    else ring_write(REG_BETA_Y, working_registers[REG_BETA_Y] ^ 8'(sweep_commits % 31 + 1));
   endtask
 
   // Sweep both resets over the cycles of one settings transfer
-  task automatic run_sweeps(input logic [1:0] program_set);
-    logic [1:0] sweep_set;
+  task automatic run_sweeps(input logic [2:0] program_set);
+    logic [2:0] sweep_set;
+    bit sweep_free;
     longint start_cycle;
     int ring_span;
     int core_span;
     int count_before;
-    sweep_set = free_set >= 0 ? 2'(free_set) : program_set + 2'd1;
+
+    // take a free set of the program set's half, which the traffic can be retagged onto
+    sweep_free = free_set[program_set / PICTURE_SETS] >= 0;
+    sweep_set = sweep_free ? 3'(free_set[program_set / PICTURE_SETS]) : {program_set[2], program_set[1:0] + 2'd1};
 
     // measure one transfer
     ring_commit(sweep_set, 1'b0);
@@ -1715,7 +1824,7 @@ module pupuke_dbf_tb;
         hold_param_at_reset = 1'b1;
       end
       count_before = core_reset_count;
-      vary_sweep_set();
+      vary_sweep_set(sweep_set, sweep_free);
       ring_commit(sweep_set, 1'b0);
       core_reset_delay = offset;
       core_reset_request = 1'b1;
@@ -1728,7 +1837,7 @@ module pupuke_dbf_tb;
     // ring reset in each ring cycle of a transfer, the last one nearest the commit
     for (int offset = ring_span - 1; offset >= 0 && !finished; offset--) begin
       ring_write_image(working_registers);
-      vary_sweep_set();
+      vary_sweep_set(sweep_set, sweep_free);
       ring_commit(sweep_set, 1'b0);
       repeat (offset) @(posedge ring_clk);
       ring_reset_pulse(1'b0);
@@ -1739,28 +1848,29 @@ module pupuke_dbf_tb;
     // both resets together in each core cycle of a transfer
     for (int offset = 0; offset < core_span && !finished; offset++) begin
       ring_write_image(working_registers);
-      vary_sweep_set();
+      vary_sweep_set(sweep_set, sweep_free);
       ring_commit(sweep_set, 1'b0);
       both_resets_in_transfer(offset, sweep_set);
     end
     ring_write_image(working_registers);
     quiet_resets = 1'b0;
     $display("sweep: %0d resets of both domains together done, set %0d committed again after each", together_done, sweep_set);
-    if (free_set >= 0) $display("sweep: %0d commits of set %0d, each with a line-store base of its own", sweep_commits, sweep_set);
+    if (sweep_free && sweep_set < PICTURE_SETS)
+      $display("sweep: %0d commits of set %0d, each with a line-store base of its own", sweep_commits, sweep_set);
+    else if (sweep_free)
+      $display("sweep: %0d commits of set %0d, each with a luma beta offset of its own", sweep_commits, sweep_set);
 
     // use the swept set for the first set's traffic
     recon_hold = 1'b0;
     param_hold = 1'b0;
     recon_reload = 1'b1;
     param_reload = 1'b1;
-    if (free_set >= 0) begin
-      retag_from = program_set;
-      retag_to = sweep_set;
-      retag_from_commits = 0;
+    if (sweep_free) begin
+      plan_retag(program_set, sweep_set, 0);
       retag_active = 1'b1;
       $display("sweep: traffic of set %0d uses set %0d, committed again after the last reset of both domains", program_set, sweep_set);
     end else begin
-      $display("sweep: every set is in use, so no traffic reads the swept set");
+      $display("sweep: every set of this half is in use, so no traffic reads the swept set");
     end
     sweeps_done = 1'b1;
   endtask
@@ -1782,7 +1892,7 @@ module pupuke_dbf_tb;
     end
   endtask
 
-  task automatic program_commit(input logic [1:0] set);
+  task automatic program_commit(input logic [2:0] set);
     logic [7:0] readback;
     if (plan_sweeps && !sweeps_done) run_sweeps(set);
     if (retag_active && set == retag_from) begin
@@ -1795,7 +1905,7 @@ module pupuke_dbf_tb;
     ring_commit(set, 1'b1);
     if (readback_writes) begin
       ring_read(REG_COMMIT, readback);
-      if (readback[1:0] !== set || readback[7:2] !== 6'h00) report_error($sformatf("COMMIT reads %h after committing set %0d", readback, set));
+      if (readback !== {5'b00000, set}) report_error($sformatf("COMMIT reads %h after committing set %0d", readback, set));
     end
     if (plan_ring_commit && !ring_commit_done && traffic_active()) begin
       @(posedge ring_clk);
@@ -1826,7 +1936,7 @@ module pupuke_dbf_tb;
       if (word[31:24] == OP_END) break;
       case (word[31:24])
         OP_WRITE: program_write(pc, word[20:16], word[15:8]);
-        OP_COMMIT: program_commit(word[17:16]);
+        OP_COMMIT: program_commit(word[18:16]);
         OP_WAIT_RECON: begin
           while (recon_index < number && !finished) begin
             ring_plan_hooks();
@@ -1855,22 +1965,22 @@ module pupuke_dbf_tb;
     ring_read(REG_STATUS, value);
     if (value[0] !== 1'b0 || value[2] !== 1'b0 || value[7:4] !== 4'h0)
       report_error($sformatf("STATUS reads %h after power-up, expected commit_busy 0, tag_error 0, no valid copies", value));
+    check_valid_copies(8'h00, "after power-up");
     ring_packet(OTHER_NODE, {3'b100, REG_BETA_Y}, 8'h5A);
     ring_packet(OTHER_NODE, {3'b000, REG_BETA_Y}, 8'hC3);
     ring_read(REG_BETA_Y, value);
     if (value !== 8'h00) report_error($sformatf("BETA_Y reads %h after a write to another node", value));
     ring_write(REG_STATUS, 8'hFF);
     ring_write(REG_RETIRED, 8'h55);
-    ring_write(REG_UNUSED, 8'h33);
-    ring_read(REG_UNUSED, value);
-    if (value !== 8'h00) report_error($sformatf("unused ring register %h reads %h", REG_UNUSED, value));
+    ring_write(REG_VALID, 8'h33);
+    check_valid_copies(8'h00, "after a write to it");
     ring_read(REG_STATUS, value);
     if (value[0] !== 1'b0 || value[7:4] !== 4'h0) report_error($sformatf("STATUS reads %h after a write to it", value));
     ring_read(REG_RETIRED, value);
     if (value !== 8'h00) report_error($sformatf("RETIRED reads %h before any CTU", value));
     ring_read(REG_COMMIT, value);
     if (value !== 8'h00) report_error($sformatf("COMMIT reads %h after power-up", value));
-    $display("ring: reset values, unused and read-only registers and other nodes' packets checked at ring cycle %0d", ring_cycle);
+    $display("ring: reset values, read-only registers and other nodes' packets checked at ring cycle %0d", ring_cycle);
   endtask
 
   // Check status, retired count and plans at the end
@@ -1884,11 +1994,12 @@ module pupuke_dbf_tb;
     expected_tag_error = plan_tag_error && tag_error_sent;
     if (value[2] !== expected_tag_error)
       report_error($sformatf("STATUS.tag_error reads %b at the end, expected %b", value[2], expected_tag_error));
-    if (value[7:4] !== ring_valid)
-      report_error($sformatf("STATUS valid copies read %b at the end, expected %b", value[7:4], ring_valid));
+    if (value[7:4] !== ring_valid[3:0])
+      report_error($sformatf("STATUS valid copies read %b at the end, expected %b", value[7:4], ring_valid[3:0]));
     if (plan_tag_error) $display("tag_error: STATUS reads %h over the ring", value);
+    check_valid_copies(ring_valid, "at the end");
     ring_read(REG_COMMIT, value);
-    if (value[1:0] !== 2'(last_committed_set)) report_error($sformatf("COMMIT reads %h at the end, last set committed %0d", value, last_committed_set));
+    if (value !== 8'(last_committed_set)) report_error($sformatf("COMMIT reads %h at the end, last set committed %0d", value, last_committed_set));
     expected_retired = 8'(ctu_count - retired_offset);
     polls = 0;
     do begin
@@ -1974,7 +2085,7 @@ module pupuke_dbf_tb;
     for (int index = 0; index < SETTING_REGISTERS; index++) begin
       working_registers[index] = 8'h00;
       ring_registers[index] = 8'h00;
-      for (int set = 0; set < 4; set++) committed_image[set][index] = 8'h00;
+      for (int set = 0; set < SET_NUMBERS; set++) committed_image[set][index] = 8'h00;
     end
     wait (case_loaded || finished);
     if (!finished) begin
