@@ -1455,7 +1455,7 @@ module pupuke_dbf_tb;
     if (index >= 1 && index <= 6) return 8'h1F;
     if (index == 7) return 8'h07;
     if (index >= 8 && index <= 12) return 8'h7F;
-    if (index >= 13 && index <= 20) return index % 2 == 0 ? 8'hFF : 8'h03;
+    if (index >= 13 && index <= 20) return index % 2 == 1 ? 8'hFF : 8'h03;
     if (index == 21 || index == 23 || index == 25 || index == 26) return 8'hFF;
     if (index == 22 || index == 24) return 8'h07;
     if (index == 27) return 8'h03;
