@@ -11,8 +11,7 @@ module dbf_input_writer (
   input  logic [15:0]                                                 recon_tag,
 
   // settings store
-  input  dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]                    sets,
-  input  logic [dbf_pkg::SETS-1:0]                                    set_current,
+  input  dbf_pkg::picture_t [dbf_pkg::PICTURE_SETS-1:0]               picture_sets,
   input  logic [dbf_pkg::SETS-1:0]                                    set_valid,
 
   // picture registers
@@ -79,7 +78,7 @@ module dbf_input_writer (
   logic [2:0]                bank;
   logic                      second_half;
   logic [12:0]               expected_tag;
-  settings_t                 start_set;
+  picture_t                  start_set;
   logic                      start_ok;
   logic                      output_busy_seen;
 
@@ -237,8 +236,8 @@ module dbf_input_writer (
   end
 
   // Gate a picture start on the offered block's set and an idle output
-  assign start_set = sets[{port_tag[15:14], set_current[port_tag[15:14]]}];
-  assign start_ok = port_offered && set_valid[port_tag[15:14]] && picture_idle && output_busy_seen;
+  assign start_set = picture_sets[port_tag[15:14]];
+  assign start_ok = port_offered && set_valid[{1'b0, port_tag[15:14]}] && picture_idle && output_busy_seen;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -249,7 +248,7 @@ module dbf_input_writer (
       output_busy_seen <= 1'b1;
   end
 
-  // Latch picture-level fields
+  // Latch picture fields
   always_ff @(posedge clk) begin
     if (reset) begin
       picture <= '0;
@@ -258,10 +257,7 @@ module dbf_input_writer (
     end else begin
       picture_started <= port_valid && at_picture_start;
       if (port_valid && at_picture_start) begin
-        picture.vvc <= start_set.vvc;
-        picture.width8 <= start_set.width8;
-        picture.height8 <= start_set.height8;
-        picture.ls_base <= start_set.ls_base;
+        picture <= start_set;
         picture_valid <= 1'b1;
       end
     end

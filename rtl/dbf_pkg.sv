@@ -29,10 +29,12 @@ package dbf_pkg;
   localparam int LINE_PIXELS = 16;
 
   // settings sets
-  localparam int SETS = 4;
+  localparam int SETS = 8;
+  localparam int SET_BITS = 3;
   localparam int SET_ID_BITS = 2;
+  localparam int PICTURE_SETS = 4;
   localparam int COPIES = 2 * SETS;
-  localparam int COPY_BITS = SET_ID_BITS + 1;
+  localparam int COPY_BITS = SET_BITS + 1;
 
   // register ring
   localparam logic [7:0] RING_NODE_ADDRESS = 8'h5D;
@@ -111,13 +113,48 @@ package dbf_pkg;
 
   localparam int SETTINGS_BITS = $bits(settings_t);
 
-  // picture-level fields, latched at a picture start
+  // slice fields, held in two copies per set
+  typedef struct packed {
+    logic deblock_disable;
+    logic [2:0][4:0] beta_offset_div2;
+    logic [2:0][4:0] tc_offset_div2;
+  } slice_settings_t;
+
+  localparam int SLICE_BITS = $bits(slice_settings_t);
+
+  // picture fields, latched at a picture start
   typedef struct packed {
     logic vvc;
+    ladf_t ladf;
     logic [10:0] width8;
     logic [10:0] height8;
     logic [LS_ADDR_BITS-1:0] ls_base;
   } picture_t;
+
+  localparam int PICTURE_BITS = $bits(picture_t);
+
+  function automatic slice_settings_t slice_fields(settings_t settings);
+    slice_settings_t slice;
+    slice.deblock_disable = settings.deblock_disable;
+    slice.beta_offset_div2 = settings.beta_offset_div2;
+    slice.tc_offset_div2 = settings.tc_offset_div2;
+    return slice;
+  endfunction
+
+  function automatic picture_t picture_fields(settings_t settings);
+    picture_t picture;
+    picture.vvc = settings.vvc;
+    picture.ladf = settings.ladf;
+    picture.width8 = settings.width8;
+    picture.height8 = settings.height8;
+    picture.ls_base = settings.ls_base;
+    return picture;
+  endfunction
+
+  // Give the set of a parameter word: the lower half of the CTU row has its own four numbers
+  function automatic logic [SET_BITS-1:0] word_set(logic [31:0] word, logic lower_half);
+    return {lower_half, word[31:30]};
+  endfunction
 
   // one segment as loaded into an edge lane
   typedef struct packed {

@@ -11,7 +11,7 @@ module dbf_ring_node (
 
   // settings transfer
   output logic                             copy_request,
-  output logic [dbf_pkg::SET_ID_BITS-1:0]  copy_set_id,
+  output logic [dbf_pkg::SET_BITS-1:0]     copy_set_id,
   output dbf_pkg::settings_t               copy_settings,
   input  logic                             copy_ack,
 
@@ -38,15 +38,18 @@ module dbf_ring_node (
   localparam logic [4:0] INDEX_COMMIT = 5'h1C;
   localparam logic [4:0] INDEX_STATUS = 5'h1D;
   localparam logic [4:0] INDEX_RETIRED = 5'h1E;
+  localparam logic [4:0] INDEX_VALID = 5'h1F;
 
   logic [1:0]                              byte_index;
   logic                                    addressed;
   logic                                    write_operation;
   logic [4:0]                              register_index;
   logic [7:0]                              working [WORKING_REGISTERS];
-  logic [dbf_pkg::SET_ID_BITS-1:0]         last_commit;
+  logic [dbf_pkg::SET_BITS-1:0]            last_commit;
   dbf_pkg::settings_t                      working_settings;
-  dbf_pkg::settings_t                      copies [dbf_pkg::SETS];
+  dbf_pkg::settings_t                      copies [dbf_pkg::PICTURE_SETS];
+  dbf_pkg::slice_settings_t                slice_copies [dbf_pkg::SETS - dbf_pkg::PICTURE_SETS];
+  dbf_pkg::settings_t                      slice_copy;
   logic [dbf_pkg::SETS-1:0]                copy_valid;
   logic [dbf_pkg::SETS-1:0]                pending;
   logic [dbf_pkg::SETS-1:0]                pending_after_start;
@@ -58,7 +61,7 @@ module dbf_ring_node (
   logic                                    read_replace;
   logic                                    commit_strobe;
   logic                                    start_transfer;
-  logic [dbf_pkg::SET_ID_BITS-1:0]         next_set;
+  logic [dbf_pkg::SET_BITS-1:0]            next_set;
   logic                                    commit_busy;
   logic [7:0]                              read_value;
   logic                                    out_valid;
@@ -131,14 +134,18 @@ module dbf_ring_node (
   always_comb begin
     commit_select = '0;
     if (commit_strobe)
-      commit_select[ring_in_data[dbf_pkg::SET_ID_BITS-1:0]] = 1'b1;
+      commit_select[ring_in_data[dbf_pkg::SET_BITS-1:0]] = 1'b1;
   end
 
-  // Load committed copies
+  // Load committed copies, slice fields alone for the sets above the picture sets
   always_ff @(posedge clk) begin
-    for (int set = 0; set < dbf_pkg::SETS; set++) begin
+    for (int set = 0; set < dbf_pkg::PICTURE_SETS; set++) begin
       if (commit_select[set])
         copies[set] <= working_settings;
+    end
+    for (int set = dbf_pkg::PICTURE_SETS; set < dbf_pkg::SETS; set++) begin
+      if (commit_select[set])
+        slice_copies[set - dbf_pkg::PICTURE_SETS] <= dbf_pkg::slice_fields(working_settings);
     end
   end
 
@@ -148,7 +155,7 @@ module dbf_ring_node (
       last_commit <= '0;
     end else if (commit_strobe) begin
       copy_valid <= copy_valid | commit_select;
-      last_commit <= ring_in_data[dbf_pkg::SET_ID_BITS-1:0];
+      last_commit <= ring_in_data[dbf_pkg::SET_BITS-1:0];
     end
   end
 
@@ -167,7 +174,7 @@ module dbf_ring_node (
     next_set = '0;
     for (int set = dbf_pkg::SETS - 1; set >= 0; set--) begin
       if (pending[set])
-        next_set = dbf_pkg::SET_ID_BITS'(set);
+        next_set = dbf_pkg::SET_BITS'(set);
     end
   end
 
@@ -197,11 +204,19 @@ module dbf_ring_node (
       copy_request <= 1'b0;
   end
 
+  // Send zero picture fields with a slice-only set
+  always_comb begin
+    slice_copy = '0;
+    slice_copy.deblock_disable = slice_copies[next_set[1:0]].deblock_disable;
+    slice_copy.beta_offset_div2 = slice_copies[next_set[1:0]].beta_offset_div2;
+    slice_copy.tc_offset_div2 = slice_copies[next_set[1:0]].tc_offset_div2;
+  end
+
   // Hold the copy for the whole handshake
   always_ff @(posedge clk) begin
     if (start_transfer) begin
       copy_set_id <= next_set;
-      copy_settings <= copies[next_set];
+      copy_settings <= next_set[2] ? slice_copy : copies[next_set[1:0]];
     end
   end
 
@@ -213,11 +228,13 @@ module dbf_ring_node (
     if (register_index < 5'(WORKING_REGISTERS))
       read_value = working[register_index];
     else if (register_index == INDEX_COMMIT)
-      read_value = {{(8 - dbf_pkg::SET_ID_BITS){1'b0}}, last_commit};
+      read_value = {{(8 - dbf_pkg::SET_BITS){1'b0}}, last_commit};
     else if (register_index == INDEX_STATUS)
-      read_value = {copy_valid, 1'b0, status_tag_error, core_waiting, commit_busy};
+      read_value = {copy_valid[3:0], 1'b0, status_tag_error, core_waiting, commit_busy};
     else if (register_index == INDEX_RETIRED)
       read_value = retired_count;
+    else if (register_index == INDEX_VALID)
+      read_value = copy_valid;
   end
 
   // Forward every byte one cycle later

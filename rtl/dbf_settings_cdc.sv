@@ -6,7 +6,7 @@ module dbf_settings_cdc (
 
   // ring side
   input  logic                                         copy_request,
-  input  logic [dbf_pkg::SET_ID_BITS-1:0]              copy_set_id,
+  input  logic [dbf_pkg::SET_BITS-1:0]                 copy_set_id,
   input  dbf_pkg::settings_t                           copy_settings,
   output logic                                         copy_ack,
   output logic                                         core_waiting,
@@ -14,7 +14,8 @@ module dbf_settings_cdc (
   output logic [7:0]                                   retired_count,
 
   // core side
-  output dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]     sets,
+  output dbf_pkg::slice_settings_t [dbf_pkg::COPIES-1:0] sets,
+  output dbf_pkg::picture_t [dbf_pkg::PICTURE_SETS-1:0] picture_sets,
   output logic [dbf_pkg::COPIES-1:0]                   copy_valid,
   output logic [dbf_pkg::SETS-1:0]                     set_current,
   output logic [dbf_pkg::SETS-1:0]                     set_valid,
@@ -29,16 +30,23 @@ module dbf_settings_cdc (
   logic       compared;
   logic       judged;
   logic       capture;
-  localparam int PART_BITS = 15;
-  localparam int PARTS = dbf_pkg::SETTINGS_BITS / PART_BITS;
+  localparam int PART_BITS = 16;
+  localparam int SLICE_PARTS = (dbf_pkg::SLICE_BITS + PART_BITS - 1) / PART_BITS;
+  localparam int PICTURE_PARTS = (dbf_pkg::PICTURE_BITS + PART_BITS - 1) / PART_BITS;
 
-  logic [PARTS-1:0] part_equal;
+  logic [SLICE_PARTS-1:0] slice_equal;
+  logic [PICTURE_PARTS-1:0] picture_equal;
+  logic [SLICE_PARTS*PART_BITS-1:0] incoming_slice;
+  logic [SLICE_PARTS*PART_BITS-1:0] held_slice;
+  logic [PICTURE_PARTS*PART_BITS-1:0] incoming_picture;
+  logic [PICTURE_PARTS*PART_BITS-1:0] held_picture;
+  logic       slice_only;
   logic       unchanged;
   logic       target_free;
   logic [dbf_pkg::COPY_BITS-1:0] target;
   logic [dbf_pkg::COPY_BITS-1:0] target_next;
   logic [dbf_pkg::COPY_BITS-1:0] held_copy;
-  logic [dbf_pkg::SET_ID_BITS-1:0] incoming_set_id;
+  logic [dbf_pkg::SET_BITS-1:0] incoming_set_id;
   dbf_pkg::settings_t              incoming_settings;
   logic       settings_needed;
   logic       tag_error_sticky;
@@ -67,14 +75,23 @@ module dbf_settings_cdc (
   // Judge the loaded copy a cycle before it is stored: unchanged contents are taken as they are, and new contents
   // replace the older copy of the set once no stripe in the block holds that copy. Only this capture changes the
   // copies, and a stripe can newly take only the current copy, so neither term can turn false while it waits.
-  // Compare in two cycles, in parts of 15 bits, so that the copy select stays off the store's enables
+  // Compare in two cycles, in parts of 16 bits, so that the copy select stays off the store's enables.
+  // The sets above the picture sets carry no picture fields, so only their slice fields are compared.
   assign held_copy = {incoming_set_id, set_current[incoming_set_id]};
   assign target_next = {incoming_set_id, set_current[incoming_set_id] ^ set_valid[incoming_set_id]};
+  assign slice_only = incoming_set_id[2];
+  assign incoming_slice = (SLICE_PARTS*PART_BITS)'(dbf_pkg::slice_fields(incoming_settings));
+  assign held_slice = (SLICE_PARTS*PART_BITS)'(sets[held_copy]);
+  assign incoming_picture = (PICTURE_PARTS*PART_BITS)'(dbf_pkg::picture_fields(incoming_settings));
+  assign held_picture = (PICTURE_PARTS*PART_BITS)'(picture_sets[incoming_set_id[1:0]]);
 
   always_ff @(posedge core_clk) begin
-    for (int part = 0; part < PARTS; part++)
-      part_equal[part] <= incoming_settings[PART_BITS * part +: PART_BITS] == sets[held_copy][PART_BITS * part +: PART_BITS];
-    unchanged <= set_valid[incoming_set_id] && (&part_equal);
+    for (int part = 0; part < SLICE_PARTS; part++)
+      slice_equal[part] <= incoming_slice[PART_BITS * part +: PART_BITS] == held_slice[PART_BITS * part +: PART_BITS];
+    for (int part = 0; part < PICTURE_PARTS; part++)
+      picture_equal[part] <= slice_only
+                             || incoming_picture[PART_BITS * part +: PART_BITS] == held_picture[PART_BITS * part +: PART_BITS];
+    unchanged <= set_valid[incoming_set_id] && (&slice_equal) && (&picture_equal);
     target <= target_next;
     target_free <= !copy_valid[target_next] || !copy_busy[target_next];
   end
@@ -104,11 +121,15 @@ module dbf_settings_cdc (
     end
   end
 
-  // Store new contents in the target copy
+  // Store new slice fields in the target copy, and new picture fields over the set's only copy
   always_ff @(posedge core_clk) begin
     for (int copy = 0; copy < dbf_pkg::COPIES; copy++) begin
       if (capture && !unchanged && target == dbf_pkg::COPY_BITS'(copy))
-        sets[copy] <= incoming_settings;
+        sets[copy] <= dbf_pkg::slice_fields(incoming_settings);
+    end
+    for (int set = 0; set < dbf_pkg::PICTURE_SETS; set++) begin
+      if (capture && !unchanged && incoming_set_id == dbf_pkg::SET_BITS'(set))
+        picture_sets[set] <= dbf_pkg::picture_fields(incoming_settings);
     end
   end
 

@@ -8,7 +8,7 @@ module dbf_stripe_scheduler #(
   // picture and settings
   input  dbf_pkg::picture_t                                       picture,
   input  logic                                                    picture_valid,
-  input  dbf_pkg::settings_t [dbf_pkg::COPIES-1:0]                sets,
+  input  dbf_pkg::slice_settings_t [dbf_pkg::COPIES-1:0]          sets,
   input  logic [dbf_pkg::COPIES-1:0]                              copy_valid,
   input  logic [3:0][dbf_pkg::SETS-1:0]                           region_copy,
 
@@ -118,7 +118,7 @@ module dbf_stripe_scheduler #(
     logic [3:0]       j;
     logic             busy;
     logic [1:0][31:0] words;
-    logic [1:0]       copies;
+    logic [1:0][dbf_pkg::COPY_BITS-1:0] copies;
     logic [1:0]       valid;
     logic [1:0]       requested;
   } column_t;
@@ -307,8 +307,9 @@ module dbf_stripe_scheduler #(
   logic [1:0]                  vp_t;
   logic                        vp_word;
   logic [3:0][31:0]            v_fifo;
-  logic [3:0]                  v_fifo_copy;
+  logic [3:0][dbf_pkg::COPY_BITS-1:0] v_fifo_copy;
   logic [1:0]                  v_return_region;
+  logic                        v_return_lower;
   logic [1:0]                  v_fifo_read;
   logic [1:0]                  v_fifo_write;
   logic [2:0]                  v_fifo_count;
@@ -326,13 +327,14 @@ module dbf_stripe_scheduler #(
   logic [2:0]                  h_return_column;
   logic                        h_return_word;
   logic [1:0]                  h_return_region;
+  logic                        h_return_lower;
 
   control_t                    selected;
   logic [1:0][31:0]            selected_words;
-  logic [1:0]                  selected_copies;
+  logic [1:0][dbf_pkg::COPY_BITS-1:0] selected_copies;
   control_t [LAST_STAGE:0]     control;
   logic [2:0][1:0][31:0]       stage_words;
-  logic [2:0][1:0]             stage_copies;
+  logic [2:0][1:0][dbf_pkg::COPY_BITS-1:0] stage_copies;
   logic [7:0][BANKS-1:0]       table_enable;
   logic [7:0][BANKS-1:0][BANK_ADDR_BITS-1:0] table_address;
 
@@ -671,6 +673,13 @@ module dbf_stripe_scheduler #(
     v_ahead_finished = (v_ahead + 3'(v_complete) - 3'(h_pass.advance)) != 3'd0;
   end
 
+  // Give the copy that a returning word is bound to
+  function automatic logic [dbf_pkg::COPY_BITS-1:0] copy_index(logic [1:0] region, logic [31:0] word, logic lower_half);
+    logic [dbf_pkg::SET_BITS-1:0] set;
+    set = dbf_pkg::word_set(word, lower_half);
+    return {set, region_copy[region][set]};
+  endfunction
+
   // Copies held for each region's sets, so that a returning word looks up one flop
   logic [3:0][dbf_pkg::SETS-1:0] region_ok;
 
@@ -695,16 +704,16 @@ module dbf_stripe_scheduler #(
       ready_gate[x] <= !reset && h_active_next && column_exists[x] && vertical_ok && above_ok;
       for (int w = 0; w < 2; w++) begin
         if (h_read_return && h_return_column == 3'(x) && h_return_word == 1'(w))
-          column_set_ok[x][w] <= region_ok[h_return_region][param_read_data_h[31:30]];
+          column_set_ok[x][w] <= region_ok[h_return_region][dbf_pkg::word_set(param_read_data_h, h_return_lower)];
         else
-          column_set_ok[x][w] <= copy_valid[{columns[x].words[w][31:30], columns[x].copies[w]}];
+          column_set_ok[x][w] <= copy_valid[columns[x].copies[w]];
       end
     end
     for (int i = 0; i < 4; i++) begin
       if (v_read_return && v_fifo_write == 2'(i))
-        fifo_set_ok[i] <= region_ok[v_return_region][param_read_data_v[31:30]];
+        fifo_set_ok[i] <= region_ok[v_return_region][dbf_pkg::word_set(param_read_data_v, v_return_lower)];
       else
-        fifo_set_ok[i] <= copy_valid[{v_fifo[i][31:30], v_fifo_copy[i]}];
+        fifo_set_ok[i] <= copy_valid[v_fifo_copy[i]];
     end
   end
 
@@ -786,11 +795,12 @@ module dbf_stripe_scheduler #(
       // Capture parameter words
       v_read_return <= param_read_enable_v;
       v_return_region <= param_read_address_v[PARAM_ADDR_BITS-1 -: 2];
+      v_return_lower <= param_read_address_v[4];
       v_fifo_count_next = v_fifo_count;
       v_fifo_read_next = v_fifo_read;
       if (v_read_return) begin
         v_fifo[v_fifo_write] <= param_read_data_v;
-        v_fifo_copy[v_fifo_write] <= region_copy[v_return_region][param_read_data_v[31:30]];
+        v_fifo_copy[v_fifo_write] <= copy_index(v_return_region, param_read_data_v, v_return_lower);
         v_fifo_write <= v_fifo_write + 2'd1;
         v_fifo_count_next = v_fifo_count_next + 3'd1;
       end
@@ -798,9 +808,10 @@ module dbf_stripe_scheduler #(
       h_return_column <= h_read_column;
       h_return_word <= h_read_word;
       h_return_region <= param_read_address_h[PARAM_ADDR_BITS-1 -: 2];
+      h_return_lower <= param_read_address_h[2];
       if (h_read_return) begin
         columns[h_return_column].words[h_return_word] <= param_read_data_h;
-        columns[h_return_column].copies[h_return_word] <= region_copy[h_return_region][param_read_data_h[31:30]];
+        columns[h_return_column].copies[h_return_word] <= copy_index(h_return_region, param_read_data_h, h_return_lower);
         columns[h_return_column].valid[h_return_word] <= 1'b1;
       end
 
@@ -1150,10 +1161,10 @@ module dbf_stripe_scheduler #(
     segment_chroma <= control[2].chroma;
     for (int s = 0; s < 2; s++) begin
       dbf_pkg::param_word_t word;
-      dbf_pkg::settings_t   settings;
+      dbf_pkg::slice_settings_t settings;
       logic [1:0]           component;
       word = dbf_pkg::param_word_t'(stage_words[2][s]);
-      settings = sets[{word.set_id, stage_copies[2][s]}];
+      settings = sets[stage_copies[2][s]];
       if (!control[2].chroma)
         component = dbf_pkg::COMP_Y;
       else if (control[2].vertical)
@@ -1176,7 +1187,7 @@ module dbf_stripe_scheduler #(
       end
       segment_fields[s].beta_offset_div2 <= settings.beta_offset_div2[component];
       segment_fields[s].tc_offset_div2 <= settings.tc_offset_div2[component];
-      segment_fields[s].ladf <= settings.ladf;
+      segment_fields[s].ladf <= picture.ladf;
     end
   end
 

@@ -77,13 +77,14 @@ module pupuke_dbf (
 
   // settings
   logic                        copy_request;
-  logic [SET_ID_BITS-1:0]      copy_set_id;
+  logic [SET_BITS-1:0]         copy_set_id;
   settings_t                   copy_settings;
   logic                        copy_ack;
   logic                        core_waiting;
   logic                        status_tag_error;
   logic [7:0]                  retired_count;
-  settings_t [COPIES-1:0]      sets;
+  slice_settings_t [COPIES-1:0] sets;
+  picture_t [PICTURE_SETS-1:0] picture_sets;
   logic [COPIES-1:0]           copy_valid;
   logic [SETS-1:0]             set_current;
   logic [SETS-1:0]             set_valid;
@@ -120,6 +121,7 @@ module pupuke_dbf (
     .status_tag_error (status_tag_error),
     .retired_count    (retired_count),
     .sets             (sets),
+    .picture_sets     (picture_sets),
     .copy_valid       (copy_valid),
     .set_current      (set_current),
     .set_valid        (set_valid),
@@ -148,8 +150,7 @@ module pupuke_dbf (
     .recon_ready         (recon_ready),
     .recon_data          (recon_data),
     .recon_tag           (recon_tag),
-    .sets                (sets),
-    .set_current         (set_current),
+    .picture_sets        (picture_sets),
     .set_valid           (set_valid),
     .picture             (picture),
     .picture_valid       (picture_valid),
