@@ -8,7 +8,8 @@ settings scheme, and S4 from a review of the smaller output and input buffers
 and the narrower lane, by a reader who had no part in them. That review also
 worked bank-pair conflicts, resets in mid-transfer, picture ends and the
 lane's saturated decision values at the largest beta and tc, and found no
-other fault. B1 comes from a failure of the sign-off coverage check on a
+other fault. S5 comes from a slice layout that H.265 allows and that the
+four set numbers of release 1.3 could not serve. B1 comes from a failure of the sign-off coverage check on a
 variant of the design. Each fix is in the design plan and the interface
 specification. A covering run named in plain text below is a run of the
 top-level testbench, and its outcome is recorded in the run records. Where
@@ -155,6 +156,16 @@ the table says so.
      - backpressure bench run; a copy of the output unit test with
        ``filt_ready`` high 97% and ``ls_wr_ready`` 5% of the time was run
        once for this review and is not kept
+   * - S5
+     - HEVC CTBs of 16x16 with one slice per CTB row put eight slices in one
+       16-column stripe of a CTU row. Four set numbers, bound once per
+       stripe, give its words at most four contents, so at least four
+       slices were filtered with another slice's offsets.
+     - serious
+     - A word's set number takes the half of the CTU row that holds its q0
+       samples as its upper bit, and the core keeps eight numbers. A half
+       of a stripe holds at most four CTBs.
+     - hevc_ctb16
    * - B1
      - A smaller filter path passed the testbench and failed every run of the
        same testbench's line-coverage build, and a race between the free and

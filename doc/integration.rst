@@ -389,9 +389,21 @@ The block answers ring packets for node address 0x5D. Each byte leaves on
 cycle to the ring. The register map and packet format are in the interface
 specification's Register ring section.
 
-To load a settings set n (0 to 3), software must do these steps in order:
+A settings set holds the slice fields of a slice (CONTROL bit 1 and the six
+offset registers) and, for sets 0 to 3, the picture fields (CONTROL bit 0,
+the LADF registers, ``WIDTH8``, ``HEIGHT8`` and ``LS_BASE``). A picture takes
+its picture fields from the set that its first block names, and each edge
+takes the slice fields of the set that its parameter word names. A word
+names number set_id in the upper 64 rows of the CTU row and set_id + 4 in
+the lower 64 rows, so give the slices whose q0 samples lie in the upper half
+of a stripe numbers 0 to 3, and those in the lower half numbers 4 to 7. A
+slice that reaches into both halves takes one number in each, with the same
+slice fields.
 
-1. Write the registers 0x00 to 0x1B with the values for n.
+To load a settings set n (0 to 7), software must do these steps in order:
+
+1. Write the registers 0x00 to 0x1B with the values for n. For n of 4 or
+   more only CONTROL bit 1 and 0x01 to 0x06 are kept.
 2. Write n to ``COMMIT`` (0x1C), before the first transfer of the first
    stripe that needs the new contents.
 3. Poll ``STATUS`` (0x1D) until ``commit_busy`` (bit 0) is 0. A commit with
@@ -407,10 +419,10 @@ stripe after step 3, and wait until every released stripe whose words name
 n has had its first transfer taken and every released picture start block
 that names n has been taken. Release that stripe's blocks before you poll
 for the second commit. The interface specification's Settings sets
-section gives these rules and the slice layouts that the four set numbers can
-serve. To serve a layout, commit each number at most once before each stripe,
-so that the four numbers hold the slices of that stripe. ``RETIRED`` (0x1E)
-is not needed for settings.
+section gives these rules. Commit each number at most once before each
+stripe, so that the eight numbers hold the slices of that stripe's two
+halves. ``VALID`` (0x1F) shows which of the eight sets hold a committed
+copy. ``RETIRED`` (0x1E) is not needed for settings.
 
 .. list-table::
    :header-rows: 1

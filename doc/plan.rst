@@ -106,7 +106,7 @@ used only through their wrappers.
        writes
    * - ``dbf_ring_node``
      - 1
-     - Ring node on ``ring_clk`` with the working registers and the four
+     - Ring node on ``ring_clk`` with the working registers and the eight
        committed copies
    * - ``dbf_settings_cdc``
      - 1
@@ -490,12 +490,25 @@ stages.
 Settings sets
 -------------
 
-Bits 31:30 of every parameter word name the set of the slice that holds its
-q0 samples, so HEVC slices of 64x64 CTBs inside one 128x128 CTU get their own
-offsets. The ring node keeps one committed copy of each of the four set
-numbers. The core holds two copies of each number, eight in all, so that the
-stripes in the block can keep a number's older contents while its new
-contents arrive.
+A parameter word names the set of the slice that holds its q0 samples with
+its two bits 31:30 and the half of the CTU row in which those samples lie, so
+each 64-row half of a stripe has four set numbers of its own and a stripe can
+hold eight slices. The scheduler takes the half from the word's macro address
+(bit 4 for a vertical word, bit 2 for a horizontal one), so the word and the
+macros keep their width. A half of a 16-column stripe holds at most four
+CTBs of 16x16, and slices hold whole CTBs, so every HEVC and VVC Main 10
+slice layout fits.
+
+A set holds slice fields (the deblocking disable flag and the six offsets,
+31 bits), which differ from slice to slice, and picture fields (the VVC flag,
+the LADF table, ``width8``, ``height8`` and ``ls_base``, 119 bits), which
+hold for a picture. The LADF table is a sequence-level table in H.266, so it
+is taken once per picture with the other picture fields. Numbers 0 to 3 carry
+both kinds, and numbers 4 to 7 carry slice fields alone. The ring node keeps
+one committed copy of each number. The core keeps two copies of the slice
+fields of each number, sixteen in all, so that the stripes in the block can
+keep a number's older contents while its new contents arrive, and one copy
+of the picture fields of numbers 0 to 3, which only a picture start reads.
 
 .. list-table::
    :header-rows: 1
@@ -506,31 +519,32 @@ contents arrive.
    * - Working registers
      - Software writes them over the ring. Nothing reaches the core yet.
    * - Commit n
-     - The ring node copies the working registers into committed copy n and
-       sets its valid bit. Commits are queued and sent in set-number order.
+     - The ring node copies the working registers into committed copy n, the
+       slice fields alone for n of 4 or more, and sets its valid bit.
+       Commits are queued and sent in set-number order.
    * - Transfer
      - The copy crosses to ``core_clk`` over the four-phase handshake. A copy
-       equal to the current contents of n in the core changes nothing.
-       Otherwise it replaces the older copy of n once no stripe bound to that
-       copy has vertical or horizontal words left in the block, and
-       ``STATUS.commit_busy`` stays 1 until then.
+       equal to the current contents of n in the core changes nothing; for n
+       of 4 or more only the slice fields are compared. Otherwise it
+       replaces the older slice copy of n, and the picture fields of n, once
+       no stripe bound to that copy has vertical or horizontal words left in
+       the block, and ``STATUS.commit_busy`` stays 1 until then.
    * - Binding
      - When a stripe's first parameter transfer is taken, each of its words is
        bound to the current contents of the number that it names. A number
        that the core does not hold yet is bound to its first commit.
    * - Use
      - A window waits until the copy bound to its word has arrived. A picture
-       start waits until the set named by ``recon_tag[15:14]`` has arrived,
-       and takes that set's picture-level fields (``vvc``, ``width8``,
-       ``height8``, ``ls_base``) for the whole picture when the block is
-       accepted.
+       start waits until the set named by ``recon_tag[15:14]`` (0 to 3) has
+       arrived, and takes that set's picture fields for the whole picture
+       when the block is accepted. The lanes take the LADF table from the
+       picture register.
 
 A commit therefore takes effect from the first stripe whose first transfer is
 taken after the commit has replaced its copy, and never within a stripe. The
 ring node keeps the committed copies, so a reload after a core reset sends
 exactly what was committed and never the working registers. The rules that
-software follows and the slice layouts that four set numbers can serve are in
-the interface specification's Settings sets section.
+software follows are in the interface specification's Settings sets section.
 
 Throughput
 ----------
