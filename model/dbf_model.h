@@ -15,7 +15,8 @@ extern "C" {
 #define DBF_LINE_PIXELS 16
 #define DBF_SEGMENT_LINES 4
 #define DBF_BLOCK_PIXELS 16
-#define DBF_SETS 4
+#define DBF_SETS 8
+#define DBF_PICTURE_SETS 4
 #define DBF_CTU_SIZE 128
 #define DBF_STRIPES_PER_CTU 8
 #define DBF_WORDS_PER_STRIPE 64
@@ -127,7 +128,11 @@ const dbf_statistics_t *dbf_statistics(void);
 const char *dbf_last_error(void);
 void dbf_set_quiet(int quiet);
 
-/* one settings set, as dbf_pkg::settings_t */
+/*
+ * one settings set, as dbf_pkg::settings_t. Slice fields: deblock_disable and
+ * the offsets. Picture fields: vvc, ladf, width8, height8 and ls_base, which
+ * sets 4 to 7 do not hold.
+ */
 typedef struct {
   int vvc;
   int deblock_disable;

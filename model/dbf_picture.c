@@ -292,6 +292,18 @@ static int same_settings(const dbf_settings_t *a, const dbf_settings_t *b)
   return memcmp(a, b, sizeof *a) == 0;
 }
 
+/* Keep the slice fields only, as the ring node does for sets 4 to 7 */
+static void drop_picture_fields(dbf_settings_t *settings)
+{
+  dbf_settings_t slice;
+
+  memset(&slice, 0, sizeof slice);
+  slice.deblock_disable = settings->deblock_disable;
+  memcpy(slice.beta_offset_div2, settings->beta_offset_div2, sizeof slice.beta_offset_div2);
+  memcpy(slice.tc_offset_div2, settings->tc_offset_div2, sizeof slice.tc_offset_div2);
+  *settings = slice;
+}
+
 static int commit_set(run_t *run, int set, size_t op, const uint8_t registers[DBF_REGISTERS], program_t *program)
 {
   dbf_settings_t settings;
@@ -300,6 +312,9 @@ static int commit_set(run_t *run, int set, size_t op, const uint8_t registers[DB
 
   /* Contents equal to the set's newest copy change nothing and need no wait */
   dbf_settings_from_registers(registers, &settings);
+  if (set >= DBF_PICTURE_SETS) {
+    drop_picture_fields(&settings);
+  }
   if (commits > 0 && same_settings(&settings, &run->versions[run->set_versions[set][commits - 1]].settings)) {
     run->output->unchanged_commits++;
     return 0;
@@ -365,7 +380,7 @@ static int run_ring_program(run_t *run)
       break;
     case DBF_OP_WRITE:
       if (a == DBF_REG_COMMIT) {
-        if (commit_set(run, b & 3, op, registers, &program) != 0) {
+        if (commit_set(run, b & 7, op, registers, &program) != 0) {
           return -1;
         }
       } else if (a < DBF_REG_COMMIT) {
@@ -373,7 +388,7 @@ static int run_ring_program(run_t *run)
       }
       break;
     case DBF_OP_COMMIT:
-      if (a > 3) {
+      if (a >= DBF_SETS) {
         return dbf_fail("ring op %zu commits set %d", op, a);
       }
       if (commit_set(run, a, op, registers, &program) != 0) {
@@ -553,6 +568,14 @@ static void place_edge(edge_t *edge, uint32_t word, int first_field, int version
   edge->field_a = first_field ? field0 : field1;
   edge->field_b = first_field ? field1 : field0;
   edge->version = version;
+}
+
+/* Name set_id in the upper half of the CTU row and set_id + 4 in the lower half, where q0 lies in rows 64 to 127 */
+static int word_set(uint32_t word, int index, int horizontal)
+{
+  int lower = horizontal ? index % 8 >= 4 : index % 32 >= 16;
+
+  return (int)(word >> 30) + (lower ? DBF_PICTURE_SETS : 0);
 }
 
 /* edges of one parameter word inside the picture; a word with none is ignored */
@@ -759,7 +782,7 @@ static int filter_edge(run_t *run, picture_t *picture, const edge_t *edge, int c
     segment.beta_offset_div2 = settings->beta_offset_div2[component];
     segment.tc_offset_div2 = settings->tc_offset_div2[component];
   }
-  segment.ladf = settings->ladf;
+  segment.ladf = picture->settings.ladf;
 
   /* gather the lines, pixels outside the plane read as 0 */
   for (l = 0; l < DBF_SEGMENT_LINES; l++) {
@@ -1184,7 +1207,7 @@ static int run_pictures(run_t *run)
         words[1] = (uint32_t)(input->param[transfer] >> 32);
         transfer_edges(&picture, &stripes[s], i, &edges[0], &edges[1]);
         for (d = 0; d < 2; d++) {
-          int set = (int)(words[d] >> 30);
+          int set = word_set(words[d], i, d);
           int version;
           int e;
 

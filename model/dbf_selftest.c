@@ -290,9 +290,10 @@ typedef struct {
   int facing_violation;
   int stripe_sets[4];
   int outside_set;
+  int lower_edges;
 } small_options_t;
 
-static const small_options_t small_default = {0, {0, 0, 0, 0}, -1};
+static const small_options_t small_default = {0, {0, 0, 0, 0}, -1, 0};
 
 static void small_settings(dbf_settings_t *settings)
 {
@@ -359,7 +360,13 @@ static void build_small_stream(stream_t *stream, const small_options_t *options)
         int limit_x = c == 0 ? 8 : 4;
         int limit_y = c == 0 ? 128 : 64;
 
-        *dbf_image_sample(&image, c, x, y) = (uint16_t)(400 + (x >= limit_x ? 24 : 0) + (y >= limit_y ? 16 : 0));
+        int value = 400 + (x >= limit_x ? 24 : 0) + (y >= limit_y ? 16 : 0);
+
+        /* steps at luma rows 56 and 64 and chroma row 32, on both sides of the half boundary */
+        if (options->lower_edges) {
+          value += c == 0 ? (y >= 56 ? 12 : 0) + (y >= 64 ? 12 : 0) : (y >= 32 ? 10 : 0);
+        }
+        *dbf_image_sample(&image, c, x, y) = (uint16_t)value;
       }
     }
   }
@@ -368,7 +375,7 @@ static void build_small_stream(stream_t *stream, const small_options_t *options)
   dbf_recon_from_image(&image, 0, stream->recon);
   dbf_image_free(&image);
 
-  /* words: luma vertical x 8 and horizontal y 128 at bs 2, chroma likewise */
+  /* words: luma vertical x 8 and horizontal y 128 at bs 2, chroma likewise, and the half boundary's rows on request */
   stripe_count = dbf_stripe_order(3, 17, stripes);
   stream->param_count = 64 * stripe_count;
   stream->param = calloc(stream->param_count, sizeof *stream->param);
@@ -380,6 +387,7 @@ static void build_small_stream(stream_t *stream, const small_options_t *options)
       dbf_field_t on = make_field(2, 3, 3, 37);
       dbf_field_t chroma_off = make_field(0, 1, 1, 37);
       dbf_field_t chroma_top = make_field(2, 1, 3, 37);
+      dbf_field_t chroma_on = make_field(2, 1, 1, 37);
       uint32_t vertical;
       uint32_t horizontal;
 
@@ -392,11 +400,20 @@ static void build_small_stream(stream_t *stream, const small_options_t *options)
         if (facing_violation && stripes[s].ctu_y == 0 && i == 0) {
           vertical = stripes[s].stripe == 0 ? word(0, off, make_field(2, 3, 7, 37)) : word(0, on, off);
         }
+        if (options->lower_edges && stripes[s].ctu_y == 0 && i % 8 == 3) {
+          horizontal = word(0, off, on);
+        }
+        if (options->lower_edges && stripes[s].ctu_y == 0 && i % 8 == 4) {
+          horizontal = word(0, on, off);
+        }
       } else {
         vertical = word(0, chroma_off, chroma_off);
         horizontal = word(0, chroma_off, chroma_off);
         if (stripes[s].ctu_y == 1 && (i - 32) % 8 == 0) {
           horizontal = word(0, chroma_top, chroma_top);
+        }
+        if (options->lower_edges && stripes[s].ctu_y == 0 && (i - 32) % 8 == 4) {
+          horizontal = word(0, chroma_on, chroma_on);
         }
       }
 
@@ -415,9 +432,10 @@ static void build_small_stream(stream_t *stream, const small_options_t *options)
     }
   }
 
-  /* ring: one set, then release everything */
+  /* ring: set 0 and its lower half's set 4, then release everything */
   dbf_program_settings(&stream->program, &settings);
   dbf_program_commit(&stream->program, 0);
+  dbf_program_commit(&stream->program, 4);
   dbf_program_add(&stream->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&stream->program, DBF_OP_RELEASE_RECON, (uint32_t)stream->recon_count);
   dbf_program_add(&stream->program, DBF_OP_RELEASE_PARAM, (uint32_t)stream->param_count);
@@ -542,7 +560,7 @@ static void test_picture(void)
   free_stream(&stream);
 }
 
-/* settings ring programs on the small picture; set 0 gives the picture, words name set 1 */
+/* settings ring programs on the small picture; set 0 gives the picture, words name set 1, which is set 5 in the lower half */
 typedef struct {
   dbf_settings_t picture;
   dbf_settings_t moved;
@@ -562,12 +580,13 @@ static void program_set(stream_t *stream, const dbf_settings_t *settings, int se
   dbf_program_commit(&stream->program, set);
 }
 
-/* Start a program: picture set 0 and set 1 committed, then recon released whole and param to count */
+/* Start a program: picture set 0 and sets 1 and 5 committed, then recon released whole and param to count */
 static void program_start(stream_t *stream, const settings_fixture_t *fixture, size_t param_count)
 {
   dbf_program_free(&stream->program);
   program_set(stream, &fixture->picture, 0);
   program_set(stream, &fixture->old, 1);
+  program_set(stream, &fixture->old, 5);
   program_op(stream, DBF_OP_WAIT_COMMIT, 0);
   program_op(stream, DBF_OP_RELEASE_RECON, stream->recon_count);
   program_op(stream, DBF_OP_RELEASE_PARAM, param_count);
@@ -600,6 +619,7 @@ static void program_late_first(stream_t *stream, const settings_fixture_t *fixtu
   program_op(stream, DBF_OP_RELEASE_RECON, stream->recon_count);
   program_op(stream, DBF_OP_RELEASE_PARAM, 32);
   program_set(stream, &fixture->old, 1);
+  program_set(stream, &fixture->old, 5);
   program_op(stream, DBF_OP_WAIT_COMMIT, 0);
   program_op(stream, DBF_OP_RELEASE_PARAM, count);
   program_op(stream, DBF_OP_WAIT_PARAM, count);
@@ -805,6 +825,285 @@ static void test_settings(void)
   dbf_set_quiet(0);
 }
 
+/* Commit each given set, wait, then release both streams whole */
+static void program_sets(stream_t *stream, const dbf_settings_t *sets[DBF_SETS])
+{
+  int set;
+
+  dbf_program_free(&stream->program);
+  for (set = 0; set < DBF_SETS; set++) {
+    if (sets[set]) {
+      program_set(stream, sets[set], set);
+    }
+  }
+  program_op(stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(stream, DBF_OP_RELEASE_RECON, stream->recon_count);
+  program_op(stream, DBF_OP_RELEASE_PARAM, stream->param_count);
+  program_op(stream, DBF_OP_END, 0);
+}
+
+/* Set bs 0 in both fields of every word of one half of the CTU row, in the stripes of the mask */
+static void clear_half(stream_t *reference, int lower, unsigned stripes)
+{
+  size_t t;
+
+  for (t = 0; t < reference->param_count; t++) {
+    int i = (int)(t % 64);
+    uint32_t words[2] = {(uint32_t)reference->param[t], (uint32_t)(reference->param[t] >> 32)};
+    int d;
+
+    if (!((stripes >> (t / 64)) & 1)) {
+      continue;
+    }
+    for (d = 0; d < 2; d++) {
+      int in_lower = d ? i % 8 >= 4 : i % 32 >= 16;
+
+      if (in_lower == lower) {
+        words[d] &= ~(3u | (3u << 15));
+      }
+    }
+    reference->param[t] = ((uint64_t)words[1] << 32) | words[0];
+  }
+}
+
+static void test_set_numbers(void)
+{
+  small_options_t options = small_default;
+  dbf_settings_t picture;
+  dbf_settings_t disabled;
+  dbf_settings_t moved;
+  dbf_settings_t plain;
+  dbf_settings_t adaptive;
+  dbf_settings_t other_table;
+  const dbf_settings_t *sets[DBF_SETS];
+  stream_t stream;
+  stream_t reference;
+  dbf_run_output_t all_on;
+  dbf_run_output_t expected;
+  dbf_run_output_t output;
+  int lower;
+
+  printf("set numbers by half of the CTU row, 24x136 VVC\n");
+  dbf_set_quiet(1);
+  small_settings(&picture);
+  disabled = picture;
+  disabled.deblock_disable = 1;
+  options.lower_edges = 1;
+  build_small_stream(&stream, &options);
+  memset(sets, 0, sizeof sets);
+  sets[0] = &picture;
+  sets[4] = &picture;
+  program_sets(&stream, sets);
+  run_passing(&stream, &all_on, "sets 0 and 4 with the same slice fields");
+
+  /* each half takes its own number: deblocking off in one half equals bs 0 in that half's words */
+  for (lower = 0; lower < 2; lower++) {
+    char name[120];
+
+    build_small_stream(&reference, &options);
+    clear_half(&reference, lower, 0xF);
+    program_sets(&reference, sets);
+    snprintf(name, sizeof name, "reference with bs 0 in every word of the %s half", lower ? "lower" : "upper");
+    run_passing(&reference, &expected, name);
+    free_stream(&reference);
+    sets[lower ? 4 : 0] = &disabled;
+    program_sets(&stream, sets);
+    snprintf(name, sizeof name, "deblocking disabled in set %d", lower ? 4 : 0);
+    if (run_passing(&stream, &output, name) == 0) {
+      snprintf(name, sizeof name, "set %d covers exactly the %s-half words (i mod 32 %s 16 vertical, i mod 8 %s 4 horizontal)", lower ? 4 : 0, lower ? "lower" : "upper", lower ? ">=" : "<", lower ? ">=" : "<");
+      check(same_output(&output, &expected), name);
+      check(!same_output(&output, &all_on), "and that half's edges change samples");
+      dbf_run_free(&output);
+    }
+    dbf_run_free(&expected);
+    sets[lower ? 4 : 0] = &picture;
+  }
+
+  /* a lower-half word with edges that names a set never committed */
+  sets[4] = NULL;
+  program_sets(&stream, sets);
+  check_rejected(&stream, "names set 4, which is never committed", "lower-half words name set 4, and a program without it is rejected");
+  sets[4] = &picture;
+
+  /* COMMIT takes the set number from bits 2:0 */
+  dbf_program_free(&stream.program);
+  program_set(&stream, &picture, 0);
+  dbf_program_settings(&stream.program, &picture);
+  dbf_program_write(&stream.program, DBF_REG_COMMIT, 0xFC);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(&stream, DBF_OP_RELEASE_RECON, stream.recon_count);
+  program_op(&stream, DBF_OP_RELEASE_PARAM, stream.param_count);
+  program_op(&stream, DBF_OP_END, 0);
+  if (run_passing(&stream, &output, "a write of fc to COMMIT commits set 4") == 0) {
+    check(same_output(&output, &all_on), "and gives the outputs of a commit of set 4");
+    dbf_run_free(&output);
+  }
+  dbf_program_free(&stream.program);
+  program_set(&stream, &picture, 0);
+  dbf_program_add(&stream.program, DBF_OP_COMMIT, 8u << 16);
+  program_op(&stream, DBF_OP_END, 0);
+  check_rejected(&stream, "commits set 8", "a commit of set 8 is rejected");
+
+  /* sets 4 to 7 compare their slice fields only */
+  moved = picture;
+  moved.ls_base = 200;
+  moved.vvc = 0;
+  moved.ladf.intervals = 2;
+  moved.ladf.qp_offset[1] = 5;
+  moved.ladf.lower_bound[0] = 300;
+  dbf_program_free(&stream.program);
+  program_set(&stream, &picture, 0);
+  program_set(&stream, &picture, 4);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(&stream, DBF_OP_RELEASE_RECON, stream.recon_count);
+  program_op(&stream, DBF_OP_RELEASE_PARAM, 96);
+  program_set(&stream, &moved, 4);
+  program_op(&stream, DBF_OP_RELEASE_PARAM, stream.param_count);
+  program_op(&stream, DBF_OP_END, 0);
+  if (run_passing(&stream, &output, "set 4 committed inside stripe 1 with other picture fields and no wait") == 0) {
+    check_value((int)output.unchanged_commits, 1, "unchanged commits");
+    check(same_output(&output, &all_on), "the commit leaves the outputs");
+    dbf_run_free(&output);
+  }
+  stream.program.words[stream.program.count - 3] = ((uint32_t)DBF_OP_COMMIT << 24) | (0u << 16);
+  check_rejected(&stream, "names set 0 and is released before commit_busy returned to 0", "the same registers committed on set 0 are new contents, which stripe 2 must wait for");
+
+  /* LADF and the standard come from the picture's set */
+  plain = picture;
+  adaptive = picture;
+  adaptive.ladf.intervals = 2;
+  adaptive.ladf.qp_offset[0] = -30;
+  adaptive.ladf.qp_offset[1] = -30;
+  adaptive.ladf.lower_bound[0] = 64;
+  other_table = picture;
+  other_table.vvc = 0;
+  other_table.ladf.intervals = 3;
+  other_table.ladf.qp_offset[0] = 9;
+  other_table.ladf.qp_offset[1] = 9;
+  other_table.ladf.qp_offset[2] = 9;
+  other_table.ladf.lower_bound[0] = 100;
+  other_table.ladf.lower_bound[1] = 500;
+  free_stream(&stream);
+  options = small_default;
+  options.stripe_sets[0] = 1;
+  options.stripe_sets[1] = 1;
+  options.stripe_sets[2] = 1;
+  options.stripe_sets[3] = 1;
+  build_small_stream(&stream, &options);
+  memset(sets, 0, sizeof sets);
+  sets[0] = &plain;
+  sets[1] = &plain;
+  sets[5] = &plain;
+  program_sets(&stream, sets);
+  dbf_run_free(&all_on);
+  run_passing(&stream, &all_on, "no LADF table in any set");
+  sets[1] = &adaptive;
+  sets[5] = &adaptive;
+  program_sets(&stream, sets);
+  if (run_passing(&stream, &output, "LADF table in the words' sets 1 and 5 only") == 0) {
+    check(same_output(&output, &all_on), "the words' sets give no LADF offset");
+    dbf_run_free(&output);
+  }
+  sets[0] = &adaptive;
+  sets[1] = &plain;
+  sets[5] = &plain;
+  program_sets(&stream, sets);
+  if (run_passing(&stream, &expected, "LADF table in the picture's set 0 only") == 0) {
+    check(!same_output(&expected, &all_on), "the picture's LADF offset changes the outputs");
+    sets[1] = &other_table;
+    sets[5] = &other_table;
+    program_sets(&stream, sets);
+    if (run_passing(&stream, &output, "the words' sets with HEVC and another LADF table") == 0) {
+      check(same_output(&output, &expected), "every luma edge takes the standard and LADF table of the picture's set");
+      dbf_run_free(&output);
+    }
+    dbf_run_free(&expected);
+  }
+  free_stream(&stream);
+  dbf_run_free(&all_on);
+  dbf_set_quiet(0);
+}
+
+/* Rules a to c on set 5, which the lower half of stripes 0 and 1 names */
+static void test_lower_rules(void)
+{
+  small_options_t options = small_default;
+  settings_fixture_t fixture;
+  stream_t stream;
+  stream_t reference;
+  dbf_run_output_t all_old;
+  dbf_run_output_t expected;
+  dbf_run_output_t output;
+  int i;
+
+  printf("software rules on set 5, lower half of the CTU row\n");
+  dbf_set_quiet(1);
+  small_settings(&fixture.picture);
+  fixture.old = fixture.picture;
+  fixture.fresh = fixture.picture;
+  fixture.fresh.deblock_disable = 1;
+  fixture.other = fixture.picture;
+  fixture.other.tc_offset_div2[0] = 6;
+  fixture.moved = fixture.picture;
+  options.lower_edges = 1;
+  for (i = 0; i < 4; i++) {
+    options.stripe_sets[i] = 1;
+  }
+  build_small_stream(&stream, &options);
+  program_start(&stream, &fixture, stream.param_count);
+  program_op(&stream, DBF_OP_END, 0);
+  run_passing(&stream, &all_old, "every stripe on sets 1 and 5");
+  build_small_stream(&reference, &options);
+  clear_half(&reference, 1, 0x2);
+  program_start(&reference, &fixture, reference.param_count);
+  program_op(&reference, DBF_OP_END, 0);
+  run_passing(&reference, &expected, "reference with bs 0 in the lower-half words of stripe 1");
+  free_stream(&reference);
+
+  /* set 5 changed between stripes 0 and 1 */
+  program_start(&stream, &fixture, 64);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 1);
+  program_set(&stream, &fixture.fresh, 5);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&stream);
+  if (run_passing(&stream, &output, "set 5 committed again once stripe 0's first transfer is taken") == 0) {
+    check(same_output(&output, &expected), "stripe 1's lower half takes the new contents, stripe 0 keeps the old");
+    check(!same_output(&output, &all_old), "the new contents change the outputs");
+    dbf_run_free(&output);
+  }
+
+  /* rule a */
+  program_start(&stream, &fixture, 64);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 1);
+  program_set(&stream, &fixture.fresh, 5);
+  program_finish(&stream);
+  check_rejected(&stream, "is released before commit_busy returned to 0", "stripe 1 released before commit_busy returned to 0 for set 5 is rejected");
+
+  /* rule b */
+  program_start(&stream, &fixture, 64);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 1);
+  program_set(&stream, &fixture.fresh, 5);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_op(&stream, DBF_OP_RELEASE_PARAM, 96);
+  program_op(&stream, DBF_OP_WAIT_PARAM, 65);
+  program_set(&stream, &fixture.other, 5);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&stream);
+  check_rejected(&stream, "one more stripe after commit_busy returned to 0", "set 5 changed again with stripe 1 released in part is rejected");
+
+  /* rule c */
+  program_start(&stream, &fixture, 64);
+  program_set(&stream, &fixture.fresh, 5);
+  program_op(&stream, DBF_OP_WAIT_COMMIT, 0);
+  program_finish(&stream);
+  check_rejected(&stream, "its first transfer may not be taken yet", "set 5 changed before stripe 0's first transfer is taken is rejected");
+
+  free_stream(&stream);
+  dbf_run_free(&all_old);
+  dbf_run_free(&expected);
+  dbf_set_quiet(0);
+}
+
 int main(int argc, char **argv)
 {
   setvbuf(stdout, NULL, _IOLBF, 0);
@@ -817,6 +1116,8 @@ int main(int argc, char **argv)
   test_rejections();
   test_picture();
   test_settings();
+  test_set_numbers();
+  test_lower_rules();
   printf("selftest: %d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -66,7 +66,7 @@ void dbf_program_settings(dbf_program_t *program, const dbf_settings_t *settings
 
 void dbf_program_commit(dbf_program_t *program, int set)
 {
-  dbf_program_add(program, DBF_OP_COMMIT, (uint32_t)(set & 3) << 16);
+  dbf_program_add(program, DBF_OP_COMMIT, (uint32_t)(set & 7) << 16);
 }
 
 void dbf_program_wait_retired(dbf_program_t *program, int retired)
