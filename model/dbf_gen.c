@@ -51,8 +51,12 @@ typedef struct {
   int motion;
   int lossless;
   int subblock;
+  int slice;
   int set;
 } block_t;
+
+/* set numbers by stripe of the picture, half of the CTU row and slice; -1 where a slice has none */
+typedef int stripe_numbers_t[2][16];
 
 /* what a picture looks like */
 typedef struct {
@@ -65,6 +69,10 @@ typedef struct {
   int ctb_slices;
   int outside_set;
   int slice_sets[16];
+  int lower_sets[4];
+  int raster_slices;
+  int slice_ctbs[16];
+  stripe_numbers_t *numbers;
   int leaf_chance[8];
   int intra_chance;
   int cbf_chance;
@@ -104,6 +112,8 @@ typedef struct {
   size_t ctu_param_end[64];
   size_t picture_first_ctu[MAX_PICTURES];
   size_t picture_count;
+  unsigned named;
+  int failed;
   dbf_program_t program;
 } case_t;
 
@@ -142,13 +152,22 @@ static void add_block(picture_layout_t *layout, random_t *random, int x, int y, 
   if (spec->vvc && !block->intra && (width >= 16 || height >= 16)) {
     block->subblock = percent(random, spec->subblock_chance);
   }
-  if (spec->band_slices) {
-    block->set = spec->slice_sets[y / 64];
+  if (spec->raster_slices) {
+    int ctb = (y / spec->root) * (layout->width / spec->root) + x / spec->root;
+
+    block->slice = 0;
+    while (ctb >= spec->slice_ctbs[block->slice]) {
+      ctb -= spec->slice_ctbs[block->slice];
+      block->slice++;
+    }
+  } else if (spec->band_slices) {
+    block->slice = y / 64;
   } else if (spec->ctb_slices) {
-    block->set = spec->slice_sets[(y / 64) * ((layout->width + 63) / 64) + x / 64];
+    block->slice = (y / 64) * ((layout->width + 63) / 64) + x / 64;
   } else {
-    block->set = spec->slice_sets[ctu_y * ctus_x + ctu_x];
+    block->slice = ctu_y * ctus_x + ctu_x;
   }
+  block->set = spec->slice_sets[block->slice];
 
   /* mark the 8x8 units */
   for (j = y / 8; j < (y + height) / 8; j++) {
@@ -484,11 +503,41 @@ static uint32_t junk_field(const picture_spec_t *spec, random_t *random)
 
 static uint32_t pack_word(int set, uint32_t field0, uint32_t field1)
 {
-  return ((uint32_t)set << 30) | ((field1 & 0x7FFF) << 15) | (field0 & 0x7FFF);
+  return ((uint32_t)(set & 3) << 30) | ((field1 & 0x7FFF) << 15) | (field0 & 0x7FFF);
+}
+
+/* Set number of the slice that holds the q0 sample at luma (x, y), from the half of the CTU row that holds it */
+static int edge_number(const picture_layout_t *layout, size_t stripe_index, int x, int y)
+{
+  const block_t *block = block_at(layout, x, y);
+  int lower = y % DBF_CTU_SIZE >= DBF_CTU_SIZE / 2;
+  int number;
+
+  if (layout->spec.numbers) {
+    number = layout->spec.numbers[stripe_index][lower][block->slice];
+  } else {
+    number = lower ? DBF_PICTURE_SETS + layout->spec.lower_sets[block->set] : block->set;
+  }
+  if (number < 0 || number / DBF_PICTURE_SETS != lower) {
+    fprintf(stderr, "dbf_gen: slice %d at x=%d y=%d of stripe %zu has set %d in the %s half\n", block->slice, x, y, stripe_index, number, lower ? "lower" : "upper");
+    exit(1);
+  }
+  return number;
+}
+
+/* Take the set of one field; both fields of a word must name the same set */
+static void name_set(int number, int *set, int *found)
+{
+  if (*found && *set != number) {
+    fprintf(stderr, "dbf_gen: one word holds edges of sets %d and %d\n", *set, number);
+    exit(1);
+  }
+  *set = number;
+  *found = 1;
 }
 
 /* the 64 transfers of one stripe */
-static void stripe_words(const picture_layout_t *layout, random_t *random, const dbf_stripe_position_t *stripe, uint64_t transfers[64])
+static void stripe_words(const picture_layout_t *layout, random_t *random, const dbf_stripe_position_t *stripe, size_t stripe_index, uint64_t transfers[64], unsigned *named)
 {
   const picture_spec_t *spec = &layout->spec;
   int width = layout->width;
@@ -524,19 +573,13 @@ static void stripe_words(const picture_layout_t *layout, random_t *random, const
           dbf_field_t field = luma_field(layout, 1, edge_x, y);
 
           fields[0][f] = dbf_field_pack(&field);
-          if (!found[0]) {
-            sets[0] = block_at(layout, edge_x, y)->set;
-            found[0] = 1;
-          }
+          name_set(edge_number(layout, stripe_index, edge_x, y), &sets[0], &found[0]);
         }
         if (edge_y > 0 && edge_y < height && x < width) {
           dbf_field_t field = luma_field(layout, 0, x, edge_y);
 
           fields[1][f] = dbf_field_pack(&field);
-          if (!found[1]) {
-            sets[1] = block_at(layout, x, edge_y)->set;
-            found[1] = 1;
-          }
+          name_set(edge_number(layout, stripe_index, x, edge_y), &sets[1], &found[1]);
         }
       }
     } else {
@@ -552,18 +595,16 @@ static void stripe_words(const picture_layout_t *layout, random_t *random, const
           dbf_field_t field = chroma_field(layout, random, component_vertical, 1, chroma_x, y + 2 * f);
 
           fields[0][f] = dbf_field_pack(&field);
+          name_set(edge_number(layout, stripe_index, 2 * chroma_x, 2 * (y + 2 * f)), &sets[0], &found[0]);
         }
-        sets[0] = block_at(layout, 2 * chroma_x, 2 * y)->set;
-        found[0] = 1;
       }
       if (edge_y > 0 && edge_y < height / 2 && x < width / 2) {
         for (f = 0; f < 2; f++) {
           dbf_field_t field = chroma_field(layout, random, component_horizontal, 0, x + 2 * f, edge_y);
 
           fields[1][f] = dbf_field_pack(&field);
+          name_set(edge_number(layout, stripe_index, 2 * (x + 2 * f), 2 * edge_y), &sets[1], &found[1]);
         }
-        sets[1] = block_at(layout, 2 * x, 2 * edge_y)->set;
-        found[1] = 1;
       }
 
       /* HEVC ignores field1 of chroma, so give it other legal values */
@@ -578,7 +619,9 @@ static void stripe_words(const picture_layout_t *layout, random_t *random, const
 
     /* a word with no edge in the picture is ignored, so it may name another set */
     for (f = 0; f < 2; f++) {
-      if (!found[f] && spec->outside_set >= 0) {
+      if (found[f]) {
+        *named |= 1u << sets[f];
+      } else if (spec->outside_set >= 0) {
         sets[f] = spec->outside_set;
       }
     }
@@ -621,7 +664,7 @@ static void add_picture(case_t *test, const picture_spec_t *spec)
   dbf_stripe_order(spec->width8, spec->height8, stripes);
   test->param = realloc(test->param, (test->param_count + 64 * stripe_count) * sizeof *test->param);
   for (s = 0; s < stripe_count; s++) {
-    stripe_words(&layout, &test->random, &stripes[s], test->param + test->param_count);
+    stripe_words(&layout, &test->random, &stripes[s], s, test->param + test->param_count, &test->named);
     test->param_count += 64;
     test->ctu_param_end[test->ctu_count + (size_t)stripes[s].ctu] = test->param_count;
   }
@@ -675,13 +718,26 @@ static void program_commit(case_t *test, const dbf_settings_t *settings, int set
   dbf_program_commit(&test->program, set);
 }
 
-/* commit every set, wait, then release both streams whole */
-static void program_up_front(case_t *test, const dbf_settings_t *sets, int set_count)
+/* Commit the lower half's set of a slice, if any word names it */
+static void program_commit_lower(case_t *test, const dbf_settings_t *settings, int lower_set)
+{
+  int number = DBF_PICTURE_SETS + lower_set;
+
+  if ((test->named >> number) & 1) {
+    program_commit(test, settings, number);
+  }
+}
+
+/* Commit every set, and its lower half's set where words name it, wait, then release both streams whole */
+static void program_up_front(case_t *test, const dbf_settings_t *sets, int set_count, const int lower_sets[4])
 {
   int s;
 
   for (s = 0; s < set_count; s++) {
     program_commit(test, &sets[s], s);
+  }
+  for (s = 0; s < set_count; s++) {
+    program_commit_lower(test, &sets[s], lower_sets[s]);
   }
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
@@ -700,6 +756,9 @@ static picture_spec_t default_spec(int vvc, int width8, int height8)
   spec.height8 = height8;
   spec.root = vvc ? 128 : 64;
   spec.outside_set = -1;
+  for (i = 0; i < 4; i++) {
+    spec.lower_sets[i] = i;
+  }
   for (i = 0; i < 8; i++) {
     spec.leaf_chance[i] = 45;
   }
@@ -718,6 +777,21 @@ static picture_spec_t default_spec(int vvc, int width8, int height8)
   return spec;
 }
 
+static int run_model(const case_t *test, const dbf_block_t *recon, int allow_tag_errors, dbf_run_output_t *output)
+{
+  dbf_run_input_t input;
+
+  input.ring = test->program.words;
+  input.ring_count = test->program.count;
+  input.recon = recon;
+  input.recon_count = test->recon_count;
+  input.param = test->param;
+  input.param_count = test->param_count;
+  input.allow_tag_errors = allow_tag_errors;
+  input.edge_order = 0;
+  return dbf_run(&input, output);
+}
+
 /* cases */
 static void case_workload(case_t *test)
 {
@@ -725,8 +799,12 @@ static void case_workload(case_t *test)
   dbf_settings_t sets[4];
   int s;
 
+  /* Each CTU's slice takes set s in the upper half and set 4 + (s + 1) mod 4 in the lower, so that set_id differs between the halves */
   for (s = 0; s < 6; s++) {
     spec.slice_sets[s] = s % 4;
+  }
+  for (s = 0; s < 4; s++) {
+    spec.lower_sets[s] = (s + 1) % 4;
   }
   spec.junk_ignored = 1;
   spec.picture_set = 2;
@@ -734,7 +812,7 @@ static void case_workload(case_t *test)
   for (s = 0; s < 4; s++) {
     sets[s] = make_settings(&test->random, 1, 48, 32, 0x37100 ^ ((uint32_t)s << 14) ^ ((uint32_t)s << 10), s == 2 ? 4 : 0);
   }
-  program_up_front(test, sets, 4);
+  program_up_front(test, sets, 4, spec.lower_sets);
 }
 
 static void case_hevc_slices(case_t *test)
@@ -743,19 +821,21 @@ static void case_hevc_slices(case_t *test)
   dbf_settings_t sets[4];
   int s;
 
+  /* Bands 0 and 2 lie in upper halves on sets 0 and 2, bands 1 and 3 in lower halves on sets 4 and 6, whose set_id names sets 0 and 2 above */
   spec.band_slices = 1;
   for (s = 0; s < 4; s++) {
     spec.slice_sets[s] = s;
+    spec.lower_sets[s] = s ^ 1;
   }
 
-  /* Set 2 gives the picture-level fields, and every set has its own line-store base */
+  /* Set 2 gives the picture fields, and every set has its own line-store base */
   spec.picture_set = 2;
   add_picture(test, &spec);
   for (s = 0; s < 4; s++) {
     sets[s] = make_settings(&test->random, 0, 32, 32, 0x3C040 ^ ((uint32_t)s << 14) ^ ((uint32_t)s << 9), 0);
   }
   sets[2].deblock_disable = 1;
-  program_up_front(test, sets, 4);
+  program_up_front(test, sets, 4, spec.lower_sets);
 }
 
 static void case_vvc_long(case_t *test)
@@ -778,12 +858,16 @@ static void case_vvc_long(case_t *test)
   for (s = 0; s < 4; s++) {
     spec.slice_sets[s] = s % 2;
   }
+  spec.lower_sets[0] = 1;
+  spec.lower_sets[1] = 0;
   spec.picture_set = 2;
   add_picture(test, &spec);
+
+  /* The picture's set 2 gives every luma edge its LADF table, and the words' sets hold other tables that must not be used */
   sets[0] = make_settings(&test->random, 1, 32, 32, 0x1000, 5);
   sets[1] = make_settings(&test->random, 1, 32, 32, 0x1000, 3);
-  sets[2] = make_settings(&test->random, 1, 32, 32, 0x25800, 0);
-  program_up_front(test, sets, 3);
+  sets[2] = make_settings(&test->random, 1, 32, 32, 0x25800, 4);
+  program_up_front(test, sets, 3, spec.lower_sets);
 }
 
 static void case_chroma_units(case_t *test)
@@ -795,7 +879,7 @@ static void case_chroma_units(case_t *test)
   spec.step = 30;
   add_picture(test, &spec);
   sets[0] = make_settings(&test->random, 1, 32, 16, 0x20, 2);
-  program_up_front(test, sets, 1);
+  program_up_front(test, sets, 1, spec.lower_sets);
 }
 
 static void same_offsets(dbf_settings_t *settings, int offset)
@@ -811,19 +895,21 @@ static void same_offsets(dbf_settings_t *settings, int offset)
 /*
  * Picture 1 (VVC) uses sets 0, 1, 2, 2 by CTU; picture 2 (HEVC) uses 3, 0, 1, 1
  * with sets 0 and 1 committed again after RETIRED waits. Set 2's words are
- * released before set 2 is committed, so those windows wait for it.
+ * released before set 2 is committed, so those windows wait for it. In the
+ * lower halves of pictures 1 to 3 a slice on set s takes set 4 + (s + 1) mod 4.
  *
  * Pictures 3 and 4 need a set committed again while the CTU before still holds
  * words of its old contents, which the last stripe of that CTU keeps until the
- * next CTU's first stripe is in. Picture 3 (VVC, two CTUs) names set 1 in both
- * CTUs, with new offsets from CTU 1 on and others again from CTU 1's second
- * stripe, whose commit waits for CTU 0's copy to be free. Picture 4 (HEVC, 64x64 CTBs) has slices
- * A, B, E in its top CTB row and C, D, F below, so CTU 0 names all four sets
- * (A to D) and CTU 1 needs E and F, which replace B and D.
+ * next CTU's first stripe is in. Picture 3 (VVC, two CTUs) names sets 1 and 6 in
+ * both CTUs, with new offsets from CTU 1 on and others again from CTU 1's
+ * second stripe, whose commit waits for CTU 0's copy to be free. Picture 4
+ * (HEVC, 64x64 CTBs) has slices A, B, E in its top CTB row on sets 0, 1, 1 and
+ * C, D, F in the lower half on sets 6, 7, 7, so CTU 0 names sets 0, 1, 6 and 7
+ * and CTU 1 needs E and F, which replace B and D.
  *
- * Picture 5 (VVC, four CTUs on sets 3, 2, 2, 3) commits sets 2 and 3 twice each
- * with luma-adaptive QP tables, so that the four copies that held only HEVC or
- * table-free contents before are read by VVC luma windows.
+ * Picture 5 (VVC, four CTUs on sets 3, 2, 2, 3, 64 rows) commits sets 2 and 3
+ * twice each with their own luma-adaptive QP tables. Every luma edge must take
+ * the table that set 3 held when the picture's first block was taken.
  */
 static void case_settings_order(case_t *test)
 {
@@ -842,6 +928,7 @@ static void case_settings_order(case_t *test)
   dbf_settings_t third_old;
   dbf_settings_t third_new;
   dbf_settings_t third_last;
+  dbf_settings_t third_new_registers;
   dbf_settings_t slices[6];
   dbf_settings_t fifth_slices[4];
   uint32_t fourth_recon_end;
@@ -855,6 +942,11 @@ static void case_settings_order(case_t *test)
   first.slice_sets[3] = 2;
   first.picture_set = 0;
   first.junk_ignored = 1;
+  for (ctu = 0; ctu < 4; ctu++) {
+    first.lower_sets[ctu] = (ctu + 1) % 4;
+    second.lower_sets[ctu] = (ctu + 1) % 4;
+    third.lower_sets[ctu] = (ctu + 1) % 4;
+  }
   second.slice_sets[0] = 3;
   second.slice_sets[1] = 0;
   second.slice_sets[2] = 1;
@@ -890,6 +982,9 @@ static void case_settings_order(case_t *test)
   same_offsets(&third_old, -6);
   same_offsets(&third_new, 6);
   same_offsets(&third_last, 2);
+  third_new_registers = third_new;
+  third_new_registers.ladf = third_last.ladf;
+  third_new_registers.ls_base = 0x15000;
   for (ctb = 0; ctb < 6; ctb++) {
     slices[ctb] = make_settings(&test->random, 0, 22, 10, 0x31000, 0);
   }
@@ -920,17 +1015,21 @@ static void case_settings_order(case_t *test)
   /* sets A and B before any CTU */
   program_commit(test, &a, 0);
   program_commit(test, &b, 1);
+  program_commit(test, &a, 5);
+  program_commit(test, &b, 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[3]);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[2]);
 
   /* set C arrives after its first words */
   program_commit(test, &c, 2);
+  program_commit(test, &c, 7);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[3]);
 
   /* picture 2 names set D */
   program_commit(test, &d, 3);
+  program_commit(test, &d, 4);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[7]);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[4]);
@@ -940,6 +1039,7 @@ static void case_settings_order(case_t *test)
   dbf_program_add(&test->program, DBF_OP_WAIT_RECON, 1);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[0]);
   program_commit(test, &a2, 0);
+  program_commit(test, &a2, 5);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[5]);
 
@@ -947,6 +1047,7 @@ static void case_settings_order(case_t *test)
   dbf_program_wait_retired(&test->program, 2);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[1]);
   program_commit(test, &b2, 1);
+  program_commit(test, &b2, 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[7]);
 
@@ -955,15 +1056,21 @@ static void case_settings_order(case_t *test)
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[7]);
   program_commit(test, &third_picture, 0);
   program_commit(test, &third_old, 1);
+  program_commit(test, &third_old, 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[8]);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[8]);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[8]);
   program_commit(test, &third_new, 1);
+  program_commit(test, &third_new, 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
 
-  /* Commit the same contents again, which the core takes at once although its older copy of set 1 is still in use */
+  /*
+   * Commit the same contents again, which the core takes at once although the older copies of sets 1 and 6 are
+   * still in use. Set 6 gets other picture-field registers, which a set of 4 or more neither keeps nor compares.
+   */
   program_commit(test, &third_new, 1);
+  program_commit(test, &third_new_registers, 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
 
   /*
@@ -974,24 +1081,25 @@ static void case_settings_order(case_t *test)
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[8] + 64);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[8] + 64);
   program_commit(test, &third_last, 1);
+  program_commit(test, &third_last, 6);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->ctu_recon_end[9]);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[9]);
 
-  /* picture 4 after picture 3 has retired, E and F on sets 1 and 3 once CTU 0's words are taken */
+  /* picture 4 after picture 3 has retired, E and F on sets 1 and 7 once CTU 0's words are taken */
   dbf_program_wait_retired(&test->program, (int)test->picture_first_ctu[3]);
   dbf_program_add(&test->program, DBF_OP_WAIT_RECON, (uint32_t)test->ctu_recon_end[9]);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[9]);
   program_commit(test, &slices[0], 0);
   program_commit(test, &slices[1], 1);
-  program_commit(test, &slices[3], 2);
-  program_commit(test, &slices[4], 3);
+  program_commit(test, &slices[3], 6);
+  program_commit(test, &slices[4], 7);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, fourth_recon_end);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[10]);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[10]);
   program_commit(test, &slices[2], 1);
-  program_commit(test, &slices[5], 3);
+  program_commit(test, &slices[5], 7);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, fourth_param_end);
 
@@ -1003,7 +1111,10 @@ static void case_settings_order(case_t *test)
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[13]);
 
-  /* Commit sets 2 and 3 again for CTUs 2 and 3 once the picture start block and the words of CTUs 0 and 1 are taken. Each commit replaces the older copy, so every copy of both sets has held VVC tables. */
+  /*
+   * Commit sets 2 and 3 again for CTUs 2 and 3 once the picture start block and the words of CTUs 0 and 1 are
+   * taken. Each commit replaces the older copy, and set 3's new table must not reach the picture.
+   */
   dbf_program_add(&test->program, DBF_OP_WAIT_RECON, fourth_recon_end + 1);
   dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, (uint32_t)test->ctu_param_end[13]);
   program_commit(test, &fifth_slices[2], 2);
@@ -1016,10 +1127,11 @@ static void case_settings_order(case_t *test)
 /*
  * Four pictures back to back with 26, 22, 5 and 2 stripes. Stripe counts that
  * are no multiple of four leave parameter regions other than the last in use
- * when the next picture's words arrive. Picture 3 takes set 1 and picture 4
- * set 0, each committed again once the pictures that used it have retired. In
- * picture 4 (24x104) every word with no edge inside the picture names set 3,
- * which the case never commits.
+ * when the next picture's words arrive. In the lower halves a slice on set 0,
+ * 1 or 2 takes set 5, 6 or 4. Picture 3 takes set 1 and picture 4 sets 0 and
+ * 5, each committed again once the pictures that used it have retired. In
+ * picture 4 (24x104) every word with no edge inside the picture names set 3 or
+ * 7, which the case never commits.
  */
 static void case_picture_edges(case_t *test)
 {
@@ -1027,12 +1139,17 @@ static void case_picture_edges(case_t *test)
   picture_spec_t second = default_spec(1, 21, 19);
   picture_spec_t third = default_spec(1, 9, 7);
   picture_spec_t fourth = default_spec(1, 3, 13);
+  static const int lower_sets[4] = {1, 2, 0, 3};
   dbf_settings_t sets[4];
   dbf_settings_t narrow;
   uint32_t second_recon_end;
   uint32_t second_param_end;
   uint32_t third_recon_end;
   uint32_t third_param_end;
+
+  memcpy(spec.lower_sets, lower_sets, sizeof lower_sets);
+  memcpy(second.lower_sets, lower_sets, sizeof lower_sets);
+  memcpy(fourth.lower_sets, lower_sets, sizeof lower_sets);
 
   spec.slice_sets[0] = 0;
   spec.slice_sets[1] = 1;
@@ -1066,10 +1183,13 @@ static void case_picture_edges(case_t *test)
   add_picture(test, &fourth);
   narrow = make_settings(&test->random, 1, 3, 13, 0x0F000, 4);
 
-  /* pictures 1 and 2 on sets 0 to 2 */
+  /* pictures 1 and 2 on sets 0 to 2 and 4 to 6 */
   program_commit(test, &sets[0], 0);
   program_commit(test, &sets[1], 1);
   program_commit(test, &sets[2], 2);
+  program_commit(test, &sets[2], 4);
+  program_commit(test, &sets[0], 5);
+  program_commit(test, &sets[1], 6);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, second_recon_end);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, second_param_end);
@@ -1082,9 +1202,10 @@ static void case_picture_edges(case_t *test)
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, third_recon_end);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, third_param_end);
 
-  /* picture 4 on set 0 */
+  /* picture 4 on sets 0 and 5 */
   dbf_program_add(&test->program, DBF_OP_WAIT_RECON, second_recon_end);
   program_commit(test, &narrow, 0);
+  program_commit(test, &narrow, 5);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
@@ -1106,7 +1227,7 @@ static void two_pictures(case_t *test, int width8, int height8, int first_vvc, i
   add_picture(test, &second);
   sets[0] = make_settings(&test->random, first_vvc, width8, height8, 0x800, first_vvc ? 2 : 0);
   sets[1] = make_settings(&test->random, second_vvc, width8, height8, 0x900, 0);
-  program_up_front(test, sets, 2);
+  program_up_front(test, sets, 2, first.lower_sets);
 }
 
 static void case_backpressure(case_t *test)
@@ -1140,6 +1261,321 @@ static void case_tag_error(case_t *test)
   two_pictures(test, 16, 16, 1, 1);
 }
 
+/* HEVC 256x128 with 16x16 CTBs: one stripe is one CTB column, and each half of it holds four CTBs */
+#define CTB16_COLUMNS 16
+#define CTB16_ROWS 8
+#define CTB16_FIRST_SLICES 8
+#define CTB16_SECOND_SLICES 13
+
+typedef struct {
+  int slices;
+  dbf_settings_t settings[16];
+} slice_table_t;
+
+/* Give every slice its own beta and tc offsets, each drawn without repeats from -6 to 6 */
+static void distinct_offsets(random_t *random, slice_table_t *table)
+{
+  int values[2][13];
+  int i;
+  int k;
+
+  for (k = 0; k < 2; k++) {
+    for (i = 0; i < 13; i++) {
+      values[k][i] = i - 6;
+    }
+    for (i = 12; i > 0; i--) {
+      int j = random_range(random, 0, i);
+      int swap = values[k][i];
+
+      values[k][i] = values[k][j];
+      values[k][j] = swap;
+    }
+  }
+  for (i = 0; i < table->slices; i++) {
+    table->settings[i].beta_offset_div2[0] = values[0][i];
+    table->settings[i].tc_offset_div2[0] = values[1][i];
+  }
+}
+
+/* slice of each CTB in raster order */
+static void slice_map(const int *slice_ctbs, int slice_of[CTB16_COLUMNS * CTB16_ROWS])
+{
+  int slice = 0;
+  int used = 0;
+  int ctb;
+
+  for (ctb = 0; ctb < CTB16_COLUMNS * CTB16_ROWS; ctb++) {
+    while (used == slice_ctbs[slice]) {
+      slice++;
+      used = 0;
+    }
+    slice_of[ctb] = slice;
+    used++;
+  }
+}
+
+/*
+ * Give out sets stripe by stripe. A slice keeps its set while the half of the
+ * stripe needs it, and a new slice takes the lowest set of its half whose slice
+ * the stripe does not need. changed[c] marks the sets to commit before stripe c.
+ */
+static void allocate_sets(const int *slice_ctbs, stripe_numbers_t numbers[CTB16_COLUMNS], unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
+{
+  int slice_of[CTB16_COLUMNS * CTB16_ROWS];
+  int current[DBF_SETS];
+  int column;
+  int half;
+  int n;
+
+  slice_map(slice_ctbs, slice_of);
+  for (n = 0; n < DBF_SETS; n++) {
+    current[n] = -1;
+  }
+  for (column = 0; column < CTB16_COLUMNS; column++) {
+    changed[column] = 0;
+    for (half = 0; half < 2; half++) {
+      int needed[4];
+      int count = 0;
+      int row;
+      int k;
+
+      for (k = 0; k < 16; k++) {
+        numbers[column][half][k] = -1;
+      }
+      for (row = 4 * half; row < 4 * half + 4; row++) {
+        int slice = slice_of[row * CTB16_COLUMNS + column];
+
+        for (k = 0; k < count && needed[k] != slice; k++) {
+        }
+        if (k == count) {
+          needed[count++] = slice;
+        }
+      }
+      for (k = 0; k < count; k++) {
+        int found = -1;
+
+        for (n = 4 * half; n < 4 * half + 4; n++) {
+          if (current[n] == needed[k]) {
+            found = n;
+          }
+        }
+        for (n = 4 * half; n < 4 * half + 4 && found < 0; n++) {
+          int j;
+
+          for (j = 0; j < count && needed[j] != current[n]; j++) {
+          }
+          if (j == count) {
+            found = n;
+            current[n] = needed[k];
+            changed[column] |= 1u << n;
+          }
+        }
+        numbers[column][half][needed[k]] = found;
+      }
+    }
+    memcpy(holder[column], current, sizeof current);
+  }
+}
+
+/*
+ * Picture 1 takes every set up front. Picture 2 starts once picture 1's words
+ * and first block are taken, and before each of its stripes commits the sets
+ * that change, waits for commit_busy, and releases that stripe, after the
+ * first transfer of the stripe before it is taken (rules a to c).
+ */
+static void ctb16_program(dbf_program_t *program, const case_t *test, const slice_table_t *first, const slice_table_t *second, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
+{
+  size_t first_recon_end = test->ctu_recon_end[1];
+  size_t first_param_end = test->ctu_param_end[1];
+  int column;
+  int n;
+
+  dbf_program_free(program);
+  for (n = 0; n < DBF_SETS; n++) {
+    dbf_program_settings(program, &first->settings[n]);
+    dbf_program_commit(program, n);
+  }
+  dbf_program_add(program, DBF_OP_WAIT_COMMIT, 0);
+  dbf_program_add(program, DBF_OP_RELEASE_RECON, (uint32_t)first_recon_end);
+  dbf_program_add(program, DBF_OP_RELEASE_PARAM, (uint32_t)first_param_end);
+  dbf_program_add(program, DBF_OP_WAIT_RECON, 1);
+  dbf_program_add(program, DBF_OP_WAIT_PARAM, (uint32_t)first_param_end);
+  for (column = 0; column < CTB16_COLUMNS; column++) {
+    size_t stripe_start = first_param_end + 64 * (size_t)column;
+
+    if (column > 0) {
+      dbf_program_add(program, DBF_OP_WAIT_PARAM, (uint32_t)(stripe_start - 63));
+    }
+    if (column == 1) {
+      dbf_program_add(program, DBF_OP_WAIT_RECON, (uint32_t)first_recon_end + 1);
+    }
+    for (n = 0; n < DBF_SETS; n++) {
+      if ((changed[column] >> n) & 1) {
+        dbf_program_settings(program, &second->settings[holder[column][n]]);
+        dbf_program_commit(program, n);
+      }
+    }
+    if (changed[column]) {
+      dbf_program_add(program, DBF_OP_WAIT_COMMIT, 0);
+    }
+    if (column == 0) {
+      dbf_program_add(program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+    }
+    dbf_program_add(program, DBF_OP_RELEASE_PARAM, (uint32_t)(stripe_start + 64));
+  }
+  dbf_program_add(program, DBF_OP_END, 0);
+}
+
+static size_t differing_samples(const dbf_run_output_t *a, const dbf_run_output_t *b)
+{
+  size_t count = 0;
+  size_t i;
+  int x;
+
+  for (i = 0; i < a->filt_count && i < b->filt_count; i++) {
+    for (x = 0; x < DBF_BLOCK_PIXELS; x++) {
+      count += a->filt[i].pixels[x] != b->filt[i].pixels[x];
+    }
+  }
+  return count;
+}
+
+/* Swap the offsets of every pair of slices of one picture and count the pairs that change the filtered samples */
+static int check_offset_swaps(const case_t *test, const slice_table_t *first, const slice_table_t *second, int picture, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
+{
+  const slice_table_t *table = picture == 0 ? first : second;
+  dbf_run_output_t reference;
+  case_t variant = *test;
+  size_t fewest = (size_t)-1;
+  int pairs = 0;
+  int changing = 0;
+  int i;
+  int j;
+
+  memset(&variant.program, 0, sizeof variant.program);
+  if (run_model(test, test->recon, 0, &reference) != 0) {
+    return -1;
+  }
+  for (i = 0; i < table->slices; i++) {
+    for (j = i + 1; j < table->slices; j++) {
+      slice_table_t swapped = *table;
+      dbf_run_output_t output;
+      size_t differing;
+
+      swapped.settings[i].beta_offset_div2[0] = table->settings[j].beta_offset_div2[0];
+      swapped.settings[i].tc_offset_div2[0] = table->settings[j].tc_offset_div2[0];
+      swapped.settings[j].beta_offset_div2[0] = table->settings[i].beta_offset_div2[0];
+      swapped.settings[j].tc_offset_div2[0] = table->settings[i].tc_offset_div2[0];
+      ctb16_program(&variant.program, test, picture == 0 ? &swapped : first, picture == 0 ? second : &swapped, changed, holder);
+      if (run_model(&variant, test->recon, 0, &output) != 0) {
+        dbf_program_free(&variant.program);
+        dbf_run_free(&reference);
+        return -1;
+      }
+      differing = differing_samples(&output, &reference);
+      pairs++;
+      changing += differing > 0;
+      if (differing < fewest) {
+        fewest = differing;
+      }
+      if (differing == 0) {
+        printf("  hevc_ctb16: picture %d, swapping the offsets of slices %d and %d leaves every sample\n", picture + 1, i, j);
+      }
+      dbf_run_free(&output);
+    }
+  }
+  dbf_program_free(&variant.program);
+  dbf_run_free(&reference);
+  printf("  hevc_ctb16: picture %d, %d of %d offset swaps between its %d slices change the filtered samples, the fewest %zu samples\n", picture + 1, changing, pairs, table->slices, fewest);
+  return changing == pairs ? 0 : -1;
+}
+
+/*
+ * Two HEVC pictures of 256x128 with 16x16 CTBs. Picture 1 has one slice per
+ * CTB row, so every stripe's upper half holds slices 0 to 3 on sets 0 to 3 and
+ * its lower half slices 4 to 7 on sets 4 to 7. Picture 2 has thirteen slices
+ * of 1 to 27 CTBs in raster order, which start inside CTB rows, so the slices
+ * of a half change between stripes. Several sets are committed again before
+ * consecutive stripes, which fills both copies.
+ */
+static void case_hevc_ctb16(case_t *test)
+{
+  static const int first_ctbs[CTB16_FIRST_SLICES] = {16, 16, 16, 16, 16, 16, 16, 16};
+  static const int second_ctbs[CTB16_SECOND_SLICES] = {5, 14, 3, 22, 1, 9, 14, 1, 16, 1, 14, 1, 27};
+  picture_spec_t first = default_spec(0, 32, 16);
+  picture_spec_t second = default_spec(0, 32, 16);
+  stripe_numbers_t numbers[CTB16_COLUMNS];
+  unsigned changed[CTB16_COLUMNS];
+  int holder[CTB16_COLUMNS][DBF_SETS];
+  slice_table_t first_slices;
+  slice_table_t second_slices;
+  int commits[2] = {0, 0};
+  int refills[2] = {0, 0};
+  int column;
+  int n;
+  int s;
+
+  /* picture 1: slice s on set s */
+  first.root = 16;
+  first.raster_slices = 1;
+  memcpy(first.slice_ctbs, first_ctbs, sizeof first_ctbs);
+  for (s = 0; s < CTB16_FIRST_SLICES; s++) {
+    first.slice_sets[s] = s % 4;
+  }
+  first.picture_set = 2;
+  first.texture_chance = 35;
+  first.junk_ignored = 1;
+  add_picture(test, &first);
+
+  /* picture 2: sets by stripe */
+  allocate_sets(second_ctbs, numbers, changed, holder);
+  second.root = 16;
+  second.raster_slices = 1;
+  memcpy(second.slice_ctbs, second_ctbs, sizeof second_ctbs);
+  second.numbers = numbers;
+  second.picture_set = numbers[0][0][0];
+  second.texture_chance = 35;
+  second.junk_ignored = 1;
+  add_picture(test, &second);
+
+  /* Sets 4 to 7 get other picture-field registers, which they must ignore, and the upper sets other line-store bases */
+  first_slices.slices = CTB16_FIRST_SLICES;
+  for (s = 0; s < CTB16_FIRST_SLICES; s++) {
+    if (s < DBF_PICTURE_SETS) {
+      first_slices.settings[s] = make_settings(&test->random, 0, 32, 16, 0x2C000 + 0x400 * (uint32_t)(s ^ first.picture_set), 0);
+    } else {
+      first_slices.settings[s] = make_settings(&test->random, 1, 48, 8, 0x11000, 3);
+    }
+  }
+  distinct_offsets(&test->random, &first_slices);
+  second_slices.slices = CTB16_SECOND_SLICES;
+  for (s = 0; s < CTB16_SECOND_SLICES; s++) {
+    second_slices.settings[s] = make_settings(&test->random, 0, 32, 16, 0x06000, 0);
+  }
+  distinct_offsets(&test->random, &second_slices);
+  ctb16_program(&test->program, test, &first_slices, &second_slices, changed, holder);
+
+  /* Count the commits that replace a copy which the stripe before last still holds */
+  for (column = 1; column < CTB16_COLUMNS; column++) {
+    for (n = 0; n < DBF_SETS; n++) {
+      if ((changed[column] >> n) & 1) {
+        commits[n / DBF_PICTURE_SETS]++;
+        refills[n / DBF_PICTURE_SETS] += (changed[column - 1] >> n) & 1;
+      }
+    }
+  }
+  printf("  hevc_ctb16: picture 2 commits %d upper and %d lower sets after its first stripe, %d and %d of them right after a commit of the same set\n", commits[0], commits[1], refills[0], refills[1]);
+  if (refills[0] == 0 || refills[1] == 0) {
+    fprintf(stderr, "dbf_gen: hevc_ctb16: picture 2 does not fill both copies of a set in each half\n");
+    test->failed = 1;
+    return;
+  }
+  if (check_offset_swaps(test, &first_slices, &second_slices, 0, changed, holder) != 0 || check_offset_swaps(test, &first_slices, &second_slices, 1, changed, holder) != 0) {
+    fprintf(stderr, "dbf_gen: hevc_ctb16: some slice's offsets leave the outputs unchanged\n");
+    test->failed = 1;
+  }
+}
+
 typedef struct {
   const char *name;
   uint64_t seed;
@@ -1159,6 +1595,7 @@ static const case_entry_t cases[] = {
   {"both_resets", 0x100A, case_both_resets},
   {"reset_first_cycle", 0x100B, case_reset_first_cycle},
   {"tag_error", 0x100C, case_tag_error},
+  {"hevc_ctb16", 0x100D, case_hevc_ctb16},
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])
@@ -1283,21 +1720,6 @@ static void write_case(const char *directory, const case_t *test, const dbf_run_
   fclose(file);
 }
 
-static int run_model(const case_t *test, const dbf_block_t *recon, int allow_tag_errors, dbf_run_output_t *output)
-{
-  dbf_run_input_t input;
-
-  input.ring = test->program.words;
-  input.ring_count = test->program.count;
-  input.recon = recon;
-  input.recon_count = test->recon_count;
-  input.param = test->param;
-  input.param_count = test->param_count;
-  input.allow_tag_errors = allow_tag_errors;
-  input.edge_order = 0;
-  return dbf_run(&input, output);
-}
-
 static void free_case(case_t *test)
 {
   free(test->recon);
@@ -1317,6 +1739,10 @@ static int generate(const char *root, const case_entry_t *entry)
   memset(&test, 0, sizeof test);
   test.random.state = entry->seed;
   entry->build(&test);
+  if (test.failed) {
+    free_case(&test);
+    return -1;
+  }
 
   dbf_statistics_reset();
   if (run_model(&test, test.recon, 0, &output) != 0) {
@@ -1391,7 +1817,7 @@ static int generate(const char *root, const case_entry_t *entry)
 
   snprintf(directory, sizeof directory, "%s/%s", root, entry->name);
   write_case(directory, &test, &output, written);
-  printf("%-18s pictures %zu  CTUs %2zu  recon %5zu  param %5zu  ring %4zu  filt %5zu  lswr %4zu\n", entry->name, output.picture_count, output.ctu_count, test.recon_count, test.param_count, test.program.count, output.filt_count, output.lswr_count);
+  printf("%-18s pictures %zu  CTUs %2zu  recon %5zu  param %5zu  ring %4zu  filt %5zu  lswr %4zu  named sets %02x  unchanged commits %zu\n", entry->name, output.picture_count, output.ctu_count, test.recon_count, test.param_count, test.program.count, output.filt_count, output.lswr_count, test.named, output.unchanged_commits);
   printf("%-18s luma segments %zu (length 5 or 7: %zu): long %zu strong %zu normal %zu; chroma units %zu: long %zu normal %zu\n", "", statistics.luma_segments, statistics.luma_long_length, statistics.luma_long, statistics.luma_strong, statistics.luma_normal, statistics.chroma_units, statistics.chroma_long, statistics.chroma_normal);
   free(corrupted);
   dbf_run_free(&output);
