@@ -10,7 +10,7 @@ module tb_ring_node;
   logic                    ring_out_valid;
   logic [7:0]              ring_out_data;
   logic                    copy_request;
-  logic [SET_ID_BITS-1:0]  copy_set_id;
+  logic [SET_BITS-1:0]     copy_set_id;
   settings_t               copy_settings;
   logic                    copy_ack;
   logic                    core_waiting;
@@ -24,7 +24,7 @@ module tb_ring_node;
   int                      seed = 1;
   logic [7:0]              shadow [28];
   settings_t               committed [SETS];
-  logic [1:0]              transfer_sets [$];
+  logic [SET_BITS-1:0]     transfer_sets [$];
   settings_t               transfer_values [$];
   logic [7:0]              out_bytes [$];
   logic                    previous_valid = 1'b0;
@@ -91,6 +91,20 @@ module tb_ring_node;
     return value;
   endfunction
 
+  // Keep the slice fields alone for sets 4 to 7, which carry no picture fields
+  function automatic settings_t expected_copy(input int set);
+    settings_t value;
+    settings_t slice;
+    value = expected_settings();
+    if (set < PICTURE_SETS)
+      return value;
+    slice = '0;
+    slice.deblock_disable = value.deblock_disable;
+    slice.beta_offset_div2 = value.beta_offset_div2;
+    slice.tc_offset_div2 = value.tc_offset_div2;
+    return slice;
+  endfunction
+
   // Check that every byte leaves one cycle later and only read data is replaced
   always @(posedge clk) begin
     if (!previous_reset && !reset) begin
@@ -129,7 +143,7 @@ module tb_ring_node;
     forever begin
       @(negedge clk);
       if (copy_request && !copy_ack) begin
-        logic [1:0] held_set;
+        logic [SET_BITS-1:0] held_set;
         settings_t held_value;
         held_set = copy_set_id;
         held_value = copy_settings;
@@ -194,7 +208,17 @@ module tb_ring_node;
 
   task automatic commit(input int set);
     write_register(8'h1C, 8'(set));
-    committed[set] = expected_settings();
+    committed[set] = expected_copy(set);
+  endtask
+
+  // Read STATUS and VALID and compare them with the sets committed since reset
+  task automatic expect_valid(input string what, input logic [SETS-1:0] valid);
+    logic [7:0] value;
+    read_register(8'h1D, value);
+    expect_equal({what, ": STATUS valid copies of sets 0 to 3"}, value[7:4], valid[3:0]);
+    expect_equal({what, ": STATUS bit 3"}, value[3], 1'b0);
+    read_register(8'h1F, value);
+    expect_equal({what, ": VALID"}, value, valid);
   endtask
 
   task automatic wait_idle();
@@ -269,8 +293,15 @@ module tb_ring_node;
       read_register(index, value);
       expect_equal($sformatf("register %0h read back", index), value, shadow[index]);
     end
+    write_register(8'h1F, 8'hFF);
     read_register(8'h1F, value);
-    expect_equal("unused index reads 0", value, 8'h00);
+    expect_equal("VALID is read only and 0 after reset", value, 8'h00);
+    send_packet(8'h5D, 8'h60 | 8'h03, 8'hA5, reply);
+    expect_equal("read index ignores bits 6:5", reply[2], shadow[3]);
+    send_packet(8'h5D, 8'hE0 | 8'h04, 8'h5C, reply);
+    shadow[4] = 8'h5C;
+    read_register(4, value);
+    expect_equal("write index ignores bits 6:5", value, 8'h5C);
     write_register(8'h1E, 8'hFF);
     read_register(8'h1E, value);
     expect_equal("RETIRED is read only", value, 8'h5A);
@@ -287,23 +318,57 @@ module tb_ring_node;
     expect_equal("COMMIT reads last set", value, 8'h02);
     read_register(8'h1D, value);
     expect_equal("STATUS valid copies", value, 8'h40);
+    expect_valid("single commit", 8'h04);
+
+    // A slice-only set sends its slice fields and zero picture fields
+    $display("ring node: slice-only set");
+    write_register(1, 8'h1B);
+    write_register(7, 8'h05);
+    write_register(23, 8'h6E);
+    commit(6);
+    wait_idle();
+    expect_transfers("slice-only commit", '{6});
+    read_register(8'h1C, value);
+    expect_equal("COMMIT reads set 6", value, 8'h06);
+    expect_valid("slice-only commit", 8'h44);
+
+    // Only bits 2:0 of a COMMIT write name the set
+    write_register(8'h1C, 8'hF8 | 8'h05);
+    committed[5] = expected_copy(5);
+    wait_idle();
+    expect_transfers("commit with high bits set", '{5});
+    read_register(8'h1C, value);
+    expect_equal("COMMIT reads set 5", value, 8'h05);
+    expect_valid("commit with high bits set", 8'h64);
 
     // Commits queue behind a slow transfer and go in set order
     $display("ring node: commit queue");
-    ack_delay = 60;
+    ack_delay = 200;
     write_register(21, 8'h11);
     commit(3);
     write_register(21, 8'h22);
+    write_register(2, 8'h0A);
+    commit(7);
+    write_register(2, 8'h15);
     commit(1);
     read_register(8'h1D, value);
     expect_equal("commit_busy while queued", value[0], 1'b1);
     write_register(21, 8'h33);
-    commit(0);
+    write_register(6, 8'h1F);
+    commit(4);
     write_register(21, 8'h44);
+    commit(0);
+    write_register(6, 8'h03);
+    write_register(21, 8'h55);
     wait_idle();
-    expect_transfers("queued commits", '{3, 0, 1});
+    expect_transfers("queued commits", '{3, 0, 1, 4, 7});
+    expect_valid("queued commits", 8'hFF);
+    commit(2);
+    wait_idle();
+    expect_transfers("set 2 again", '{2});
     read_register(8'h1D, value);
     expect_equal("all copies valid", value[7:4], 4'hF);
+    expect_valid("set 2 again", 8'hFF);
 
     // Waiting core gets every valid copy again
     $display("ring node: resend");
@@ -312,7 +377,7 @@ module tb_ring_node;
     repeat (4)
       @(negedge clk);
     wait_idle();
-    expect_transfers("resend", '{0, 1, 2, 3});
+    expect_transfers("resend", '{0, 1, 2, 3, 4, 5, 6, 7});
     read_register(8'h1D, value);
     expect_equal("STATUS core_waiting", value[1], 1'b1);
     status_tag_error = 1'b1;
@@ -325,6 +390,7 @@ module tb_ring_node;
     $display("ring node: ring reset");
     ack_delay = 20;
     commit(1);
+    commit(5);
     commit(2);
     wait (copy_request);
     repeat (3)
@@ -340,6 +406,8 @@ module tb_ring_node;
     read_register(8'h1D, value);
     expect_equal("no valid copy after ring reset", value[7:4], 4'h0);
     expect_equal("no queued commit after ring reset", value[0], 1'b0);
+    read_register(8'h1F, value);
+    expect_equal("VALID after ring reset", value, 8'h00);
     read_register(8'h1C, value);
     expect_equal("COMMIT after ring reset", value, 8'h00);
     read_register(21, value);
@@ -353,6 +421,21 @@ module tb_ring_node;
     commit(3);
     wait_idle();
     expect_transfers("commit after ring reset", '{3});
+    commit(5);
+    wait_idle();
+    expect_transfers("slice-only commit after ring reset", '{5});
+    expect_valid("commits after ring reset", 8'h28);
+    core_waiting = 1'b0;
+
+    // A second core request sends only the copies committed since the ring reset
+    $display("ring node: resend after ring reset");
+    repeat (4)
+      @(negedge clk);
+    core_waiting = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    wait_idle();
+    expect_transfers("resend after ring reset", '{3, 5});
     core_waiting = 1'b0;
 
     $display("ring node: %0d checks", checks);
