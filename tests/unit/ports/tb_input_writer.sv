@@ -21,7 +21,7 @@ module tb_input_writer;
   logic                                       recon_ready;
   logic [BLOCK_BITS-1:0]                      recon_data;
   logic [15:0]                                recon_tag;
-  settings_t [SETS-1:0]                       sets;
+  picture_t [PICTURE_SETS-1:0]                picture_sets;
   logic [SETS-1:0]                            set_valid;
   picture_t                                   picture;
   logic                                       picture_valid;
@@ -71,7 +71,7 @@ module tb_input_writer;
     .recon_ready         (recon_ready),
     .recon_data          (recon_data),
     .recon_tag           (recon_tag),
-    .sets                (sets),
+    .picture_sets        (picture_sets),
     .set_valid           (set_valid),
     .picture             (picture),
     .picture_valid       (picture_valid),
@@ -287,11 +287,10 @@ module tb_input_writer;
       @(negedge clk);
   endtask
 
-  task automatic check_picture(input int set);
+  task automatic check_picture(input string what, input picture_t expected);
     checks++;
-    if (!picture_valid || picture.width8 != sets[set].width8 || picture.height8 != sets[set].height8 ||
-        picture.ls_base != sets[set].ls_base || picture.vvc != sets[set].vvc)
-      fail($sformatf("picture registers differ from set %0d", set));
+    if (!picture_valid || picture !== expected)
+      fail($sformatf("picture registers %h differ from %s %h", picture, what, expected));
   endtask
 
   initial begin
@@ -299,21 +298,21 @@ module tb_input_writer;
     int picture_stripes [5];
     int cycles;
     int start_time;
+    picture_t accepted;
     if ($test$plusargs("break"))
       break_expectation = 1'b1;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    for (int set = 0; set < SETS; set++) begin
-      sets[set] = settings_t'({$urandom, $urandom, $urandom, $urandom, $urandom});
-    end
-    sets[1].width8 = 11'd21;
-    sets[1].height8 = 11'd19;
-    sets[2].width8 = 11'd5;
-    sets[2].height8 = 11'd17;
-    sets[0].width8 = 11'd1;
-    sets[0].height8 = 11'd1;
-    sets[3].width8 = 11'd4;
-    sets[3].height8 = 11'd16;
+    for (int set = 0; set < PICTURE_SETS; set++)
+      picture_sets[set] = picture_t'({$urandom, $urandom, $urandom, $urandom});
+    picture_sets[1].width8 = 11'd21;
+    picture_sets[1].height8 = 11'd19;
+    picture_sets[2].width8 = 11'd5;
+    picture_sets[2].height8 = 11'd17;
+    picture_sets[0].width8 = 11'd1;
+    picture_sets[0].height8 = 11'd1;
+    picture_sets[3].width8 = 11'd4;
+    picture_sets[3].height8 = 11'd16;
     picture_first[0] = 0;
     build_picture(0, 21, 19, 1);
     picture_stripes[0] = stripe_first.size();
@@ -334,7 +333,7 @@ module tb_input_writer;
     recon_valid = 1'b1;
     recon_data = blocks[0].data;
     recon_tag = blocks[0].tag;
-    set_valid = 4'b1111;
+    set_valid = 8'hFF;
     picture_idle = 1'b1;
     @(posedge clk);
     repeat (10) begin
@@ -344,20 +343,24 @@ module tb_input_writer;
         fail("recon_ready high in reset");
     end
     @(negedge clk);
-    set_valid = 4'b0000;
+    set_valid = 8'h00;
     reset_next = 1'b0;
     @(negedge clk);
 
     // Picture 0 waits for its set
     $display("input writer: picture 0 (21 x 19) waits for set 1");
     expect_refused(0, 40, "its set is missing");
-    set_valid = 4'b0010;
+
+    // Set 5 is the lower-half number of set_id 1 and holds no picture fields
+    set_valid = 8'b1111_0000;
+    expect_refused(0, 40, "only sets 4 to 7 are valid");
+    set_valid = 8'b0000_0010;
     send_blocks(0, picture_first[1], 20);
-    check_picture(1);
+    check_picture("set 1", picture_sets[1]);
 
     // Picture 1 waits for the output to go idle after picture 0
     $display("input writer: picture 1 (5 x 17) waits for picture_idle, one tag error");
-    set_valid = 4'b0110;
+    set_valid = 8'b0000_0110;
     fork
       begin
         picture_idle = 1'b0;
@@ -369,19 +372,33 @@ module tb_input_writer;
       expect_refused(picture_first[1], 40, "the output is busy");
     join
     blocks[picture_first[1] + 7].tag[6:2] = blocks[picture_first[1] + 7].tag[6:2] + 5'd1;
-    send_blocks(picture_first[1], picture_first[2], 10);
-    check_picture(2);
+    send_blocks(picture_first[1], picture_first[1] + 1, 10);
+
+    // Replace set 2 a cycle after its picture start was taken; the picture keeps what it took
+    accepted = picture_sets[2];
+    @(negedge clk);
+    picture_sets[2] = picture_t'({$urandom, $urandom, $urandom, $urandom});
+    picture_sets[2].width8 = 11'd3;
+    picture_sets[2].height8 = 11'd33;
+    send_blocks(picture_first[1] + 1, picture_first[2], 10);
+    check_picture("set 2 as taken at the picture start", accepted);
 
     // Picture 2 needs picture_idle to fall and rise again after picture 1 started
     $display("input writer: picture 2 (1 x 1) after a stale idle");
     release_remaining(picture_stripes[1]);
-    set_valid = 4'b0111;
+    set_valid = 8'b0000_0111;
     expect_refused(picture_first[2], 40, "idle has not fallen since the last start");
+
+    // New picture fields of set 0 that arrive before the start is taken apply to it
+    accepted = picture_t'({$urandom, $urandom, $urandom, $urandom});
+    accepted.width8 = 11'd1;
+    accepted.height8 = 11'd1;
+    picture_sets[0] = accepted;
     picture_idle = 1'b0;
     @(negedge clk);
     picture_idle = 1'b1;
     send_blocks(picture_first[2], picture_first[3], 0);
-    check_picture(0);
+    check_picture("set 0 as replaced before the picture start", accepted);
 
     // Picture 3 at full rate measures throughput
     $display("input writer: picture 3 (4 x 16) at full rate");
@@ -389,7 +406,7 @@ module tb_input_writer;
     picture_idle = 1'b0;
     @(negedge clk);
     picture_idle = 1'b1;
-    set_valid = 4'b1111;
+    set_valid = 8'hFF;
     grant_percent = 100;
     send_blocks(picture_first[3], picture_first[3] + 1, 0);
     start_time = $time;
@@ -400,6 +417,7 @@ module tb_input_writer;
     if (cycles > (picture_first[4] - picture_first[3]) * 11 / 10)
       fail("input rate below 0.9 blocks per cycle");
     release_remaining(picture_stripes[3]);
+    check_picture("set 3", picture_sets[3]);
 
     // Totals
     checks++;
