@@ -156,7 +156,7 @@ module tb_param_writer;
           // Data of last cycle's read is at the macro output now
           if (vertical_pending) begin
             checks++;
-            if (param_read_data_v !== words[64 * stripe + vertical_pending_index][31:0] ^ (break_expectation ? 32'h1 : 32'h0))
+            if (param_read_data_v !== (words[64 * stripe + vertical_pending_index][31:0] ^ (break_expectation ? 32'h1 : 32'h0)))
               fail($sformatf("stripe %0d vertical word %0d: %h", stripe, vertical_pending_index, param_read_data_v));
           end
           if (horizontal_pending) begin

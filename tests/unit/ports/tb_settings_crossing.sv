@@ -528,7 +528,7 @@ module tb_settings_crossing;
         checks++;
         if (!set_valid[set])
           fail($sformatf("%s: set %0d valid in the ring but not in the core", what, set));
-        else if (current_slice(set) != slice_of(latest[set]) ^ (break_expectation ? slice_settings_t'(1) : slice_settings_t'(0)))
+        else if (current_slice(set) != (slice_of(latest[set]) ^ (break_expectation ? slice_settings_t'(1) : slice_settings_t'(0))))
           fail($sformatf("%s: slice fields of set %0d in the core differ from the last commit", what, set));
         else if (set < PICTURE_SETS && picture_sets[set] != picture_of(latest[set]))
           fail($sformatf("%s: picture fields of set %0d in the core differ from the last commit", what, set));
