@@ -604,8 +604,10 @@ reads of unused indexes return 0.
      - Read only. Valid committed copies of sets 0 to 7, bit n for set n
 
 Registers read back as written. The ring node keeps one committed copy and a
-valid bit per set, and the copies of sets 4 to 7 hold the slice fields only. Only a commit loads a copy and sets its bit, so the core
-never receives registers that were written after the last commit. A commit
+valid bit per set, and the copies of sets 4 to 7 hold the slice fields only,
+with zero picture fields sent in their place. Only a commit loads a copy and
+sets its bit, so the core never receives registers that were written after
+the last commit. A commit
 that arrives while another copy waits for its transfer is queued, and the
 copies are sent in order of set number.
 
