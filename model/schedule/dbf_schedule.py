@@ -9,7 +9,8 @@ READ_TO_WRITE_CYCLES = 13
 BANKS = 8
 SLOTS = 5
 SLOT_WORDS = 12
-SETS = 4
+SETS = 8
+COPIES = 2 * SETS
 
 # Stage of the window pipeline at which a window releases its dependants
 DEPENDENCY_STAGE = 11
@@ -153,6 +154,11 @@ def enumerate_windows(geometry):
     return windows
 
 
+# A word read from a parameter macro, with the stripe and index that it was sent with
+ParamWord = collections.namedtuple("ParamWord", "value stripe index vertical")
+NO_WORD = ParamWord(0, None, None, True)
+
+
 def parameter_word(stripe, index, set_ids):
     """Deterministic parameter word for stripe sequence and index."""
     value = (stripe * 0x9E3779B1 + index * 0x85EBCA77 + 0x1234567) & 0xFFFFFFFF
@@ -163,41 +169,88 @@ def parameter_word(stripe, index, set_ids):
     return (set_id << 30) | (value & 0x3FFFFFFF)
 
 
+def lower_half(word):
+    """True when the q0 samples of the word's edges lie in rows 64 to 127 of the CTU row."""
+    if word.vertical:
+        return word.index % 32 >= 16
+    return word.index % 8 >= 4
+
+
+def word_set(word):
+    return 4 * int(lower_half(word)) + (word.value >> 30)
+
+
+def random_values(state, count):
+    values = []
+    for _ in range(count):
+        state = (state * 6364136223846793005 + 1442695040888963407) & (2 ** 64 - 1)
+        values.append(state >> 33)
+    return values
+
+
+class Binding:
+    """The copy of every set that each stripe is bound to, and the cycle at which each copy arrives."""
+
+    def __init__(self, seed, delays):
+        self.seed = seed
+        self.delays = delays
+
+    def stripe_copies(self, stripe):
+        value = ((stripe + 1) * 0x9E3779B1 + self.seed * 0x7F4A7C15) & 0xFFFFFFFF
+        value ^= value >> 15
+        value = (value * 0x2C1B3C6D) & 0xFFFFFFFF
+        value ^= value >> 12
+        return [(value >> (3 * number + 5)) & 1 for number in range(SETS)]
+
+    def copy(self, word):
+        number = word_set(word)
+        return 2 * number + self.stripe_copies(word.stripe)[number]
+
+    def valid(self, cycle):
+        return [cycle >= delay for delay in self.delays]
+
+
 def make_sets(seed):
-    """Four settings sets with distinct offsets; set 2 has deblocking disabled."""
+    """Sixteen slice copies whose offsets differ in every component; copies 4 and 13 disable deblocking."""
+    values = random_values(seed * 2654435761 + 12345, 6)
     sets = []
-    state = seed * 2654435761 + 12345
-    for number in range(SETS):
-        values = []
-        for _ in range(8):
-            state = (state * 6364136223846793005 + 1442695040888963407) & (2 ** 64 - 1)
-            values.append(state >> 33)
-        beta = [values[0] % 32, values[1] % 32, values[2] % 32]
-        tc = [values[3] % 32, values[4] % 32, values[5] % 32]
-        ladf = ((values[6] << 31) ^ values[7] ^ (number << 70)) & (2 ** 78 - 1)
-        sets.append({"disable": number == 2, "beta": beta, "tc": tc, "ladf": ladf})
+    for copy in range(COPIES):
+        beta = [(values[component] + 7 * copy) % 32 for component in range(3)]
+        tc = [(values[3 + component] + 11 * copy) % 32 for component in range(3)]
+        sets.append({"disable": copy in (4, 13), "beta": beta, "tc": tc})
     return sets
 
 
-def pack_settings(settings, vvc, width8, height8):
-    value = vvc
-    value = (value << 1) | int(settings["disable"])
+def make_picture(seed, vvc, width8, height8):
+    values = random_values(seed * 40503 + 977, 3)
+    ladf = ((values[0] << 46) ^ (values[1] << 15) ^ values[2]) & (2 ** 78 - 1)
+    return {"vvc": vvc, "ladf": ladf, "width8": width8, "height8": height8, "ls_base": 0x2A5A5}
+
+
+def pack_slice(settings):
+    value = int(settings["disable"])
     for group in (settings["beta"], settings["tc"]):
         packed = 0
         for component in (2, 1, 0):
             packed = (packed << 5) | group[component]
         value = (value << 15) | packed
-    value = (value << 78) | settings["ladf"]
-    value = (value << 11) | width8
-    value = (value << 11) | height8
-    value = (value << 18) | 0x2A5A5
     return value
 
 
-def segment_fields(window, segment, sets, vvc):
-    """Packed segment_t without its lines."""
-    word = window["words"][segment]
-    settings = sets[word >> 30]
+def pack_picture(picture):
+    value = picture["vvc"]
+    value = (value << 78) | picture["ladf"]
+    value = (value << 11) | picture["width8"]
+    value = (value << 11) | picture["height8"]
+    value = (value << 18) | picture["ls_base"]
+    return value
+
+
+def segment_fields(window, segment, copy, sets, picture):
+    """Packed segment_t without its lines, with the slice fields of the given copy."""
+    word = window["words"][segment].value
+    settings = sets[copy]
+    vvc = picture["vvc"]
     field0 = word & 0x7FFF
     field1 = (word >> 15) & 0x7FFF
     chroma = not window["luma"]
@@ -219,7 +272,7 @@ def segment_fields(window, segment, sets, vvc):
     value = (value << 15) | field_b
     value = (value << 5) | settings["beta"][component]
     value = (value << 5) | settings["tc"][component]
-    value = (value << 78) | settings["ladf"]
+    value = (value << 78) | picture["ladf"]
     return value
 
 
@@ -230,12 +283,14 @@ def add_mod5(value, step):
 class Scheduler:
     """Register-transfer model of dbf_stripe_scheduler."""
 
-    def __init__(self, geometry, lanes):
+    def __init__(self, geometry, lanes, binding):
         self.g = geometry
         self.lanes = lanes
+        self.binding = binding
         self.even = True
-        # The settings sets gate a window one cycle after they arrive
-        self.set_valid_sampled = [False] * SETS
+        # A held word sees its copy arrive one cycle late, and a word in its return cycle two cycles late
+        self.region_ok_valid = [False] * COPIES
+        self.fifo_ok = []
         self.stripe_count = 0
         self.param_count = 0
         self.above_count = 0
@@ -276,7 +331,8 @@ class Scheduler:
 
     @staticmethod
     def new_column(x):
-        return {"index": x, "j": 0, "busy": False, "words": [0, 0], "valid": [False, False], "requested": 0}
+        return {"index": x, "j": 0, "busy": False, "words": [NO_WORD, NO_WORD], "copies": [0, 0], "fresh": [False, False],
+                "ok": [False, False], "valid": [False, False], "requested": 0}
 
     # positions
     def start_position(self, y=0):
@@ -428,14 +484,14 @@ class Scheduler:
             "horizontal_words_release": self.horizontal_release,
         }
 
-    def step(self, cycle, stripe_written, param_stripe_written, above_written, set_valid, data_v, data_h):
+    def step(self, cycle, stripe_written, param_stripe_written, above_written, copy_valid, data_v, data_h):
         g = self.g
         selected = None
 
-        # capture parameter words
-        new_fifo = collections.deque(self.v_fifo)
+        # capture parameter words with the copy that each is bound to
+        new_fifo = collections.deque(dict(entry, fresh=False) for entry in self.v_fifo)
         if self.v_read_return:
-            new_fifo.append(data_v)
+            new_fifo.append({"word": data_v, "copy": self.binding.copy(data_v), "fresh": True})
         column_words = []
         if self.h_read_return is not None:
             column_words.append((self.h_read_return, data_h))
@@ -487,11 +543,14 @@ class Scheduler:
         h_active = self.h_active
         h_pass = self.h_pass
         h_position = self.h_position
-        columns = [dict(c, words=list(c["words"]), valid=list(c["valid"])) for c in self.columns]
+        columns = [dict(c, words=list(c["words"]), copies=list(c["copies"]), fresh=[False, False], ok=list(c["ok"]),
+                        valid=list(c["valid"])) for c in self.columns]
         if retire_column is not None:
             columns[retire_column]["busy"] = False
         for (x, word), data in column_words:
             columns[x]["words"][word] = data
+            columns[x]["copies"][word] = self.binding.copy(data)
+            columns[x]["fresh"][word] = True
             columns[x]["valid"][word] = True
         new_h_read = None
         round_robin = self.round_robin
@@ -508,7 +567,7 @@ class Scheduler:
             if self.h_active:
                 for offset in range(8):
                     x = (self.round_robin + offset) % 8
-                    if self.h_ready(self.columns[x], self.set_valid_sampled):
+                    if self.h_ready(self.columns[x]):
                         candidate = x
                         break
             if candidate is not None:
@@ -519,7 +578,7 @@ class Scheduler:
                 c["valid"] = [False, False]
                 c["requested"] = 0
                 round_robin = (candidate + 1) % 8
-            elif self.v_ready(self.set_valid_sampled):
+            elif self.v_ready():
                 exists, beyond, descriptor = self.v_window(self.v_index)
                 count = self.v_words(descriptor)
                 words = [self.v_fifo[i] for i in range(count)]
@@ -655,6 +714,12 @@ class Scheduler:
         if new_half_final:
             pending -= 1
 
+        # refresh the readiness of every held word
+        self.fifo_ok = [(self.region_ok_valid if entry["fresh"] else copy_valid)[entry["copy"]] for entry in new_fifo]
+        for c in columns:
+            c["ok"] = [(self.region_ok_valid if c["fresh"][w] else copy_valid)[c["copies"][w]] for w in range(2)]
+        self.region_ok_valid = list(copy_valid)
+
         # commit
         self.v_fifo = new_fifo
         self.v_read_return = self.v_read is not None
@@ -687,12 +752,11 @@ class Scheduler:
         self.vertical_release = new_vertical_release
         self.horizontal_release = new_horizontal_release
         self.pipe = [selected] + self.pipe[:-1]
-        self.set_valid_sampled = list(set_valid)
         self.even = not self.even
         assert 0 <= self.v_ahead <= 7 and 0 <= self.above_count <= 7
         assert 0 <= self.stripe_count <= 7 and 0 <= self.param_count <= 7
 
-    def h_ready(self, c, set_valid):
+    def h_ready(self, c):
         x = c["index"]
         exists, descriptor = self.h_window(x, c["j"])
         if not exists or c["busy"]:
@@ -700,7 +764,12 @@ class Scheduler:
         needed = 1 if x < 4 else 2
         if not all(c["valid"][:needed]):
             return False
-        if not all(set_valid[c["words"][w] >> 30] for w in range(needed)):
+        # A chroma window waits only for the copies of the words whose edges it filters
+        if x < 4:
+            filtered = [True]
+        else:
+            filtered = [descriptor["top"], descriptor["bottom"]]
+        if not all(c["ok"][w] or not filtered[w] for w in range(needed)):
             return False
         luma, need = self.h_need(x, c["j"])
         if self.v_ahead == 0:
@@ -716,7 +785,7 @@ class Scheduler:
                 return False
         return True
 
-    def v_ready(self, set_valid):
+    def v_ready(self):
         if not self.v_active or self.v_selected_all:
             return False
         exists, beyond, descriptor = self.v_window(self.v_index)
@@ -725,7 +794,7 @@ class Scheduler:
         count = self.v_words(descriptor)
         if len(self.v_fifo) < count:
             return False
-        return all(set_valid[self.v_fifo[i] >> 30] for i in range(count))
+        return all(self.fifo_ok[i] for i in range(count))
 
     def bank_map(self, b0, offsets, addresses, mask):
         banks = {}
@@ -757,6 +826,7 @@ class Scheduler:
                     mask.append(gy < d["rows"])
             offsets = [0, 1, 2, 3, 4, 5]
             words = [c["words"][0], c["words"][0]]
+            copies = [c["copies"][0], c["copies"][0]]
             kind = "h_luma"
         else:
             side = 0 if d["left"] else 1
@@ -775,6 +845,7 @@ class Scheduler:
                     mask.append(gy < d["rows"])
             offsets = [0, 1, 2, 3]
             words = [c["words"][0], c["words"][1]]
+            copies = list(c["copies"])
             kind = "h_chroma"
         return {
             "type": "window",
@@ -789,11 +860,12 @@ class Scheduler:
             "k": p["k"],
             "segments": [d["top"], d["bottom"]],
             "words": words,
+            "copies": copies,
             "banks": self.bank_map(b0, offsets, addresses, mask),
             "cycle": cycle,
         }
 
-    def v_select(self, d, words, cycle):
+    def v_select(self, d, entries, cycle):
         p = self.v_pass
         slot_left = p["slot"]
         slot_previous = add_mod5(slot_left, 4)
@@ -806,7 +878,7 @@ class Scheduler:
             mask = [not p["first"], not p["first"], True, True, p["right"], p["right"]]
             offsets = [0, 1, 2, 3, 4, 5]
             segments = [not p["first"], p["right"]]
-            words = [words[0], words[0]]
+            entries = [entries[0], entries[0]]
             kind = "v_luma"
         else:
             b0 = (2 * p["kmod4"] + 7 + gy) % BANKS
@@ -827,7 +899,8 @@ class Scheduler:
             "y": p["y"],
             "k": p["k"],
             "segments": segments,
-            "words": words,
+            "words": [entry["word"] for entry in entries],
+            "copies": [entry["copy"] for entry in entries],
             "banks": self.bank_map(b0, offsets, addresses, mask),
             "cycle": cycle,
         }
@@ -1124,10 +1197,12 @@ class LineStore:
 class ParamWriter:
     """Both parameter macros; a stripe's region is reused once both directions released it."""
 
-    def __init__(self, geometry, depth, set_ids):
+    def __init__(self, geometry, depth, set_ids, binding):
         self.g = geometry
         self.depth = depth
         self.set_ids = set_ids
+        self.binding = binding
+        self.region_copy = [[0] * SETS for _ in range(4)]
         self.stripes = geometry.rows * geometry.stripes
         self.per_picture = geometry.ctu_rows * geometry.stripes
         self.vertical_regions = collections.deque()
@@ -1159,14 +1234,16 @@ class ParamWriter:
             for entry in self.buffer:
                 if not entry[2]:
                     stripe, index = entry[0], entry[1]
-                    self.macro_v[64 * self.region(stripe) + index] = parameter_word(stripe, index, self.set_ids)
+                    value = parameter_word(stripe, index, self.set_ids)
+                    self.macro_v[64 * self.region(stripe) + index] = ParamWord(value, stripe, index, True)
                     entry[2] = True
                     break
         if read_h is None:
             for entry in self.buffer:
                 if not entry[3]:
                     stripe, index = entry[0], entry[1]
-                    self.macro_h[64 * self.region(stripe) + index] = parameter_word(stripe, 64 + index, self.set_ids)
+                    value = parameter_word(stripe, 64 + index, self.set_ids)
+                    self.macro_h[64 * self.region(stripe) + index] = ParamWord(value, stripe, index, False)
                     entry[3] = True
                     break
         while self.buffer and self.buffer[0][2] and self.buffer[0][3]:
@@ -1179,9 +1256,11 @@ class ParamWriter:
             region = self.region(stripe)
             first = self.accepted % 64 == 0
             if not first or (region not in self.vertical_regions and region not in self.horizontal_regions):
+                # Bind the stripe's words to one copy of every set as its first transfer is taken
                 if first:
                     self.vertical_regions.append(region)
                     self.horizontal_regions.append(region)
+                    self.region_copy[region] = self.binding.stripe_copies(stripe)
                 self.buffer.append([stripe, self.accepted % 64, False, False])
                 self.accepted += 1
 
@@ -1204,18 +1283,41 @@ def scheduler_blocks(geometry, window, scheduler):
 class Recorder:
     """Per-cycle scheduler inputs and outputs for the RTL test."""
 
-    def __init__(self, lanes, sets, vvc):
+    # Segment vectors with a wrong binding, each of which the RTL test must reject
+    WRONG_BINDINGS = ("other_copy", "no_half", "pass_stripe")
+
+    def __init__(self, lanes, sets, picture, binding, geometry):
         self.lanes = lanes
         self.sets = sets
-        self.vvc = vvc
+        self.picture = picture
+        self.binding = binding
+        self.g = geometry
         self.stimulus = []
         self.expected = []
-        self.segments = collections.defaultdict(lambda: None)
+        self.segments = {name: {} for name in ("right",) + self.WRONG_BINDINGS}
+        self.copy_use = collections.Counter()
 
-    def cycle(self, cycle, out, stripe_written, param_stripe_written, above_written, set_valid, data_v, data_h):
-        valid = sum(1 << s for s in range(SETS) if set_valid[s])
-        self.stimulus.append((int(stripe_written) << 70) | (int(param_stripe_written) << 69) | (int(above_written) << 68)
-                             | (valid << 64) | (data_v << 32) | data_h)
+    def wrong_copy(self, name, issue, segment):
+        word = issue["words"][segment]
+        copy = issue["copies"][segment]
+        if name == "other_copy":
+            return copy ^ 1
+        if name == "no_half":
+            number = word.value >> 30
+            return 2 * number + self.binding.stripe_copies(word.stripe)[number]
+        number = copy // 2
+        return 2 * number + self.binding.stripe_copies(self.g.stripe_sequence(issue["y"], issue["k"]))[number]
+
+    def cycle(self, cycle, out, stripe_written, param_stripe_written, above_written, copy_valid, region_copy,
+              data_v, data_h):
+        valid = sum(1 << c for c in range(COPIES) if copy_valid[c])
+        regions = 0
+        for region in range(4):
+            for number in range(SETS):
+                regions |= region_copy[region][number] << (SETS * region + number)
+        self.stimulus.append((int(stripe_written) << 114) | (int(param_stripe_written) << 113)
+                             | (int(above_written) << 112) | (regions << 80) | (valid << 64)
+                             | (data_v.value << 32) | data_h.value)
         enable = 0
         address = 0
         for bank, word in out["read"].items():
@@ -1240,45 +1342,53 @@ class Recorder:
             second = (first + 1) % self.lanes
             load = (1 << first) | (1 << second)
             select = 1 << second
-            fields = [segment_fields(issue, segment, self.sets, self.vvc) for segment in range(2)]
-            self.segments[cycle + 3] = (load << 250) | (select << 242) | (fields[1] << 121) | fields[0]
+            kind = (int(not issue["luma"]) << 1) | int(not issue["vertical"])
+            for segment in range(2):
+                self.copy_use[issue["copies"][segment]] += 1
+            for name in self.segments:
+                fields = []
+                for segment in range(2):
+                    copy = issue["copies"][segment] if name == "right" else self.wrong_copy(name, issue, segment)
+                    fields.append(segment_fields(issue, segment, copy, self.sets, self.picture))
+                self.segments[name][cycle + 3] = ((kind << 258) | (load << 250) | (select << 242)
+                                                  | (fields[1] << 121) | fields[0])
 
-    def write(self, folder, geometry):
+    def write(self, folder):
         import os
         os.makedirs(folder, exist_ok=True)
         cycles = len(self.stimulus)
         with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
             for value in self.stimulus:
-                handle.write("%018x\n" % value)
+                handle.write("%032x\n" % value)
         with open(os.path.join(folder, "expected.hex"), "w") as handle:
             for value in self.expected:
                 handle.write("%020x\n" % value)
-        with open(os.path.join(folder, "segments.hex"), "w") as handle:
-            for cycle in range(cycles):
-                value = self.segments.get(cycle)
-                handle.write("%066x\n" % (value if value is not None else 0))
+        for name, segments in self.segments.items():
+            file_name = "segments.hex" if name == "right" else "segments_%s.hex" % name
+            with open(os.path.join(folder, file_name), "w") as handle:
+                for cycle in range(cycles):
+                    handle.write("%066x\n" % segments.get(cycle, 0))
         with open(os.path.join(folder, "settings.hex"), "w") as handle:
             for settings in self.sets:
-                handle.write("%038x\n" % pack_settings(settings, self.vvc, geometry.width8, geometry.height8))
-            picture = (self.vvc << 40) | (geometry.width8 << 29) | (geometry.height8 << 18) | 0x2A5A5
-            handle.write("%038x\n" % picture)
-            handle.write("%038x\n" % cycles)
+                handle.write("%032x\n" % pack_slice(settings))
+            handle.write("%032x\n" % pack_picture(self.picture))
+            handle.write("%032x\n" % cycles)
 
 
 def run(width8, height8, lanes, input_depth, output_lookahead, line_store_latency, row_rule, set_ids,
-        set_delays, trace, limit, recorder=None, pictures=1):
+        binding, trace, limit, recorder=None, pictures=1):
     g = Geometry(width8, height8, pictures)
-    scheduler = Scheduler(g, lanes)
+    scheduler = Scheduler(g, lanes, binding)
     banks = Banks(g)
     writer = InputWriter(g, input_depth)
     output = OutputUnit(g, output_lookahead)
     line_store = LineStore(g, line_store_latency, row_rule)
-    params = ParamWriter(g, 2, set_ids)
+    params = ParamWriter(g, 2, set_ids, binding)
     stripe_written = False
     param_stripe_written = False
     above_written = False
-    data_v = 0
-    data_h = 0
+    data_v = NO_WORD
+    data_h = NO_WORD
     ctu_cycles = []
     windows = 0
     lane_last = {}
@@ -1287,7 +1397,8 @@ def run(width8, height8, lanes, input_depth, output_lookahead, line_store_latenc
     cycle = 0
     while output.send < len(output.entries):
         assert cycle < limit, "no progress: cycle limit reached"
-        set_valid = [cycle >= set_delays[s] for s in range(SETS)]
+        copy_valid = binding.valid(cycle)
+        region_copy = [list(copies) for copies in params.region_copy]
         banks.start_cycle()
         out = scheduler.outputs()
 
@@ -1324,8 +1435,8 @@ def run(width8, height8, lanes, input_depth, output_lookahead, line_store_latenc
         params.cycle(out["param_read_v"], out["param_read_h"])
 
         # parameter macro reads
-        new_data_v = params.macro_v.get(out["param_read_v"], 0) if out["param_read_v"] is not None else 0
-        new_data_h = params.macro_h.get(out["param_read_h"], 0) if out["param_read_h"] is not None else 0
+        new_data_v = params.macro_v.get(out["param_read_v"], NO_WORD) if out["param_read_v"] is not None else NO_WORD
+        new_data_h = params.macro_h.get(out["param_read_h"], NO_WORD) if out["param_read_h"] is not None else NO_WORD
         if out["param_read_v"] is not None:
             assert out["param_read_v"] in params.macro_v
         if out["param_read_h"] is not None:
@@ -1343,8 +1454,9 @@ def run(width8, height8, lanes, input_depth, output_lookahead, line_store_latenc
             line_store.release()
 
         if recorder:
-            recorder.cycle(cycle, out, stripe_written, param_stripe_written, above_written, set_valid, data_v, data_h)
-        scheduler.step(cycle, stripe_written, param_stripe_written, above_written, set_valid, data_v, data_h)
+            recorder.cycle(cycle, out, stripe_written, param_stripe_written, above_written, copy_valid, region_copy,
+                           data_v, data_h)
+        scheduler.step(cycle, stripe_written, param_stripe_written, above_written, copy_valid, data_v, data_h)
         stripe_written = writer.stripe_written
         param_stripe_written = params.param_stripe_written
         above_written = line_store.above_written
@@ -1389,32 +1501,47 @@ def main():
     parser.add_argument("--line-store-latency", type=int, default=20, help="line-store read latency in cycles")
     parser.add_argument("--cross-row-above", action="store_true",
                         help="fetch above context without waiting for a live region of the same h mod 4")
-    parser.add_argument("--late-set", type=int, default=0, help="cycle at which settings set 1 arrives")
+    parser.add_argument("--late-set", type=int, default=0,
+                        help="cycle at which the copies named by set_id 1 arrive (vectors: several copies from it)")
     parser.add_argument("--trace", help="write the window issue trace to this file")
     parser.add_argument("--vectors", help="write scheduler test vectors into this folder")
     parser.add_argument("--vvc", type=int, default=1, help="1 for VVC, 0 for HEVC (vectors only)")
-    parser.add_argument("--seed", type=int, default=1, help="seed of the settings sets (vectors only)")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the settings copies and bindings")
     parser.add_argument("--limit", type=int, default=50_000_000)
     args = parser.parse_args()
 
     width8 = args.width // 8
     height8 = args.height // 8
-    set_ids = [0, 1] if args.late_set else [0]
-    set_delays = [0, args.late_set, 0, 0]
+    late = args.late_set
+    set_ids = [0, 1] if late else [0]
+    delays = [0] * COPIES
+    for copy in (2, 3, 10, 11):
+        delays[copy] = late
     recorder = None
     if args.vectors:
+        # Every set in both halves; one copy of five sets arrives late, each at its own cycle
         set_ids = [0, 1, 2, 3, 1, 0]
-        set_delays = [0, args.late_set, 0, args.late_set // 2]
-        recorder = Recorder(args.lanes, make_sets(args.seed), args.vvc)
+        delays = [0] * COPIES
+        delays[3] = late
+        delays[6] = late // 2
+        delays[11] = late // 3
+        delays[12] = 2 * late // 3
+        delays[15] = late // 4
+    binding = Binding(args.seed, delays)
+    if args.vectors:
+        picture = make_picture(args.seed, args.vvc, width8, height8)
+        recorder = Recorder(args.lanes, make_sets(args.seed), picture, binding,
+                            Geometry(width8, height8, args.pictures))
     trace = open(args.trace, "w") if args.trace else None
     print("schedule: %dx%d, LANES %d, input queue %d, output lookahead %d, line-store latency %d" % (
         args.width, args.height, args.lanes, args.input_depth, args.output_lookahead, args.line_store_latency))
     result = run(width8, height8, args.lanes, args.input_depth, args.output_lookahead, args.line_store_latency,
-                 not args.cross_row_above, set_ids, set_delays, trace, args.limit, recorder, args.pictures)
+                 not args.cross_row_above, set_ids, binding, trace, args.limit, recorder, args.pictures)
     g = result["geometry"]
     if recorder:
-        recorder.write(args.vectors, g)
+        recorder.write(args.vectors)
         print("vectors                %d cycles in %s" % (len(recorder.stimulus), args.vectors))
+        print("segments by copy       %s" % " ".join("%d:%d" % (copy, recorder.copy_use[copy]) for copy in range(COPIES)))
     steady = steady_state(result)
     print("picture cycles         %d" % result["cycles"])
     print("CTUs                   %d" % g.ctus())

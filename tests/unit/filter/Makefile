@@ -22,6 +22,7 @@ hevc_late_ARGS := --lanes 7 --width 392 --height 392 --seed 9 --vvc 0 --late-set
 pictures2_ARGS := --lanes 6 --width 264 --height 136 --pictures 2 --seed 11 --late-set 2000
 pictures3_ARGS := --lanes 4 --width 200 --height 40 --pictures 3 --seed 12 --vvc 0
 lanes_of = $(word 2,$($(1)_ARGS))
+scheduler_run = $(BUILD)/obj_scheduler_$(call lanes_of,$(1))/Vscheduler_tb +vectors=$(BUILD)/vectors/$(1)
 
 .PHONY: all test clean figure timing
 
@@ -62,16 +63,16 @@ scheduler: $(foreach c,$(CASES),$(BUILD)/vectors/$(c)/stimulus.hex) \
            $(BUILD)/obj_scheduler_4/Vscheduler_tb $(BUILD)/obj_scheduler_5/Vscheduler_tb \
            $(BUILD)/obj_scheduler_6/Vscheduler_tb $(BUILD)/obj_scheduler_7/Vscheduler_tb \
            $(BUILD)/obj_scheduler_8/Vscheduler_tb
-	$(call record,scheduler_small,$(BUILD)/obj_scheduler_$(call lanes_of,small)/Vscheduler_tb +vectors=$(BUILD)/vectors/small,TEST PASS)
-	$(call record,scheduler_wide_odd,$(BUILD)/obj_scheduler_$(call lanes_of,wide_odd)/Vscheduler_tb +vectors=$(BUILD)/vectors/wide_odd,TEST PASS)
-	$(call record,scheduler_tall,$(BUILD)/obj_scheduler_$(call lanes_of,tall)/Vscheduler_tb +vectors=$(BUILD)/vectors/tall,TEST PASS)
-	$(call record,scheduler_narrow,$(BUILD)/obj_scheduler_$(call lanes_of,narrow)/Vscheduler_tb +vectors=$(BUILD)/vectors/narrow,TEST PASS)
-	$(call record,scheduler_two,$(BUILD)/obj_scheduler_$(call lanes_of,two)/Vscheduler_tb +vectors=$(BUILD)/vectors/two,TEST PASS)
-	$(call record,scheduler_hd_strip,$(BUILD)/obj_scheduler_$(call lanes_of,hd_strip)/Vscheduler_tb +vectors=$(BUILD)/vectors/hd_strip,TEST PASS)
-	$(call record,scheduler_hevc_late,$(BUILD)/obj_scheduler_$(call lanes_of,hevc_late)/Vscheduler_tb +vectors=$(BUILD)/vectors/hevc_late,TEST PASS)
-	$(call record,scheduler_pictures2,$(BUILD)/obj_scheduler_$(call lanes_of,pictures2)/Vscheduler_tb +vectors=$(BUILD)/vectors/pictures2,TEST PASS)
-	$(call record,scheduler_pictures3,$(BUILD)/obj_scheduler_$(call lanes_of,pictures3)/Vscheduler_tb +vectors=$(BUILD)/vectors/pictures3,TEST PASS)
-	$(call record,scheduler_catches_corrupt_vector,$(BUILD)/obj_scheduler_4/Vscheduler_tb +vectors=$(BUILD)/vectors/small +corrupt=300,TEST FAIL)
+	$(call record,scheduler_small,$(call scheduler_run,small),TEST PASS)
+	$(call record,scheduler_wide_odd,$(call scheduler_run,wide_odd),TEST PASS)
+	$(call record,scheduler_tall,$(call scheduler_run,tall),TEST PASS)
+	$(call record,scheduler_narrow,$(call scheduler_run,narrow),TEST PASS)
+	$(call record,scheduler_two,$(call scheduler_run,two),TEST PASS)
+	$(call record,scheduler_hd_strip,$(call scheduler_run,hd_strip),TEST PASS)
+	$(call record,scheduler_hevc_late,$(call scheduler_run,hevc_late),TEST PASS)
+	$(call record,scheduler_pictures2,$(call scheduler_run,pictures2),TEST PASS)
+	$(call record,scheduler_pictures3,$(call scheduler_run,pictures3),TEST PASS)
+	$(call record,scheduler_catches_corrupt_vector,$(call scheduler_run,small) +corrupt=300,TEST FAIL)
 
 # Rotations and merge with stand-in lanes
 $(BUILD)/obj_datapath_%/Vdatapath_tb: $(DATAPATH_RTL) datapath_tb.sv

@@ -14,14 +14,15 @@ module scheduler_tb;
   logic reset = 1'b1;
 
   // vectors written by the schedule model
-  logic [71:0]  stimulus [MAX_CYCLES];
+  logic [127:0] stimulus [MAX_CYCLES];
   logic [79:0]  expected [MAX_CYCLES];
   logic [263:0] segments [MAX_CYCLES];
-  logic [151:0] header [6];
+  logic [127:0] header [dbf_pkg::COPIES + 2];
 
   dbf_pkg::picture_t                              picture;
-  dbf_pkg::settings_t [dbf_pkg::SETS-1:0]         sets;
-  logic [dbf_pkg::SETS-1:0]                       set_valid;
+  dbf_pkg::slice_settings_t [dbf_pkg::COPIES-1:0] sets;
+  logic [dbf_pkg::COPIES-1:0]                     copy_valid;
+  logic [3:0][dbf_pkg::SETS-1:0]                  region_copy;
   logic                                           stripe_written;
   logic                                           param_stripe_written;
   logic                                           above_written;
@@ -58,7 +59,8 @@ module scheduler_tb;
     .picture                  (picture),
     .picture_valid            (1'b1),
     .sets                     (sets),
-    .set_valid                (set_valid),
+    .copy_valid               (copy_valid),
+    .region_copy              (region_copy),
     .stripe_written           (stripe_written),
     .param_stripe_written     (param_stripe_written),
     .above_written            (above_written),
@@ -108,27 +110,43 @@ module scheduler_tb;
 
   initial begin
     string folder;
+    string segment_file;
+    string vector_files [4];
     if (!$value$plusargs("vectors=%s", folder))
       $fatal(1, "give +vectors=FOLDER");
     void'($value$plusargs("corrupt=%d", corrupt_cycle));
+    // Take the segments of a wrong binding in place of the model's own
+    if (!$value$plusargs("segments=%s", segment_file))
+      segment_file = "segments";
+
+    // Stop on a missing file, which would otherwise read as zeros
+    vector_files = '{"stimulus", "expected", segment_file, "settings"};
+    foreach (vector_files[f]) begin
+      int handle;
+      handle = $fopen({folder, "/", vector_files[f], ".hex"}, "r");
+      if (handle == 0)
+        $fatal(1, "vector file %s.hex of %s is missing", vector_files[f], folder);
+      $fclose(handle);
+    end
     $readmemh({folder, "/stimulus.hex"}, stimulus);
     $readmemh({folder, "/expected.hex"}, expected);
-    $readmemh({folder, "/segments.hex"}, segments);
+    $readmemh({folder, "/", segment_file, ".hex"}, segments);
     $readmemh({folder, "/settings.hex"}, header);
-    for (int s = 0; s < dbf_pkg::SETS; s++)
-      sets[s] = dbf_pkg::settings_t'(header[s][149:0]);
-    picture = dbf_pkg::picture_t'(header[4][40:0]);
-    cycles = int'(header[5]);
+    for (int copy = 0; copy < dbf_pkg::COPIES; copy++)
+      sets[copy] = dbf_pkg::slice_settings_t'(header[copy][dbf_pkg::SLICE_BITS-1:0]);
+    picture = dbf_pkg::picture_t'(header[dbf_pkg::COPIES][dbf_pkg::PICTURE_BITS-1:0]);
+    cycles = int'(header[dbf_pkg::COPIES + 1]);
     for (int i = 0; i < 16; i++) begin
       read_history[i] = '0;
       address_history[i] = '0;
     end
     if (corrupt_cycle >= 0)
       expected[corrupt_cycle] = expected[corrupt_cycle] ^ (80'd1 << 70);
-    $display("scheduler %s: LANES %0d, %0d cycles", folder, LANES, cycles);
+    $display("scheduler %s: LANES %0d, %0d cycles, segments from %s", folder, LANES, cycles, segment_file);
 
     // Hold reset
-    set_valid = '0;
+    copy_valid = '0;
+    region_copy = '0;
     stripe_written = 1'b0;
     param_stripe_written = 1'b0;
     above_written = 1'b0;
@@ -143,7 +161,8 @@ module scheduler_tb;
       logic [BANKS-1:0] selected_banks;
 
       // Drive the model's inputs of this cycle
-      {stripe_written, param_stripe_written, above_written, set_valid, param_read_data_v, param_read_data_h} = stimulus[c][70:0];
+      {stripe_written, param_stripe_written, above_written, region_copy, copy_valid, param_read_data_v, param_read_data_h}
+          = stimulus[c][114:0];
       #0.1;
 
       // Window reads and parameter reads
@@ -169,6 +188,8 @@ module scheduler_tb;
       if (lane_load != want_segments[250 +: LANES])
         mismatch(c, "lane_load", 300'(lane_load), 300'(want_segments[250 +: LANES]));
       if (lane_load != '0) begin
+        if ({segment_chroma, segment_horizontal} != want_segments[258 +: 2])
+          mismatch(c, "segment kind", 300'({segment_chroma, segment_horizontal}), 300'(want_segments[258 +: 2]));
         for (int l = 0; l < LANES; l++) begin
           if (lane_load[l] && lane_select[l] != want_segments[242 + l])
             mismatch(c, $sformatf("lane_select[%0d]", l), 300'(lane_select[l]), 300'(want_segments[242 + l]));
