@@ -24,14 +24,14 @@ pictures3_ARGS := --lanes 4 --width 200 --height 40 --pictures 3 --seed 12 --vvc
 lanes_of = $(word 2,$($(1)_ARGS))
 scheduler_run = $(BUILD)/obj_scheduler_$(call lanes_of,$(1))/Vscheduler_tb +vectors=$(BUILD)/vectors/$(1)
 
-.PHONY: all test clean figure timing
+.PHONY: all test clean figure timing model-shapes scheduler scheduler-wrong datapath arbiter
 
 all: test
 
 test:
 	@mkdir -p $(BUILD)
 	@rm -f $(RESULTS)
-	@$(MAKE) --no-print-directory model-shapes scheduler datapath arbiter
+	@$(MAKE) --no-print-directory model-shapes scheduler scheduler-wrong datapath arbiter
 	@echo "filter unit tests:"
 	@cat $(RESULTS)
 	@echo "$$(grep -c ' pass$$' $(RESULTS)) passed, $$(grep -c ' fail$$' $(RESULTS)) failed"
@@ -74,6 +74,34 @@ scheduler: $(foreach c,$(CASES),$(BUILD)/vectors/$(c)/stimulus.hex) \
 	$(call record,scheduler_pictures3,$(call scheduler_run,pictures3),TEST PASS)
 	$(call record,scheduler_catches_corrupt_vector,$(call scheduler_run,small) +corrupt=300,TEST FAIL)
 
+# Segments of a wrong binding must fail the segment check: the other copy of the set, the set without the
+# half of the CTU row (pictures taller than 64 rows) and the binding of the reading pass's stripe for words of
+# the stripe before it (pictures with a left half under some H pass)
+scheduler-wrong: scheduler
+	$(call record,scheduler_small_rejects_other_copy,$(call scheduler_run,small) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_wide_odd_rejects_other_copy,$(call scheduler_run,wide_odd) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_tall_rejects_other_copy,$(call scheduler_run,tall) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_narrow_rejects_other_copy,$(call scheduler_run,narrow) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_two_rejects_other_copy,$(call scheduler_run,two) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_hd_strip_rejects_other_copy,$(call scheduler_run,hd_strip) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_hevc_late_rejects_other_copy,$(call scheduler_run,hevc_late) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_pictures2_rejects_other_copy,$(call scheduler_run,pictures2) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_pictures3_rejects_other_copy,$(call scheduler_run,pictures3) +segments=segments_other_copy,segment_fields)
+	$(call record,scheduler_wide_odd_rejects_no_half,$(call scheduler_run,wide_odd) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_tall_rejects_no_half,$(call scheduler_run,tall) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_narrow_rejects_no_half,$(call scheduler_run,narrow) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_hd_strip_rejects_no_half,$(call scheduler_run,hd_strip) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_hevc_late_rejects_no_half,$(call scheduler_run,hevc_late) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_pictures2_rejects_no_half,$(call scheduler_run,pictures2) +segments=segments_no_half,segment_fields)
+	$(call record,scheduler_small_rejects_pass_stripe,$(call scheduler_run,small) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_wide_odd_rejects_pass_stripe,$(call scheduler_run,wide_odd) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_tall_rejects_pass_stripe,$(call scheduler_run,tall) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_two_rejects_pass_stripe,$(call scheduler_run,two) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_hd_strip_rejects_pass_stripe,$(call scheduler_run,hd_strip) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_hevc_late_rejects_pass_stripe,$(call scheduler_run,hevc_late) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_pictures2_rejects_pass_stripe,$(call scheduler_run,pictures2) +segments=segments_pass_stripe,segment_fields)
+	$(call record,scheduler_pictures3_rejects_pass_stripe,$(call scheduler_run,pictures3) +segments=segments_pass_stripe,segment_fields)
+
 # Rotations and merge with stand-in lanes
 $(BUILD)/obj_datapath_%/Vdatapath_tb: $(DATAPATH_RTL) datapath_tb.sv
 	$(VERILATOR) --top-module datapath_tb -GLANES=$* -Mdir $(BUILD)/obj_datapath_$* $(DATAPATH_RTL) datapath_tb.sv > $(BUILD)/build_datapath_$*.log 2>&1
@@ -85,6 +113,7 @@ datapath: $(BUILD)/obj_datapath_4/Vdatapath_tb $(BUILD)/obj_datapath_5/Vdatapath
 	$(call record,datapath_catches_swapped_segments,$(BUILD)/obj_datapath_5/Vdatapath_tb +seed=1 +fault=1,TEST FAIL)
 	$(call record,datapath_asserts_segment_parity,$(BUILD)/obj_datapath_4/Vdatapath_tb +seed=1 +fault=1,given segment)
 	$(call record,datapath_catches_lost_masks,$(BUILD)/obj_datapath_4/Vdatapath_tb +seed=1 +fault=2,TEST FAIL)
+	$(call record,datapath_lanes8_catches_lost_masks,$(BUILD)/obj_datapath_8/Vdatapath_tb +seed=3 +fault=2,TEST FAIL)
 
 # Arbiter priority and the read-to-write latency assertion
 $(BUILD)/obj_arbiter/Varbiter_tb: $(ARBITER_RTL) arbiter_tb.sv
