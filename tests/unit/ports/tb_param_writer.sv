@@ -21,6 +21,9 @@ module tb_param_writer;
   logic                        param_stripe_written;
   logic                        vertical_words_release;
   logic                        horizontal_words_release;
+  logic [SETS-1:0]             set_current;
+  logic [3:0][SETS-1:0]        region_copy;
+  logic [COPIES-1:0]           copy_busy;
 
   int                          errors = 0;
   int                          checks = 0;
@@ -37,6 +40,17 @@ module tb_param_writer;
   int                          sent = 0;
   logic [31:0]                 vertical_expected [$];
   logic [31:0]                 horizontal_expected [$];
+  bit                          stripe_last [$];
+  int                          horizontal_waiting [$];
+  logic [SETS-1:0]             binding [$];
+  int                          live_vertical [$];
+  int                          live_horizontal [$];
+  int                          transfers_taken = 0;
+  bit                          first_taken = 1'b0;
+  logic [SETS-1:0]             set_current_taken;
+  int                          binding_errors = 0;
+  int                          busy_errors = 0;
+  int                          most_live = 0;
 
   always #0.5 clk = ~clk;
 
@@ -64,7 +78,10 @@ module tb_param_writer;
     .param_read_data_h        (param_read_data_h),
     .param_stripe_written     (param_stripe_written),
     .vertical_words_release   (vertical_words_release),
-    .horizontal_words_release (horizontal_words_release)
+    .horizontal_words_release (horizontal_words_release),
+    .set_current              (set_current),
+    .region_copy              (region_copy),
+    .copy_busy                (copy_busy)
   );
 
   task automatic fail(input string message);
@@ -101,6 +118,77 @@ module tb_param_writer;
       end
       if (param_stripe_written)
         stripes_written++;
+    end
+  end
+
+  // Change the newest copies often, so that the cycle at which a stripe samples them matters
+  initial begin
+    set_current = '0;
+    forever begin
+      @(negedge clk);
+      if ($urandom_range(0, 1) == 0)
+        set_current = SETS'($urandom);
+    end
+  end
+
+  // Follow the binding of each stripe and the words that it still holds in the block
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (vertical_words_release) begin
+        if (live_vertical.size() == 0)
+          fail("vertical release with no stripe live");
+        else
+          void'(live_vertical.pop_front());
+      end
+      if (horizontal_words_release) begin
+        if (live_horizontal.size() == 0)
+          fail("horizontal release with no stripe live");
+        else
+          void'(live_horizontal.pop_front());
+      end
+
+      // A first transfer taken at the last edge is consumed in this cycle and binds here. The wrong
+      // expectation of +break binds at the edge that took it.
+      if (first_taken) begin
+        binding.push_back(break_expectation ? set_current_taken : set_current);
+        live_vertical.push_back(binding.size() - 1);
+        live_horizontal.push_back(binding.size() - 1);
+      end
+      first_taken = param_valid && param_ready && transfers_taken % 64 == 0;
+      set_current_taken = set_current;
+      if (param_valid && param_ready)
+        transfers_taken++;
+    end
+  end
+
+  // Every live stripe keeps its region's binding and holds one copy of every set
+  always @(negedge clk) begin
+    if (clocked) begin
+      logic [COPIES-1:0] busy;
+      int                live [$];
+      busy = '0;
+      live = {live_vertical, live_horizontal};
+      foreach (live[n]) begin
+        int stripe;
+        stripe = live[n];
+        for (int set = 0; set < SETS; set++)
+          busy[2 * set + int'(binding[stripe][set])] = 1'b1;
+        checks++;
+        if (region_copy[stripe_region[stripe]] !== binding[stripe]) begin
+          binding_errors++;
+          fail($sformatf("stripe %0d: region_copy[%0d] %h, bound to %h", stripe, stripe_region[stripe],
+                         region_copy[stripe_region[stripe]], binding[stripe]));
+        end
+      end
+      if (live_horizontal.size() > most_live)
+        most_live = live_horizontal.size();
+      if (break_expectation)
+        busy = ~busy;
+      checks++;
+      if (copy_busy !== busy) begin
+        busy_errors++;
+        fail($sformatf("copy_busy %h, expected %h", copy_busy, busy));
+      end
     end
   end
 
@@ -187,6 +275,10 @@ module tb_param_writer;
         param_read_enable_v = 1'b0;
         param_read_enable_h = 1'b0;
         stripes_checked++;
+
+        // Release the vertical words now and the horizontal words of the stripe before, as the H pass of the
+        // next stripe does; the last stripe of a picture releases its own, as the row flush does
+        horizontal_waiting.push_back(stripe);
         fork
           automatic int region = stripe_region[stripe];
           begin
@@ -199,13 +291,19 @@ module tb_param_writer;
             vertical_released++;
           end
           begin
-            repeat ($urandom_range(20, 80))
+            while (horizontal_waiting.size() > 1 || (horizontal_waiting.size() == 1 && stripe_last[stripe])) begin
+              automatic int waiting = horizontal_waiting.pop_front();
+              repeat ($urandom_range(0, 60))
+                @(negedge clk);
+              // Never release a stripe's horizontal words before its vertical ones
+              while (waiting == stripe && vertical_released < stripes_checked)
+                @(negedge clk);
+              region_live_horizontal[stripe_region[waiting]] = 1'b0;
+              horizontal_words_release = 1'b1;
               @(negedge clk);
-            region_live_horizontal[region] = 1'b0;
-            horizontal_words_release = 1'b1;
-            @(negedge clk);
-            horizontal_words_release = 1'b0;
-            horizontal_released++;
+              horizontal_words_release = 1'b0;
+              horizontal_released++;
+            end
           end
         join
       end
@@ -238,6 +336,8 @@ module tb_param_writer;
       int in_picture;
       in_picture = (stripe < stripes_a) ? stripe : (stripe < stripes_a + stripes_b) ? stripe - stripes_a : stripe - stripes_a - stripes_b;
       stripe_region.push_back(in_picture % 4);
+      stripe_last.push_back(stripe == stripes_a - 1 || stripe == stripes_a
+                            || stripe == stripes_a + stripes_b + stripes_c - 1);
       for (int index = 0; index < 64; index++)
         words.push_back({$urandom, $urandom});
     end
@@ -302,7 +402,12 @@ module tb_param_writer;
     checks++;
     if (stripes_written != stripes_a + stripes_b + stripes_c)
       fail($sformatf("%0d stripes announced", stripes_written));
+    checks++;
+    if (binding.size() != stripes_a + stripes_b + stripes_c)
+      fail($sformatf("%0d stripes bound", binding.size()));
     $display("param writer: %0d stripes, %0d transfers, %0d checks", stripes_written, sent, checks);
+    $display("param writer: %0d binding and %0d copy_busy mismatches, up to %0d stripes holding copies", binding_errors,
+             busy_errors, most_live);
     if (errors == 0) begin
       $display("PASS param_writer");
       $finish;
