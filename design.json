@@ -63,7 +63,6 @@
     "plusargs": [
       "+test=workload",
       "+test=hevc_slices",
-      "+test=hevc_ctb16",
       "+test=vvc_long",
       "+test=chroma_units",
       "+test=settings_order",

@@ -165,7 +165,7 @@ the table says so.
      - A word's set number takes the half of the CTU row that holds its q0
        samples as its upper bit, and the core keeps eight numbers. A half
        of a stripe holds at most four CTBs.
-     - hevc_ctb16
+     - hevc_slices
    * - B1
      - A smaller filter path passed the testbench and failed every run of the
        same testbench's line-coverage build, and a race between the free and

@@ -728,8 +728,8 @@ static void program_commit_lower(case_t *test, const dbf_settings_t *settings, i
   }
 }
 
-/* Commit every set, and its lower half's set where words name it, wait, then release both streams whole */
-static void program_up_front(case_t *test, const dbf_settings_t *sets, int set_count, const int lower_sets[4])
+/* Commit every set, and its lower half's set where words name it, then wait */
+static void program_sets(case_t *test, const dbf_settings_t *sets, int set_count, const int lower_sets[4])
 {
   int s;
 
@@ -740,6 +740,12 @@ static void program_up_front(case_t *test, const dbf_settings_t *sets, int set_c
     program_commit_lower(test, &sets[s], lower_sets[s]);
   }
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+}
+
+/* Commit every set as program_sets does, then release both streams whole */
+static void program_up_front(case_t *test, const dbf_settings_t *sets, int set_count, const int lower_sets[4])
+{
+  program_sets(test, sets, set_count, lower_sets);
   dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
   dbf_program_add(&test->program, DBF_OP_END, 0);
@@ -812,29 +818,6 @@ static void case_workload(case_t *test)
   for (s = 0; s < 4; s++) {
     sets[s] = make_settings(&test->random, 1, 48, 32, 0x37100 ^ ((uint32_t)s << 14) ^ ((uint32_t)s << 10), s == 2 ? 4 : 0);
   }
-  program_up_front(test, sets, 4, spec.lower_sets);
-}
-
-static void case_hevc_slices(case_t *test)
-{
-  picture_spec_t spec = default_spec(0, 32, 32);
-  dbf_settings_t sets[4];
-  int s;
-
-  /* Bands 0 and 2 lie in upper halves on sets 0 and 2, bands 1 and 3 in lower halves on sets 4 and 6, whose set_id names sets 0 and 2 above */
-  spec.band_slices = 1;
-  for (s = 0; s < 4; s++) {
-    spec.slice_sets[s] = s;
-    spec.lower_sets[s] = s ^ 1;
-  }
-
-  /* Set 2 gives the picture fields, and every set has its own line-store base */
-  spec.picture_set = 2;
-  add_picture(test, &spec);
-  for (s = 0; s < 4; s++) {
-    sets[s] = make_settings(&test->random, 0, 32, 32, 0x3C040 ^ ((uint32_t)s << 14) ^ ((uint32_t)s << 9), 0);
-  }
-  sets[2].deblock_disable = 1;
   program_up_front(test, sets, 4, spec.lower_sets);
 }
 
@@ -1378,19 +1361,35 @@ static void allocate_sets(const int *slice_ctbs, stripe_numbers_t numbers[CTB16_
 }
 
 /*
- * Picture 1 takes every set up front. Picture 2 starts once picture 1's words
- * and first block are taken, and before each of its stripes commits the sets
- * that change, waits for commit_busy, and releases that stripe, after the
+ * The 16x16 pictures follow picture 1 of the case, whose program is bands.
+ * Picture 2 commits every set once picture 1's start block and the first
+ * transfer of its last stripe are taken. Picture 3 starts once picture 2's
+ * words and first block are taken, and before each of its stripes commits the
+ * sets that change, waits for commit_busy, and releases that stripe, after the
  * first transfer of the stripe before it is taken (rules a to c).
  */
-static void ctb16_program(dbf_program_t *program, const case_t *test, const slice_table_t *first, const slice_table_t *second, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
+static void ctb16_program(dbf_program_t *program, const case_t *test, const dbf_program_t *bands, const slice_table_t *first, const slice_table_t *second, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
 {
-  size_t first_recon_end = test->ctu_recon_end[1];
-  size_t first_param_end = test->ctu_param_end[1];
+  size_t band_recon_end = test->ctu_recon_end[test->picture_first_ctu[1] - 1];
+  size_t band_param_end = test->ctu_param_end[test->picture_first_ctu[1] - 1];
+  size_t first_recon_end = test->ctu_recon_end[test->picture_first_ctu[2] - 1];
+  size_t first_param_end = test->ctu_param_end[test->picture_first_ctu[2] - 1];
+  size_t i;
   int column;
   int n;
 
+  /* copy picture 1's program */
   dbf_program_free(program);
+  for (i = 0; i < bands->count; i++) {
+    dbf_program_add(program, (int)(bands->words[i] >> 24), bands->words[i] & 0xFFFFFF);
+  }
+
+  /*
+   * Wait only for picture 1's start block and the first transfer of its last stripe, the least that rule c asks,
+   * so that picture 2's commits can reach the core while that stripe still holds picture 1's copies.
+   */
+  dbf_program_add(program, DBF_OP_WAIT_RECON, 1);
+  dbf_program_add(program, DBF_OP_WAIT_PARAM, (uint32_t)(band_param_end - 63));
   for (n = 0; n < DBF_SETS; n++) {
     dbf_program_settings(program, &first->settings[n]);
     dbf_program_commit(program, n);
@@ -1398,7 +1397,9 @@ static void ctb16_program(dbf_program_t *program, const case_t *test, const slic
   dbf_program_add(program, DBF_OP_WAIT_COMMIT, 0);
   dbf_program_add(program, DBF_OP_RELEASE_RECON, (uint32_t)first_recon_end);
   dbf_program_add(program, DBF_OP_RELEASE_PARAM, (uint32_t)first_param_end);
-  dbf_program_add(program, DBF_OP_WAIT_RECON, 1);
+
+  /* picture 3, stripe by stripe */
+  dbf_program_add(program, DBF_OP_WAIT_RECON, (uint32_t)band_recon_end + 1);
   dbf_program_add(program, DBF_OP_WAIT_PARAM, (uint32_t)first_param_end);
   for (column = 0; column < CTB16_COLUMNS; column++) {
     size_t stripe_start = first_param_end + 64 * (size_t)column;
@@ -1440,8 +1441,8 @@ static size_t differing_samples(const dbf_run_output_t *a, const dbf_run_output_
   return count;
 }
 
-/* Swap the offsets of every pair of slices of one picture and count the pairs that change the filtered samples */
-static int check_offset_swaps(const case_t *test, const slice_table_t *first, const slice_table_t *second, int picture, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
+/* Swap the offsets of every pair of slices of one 16x16 picture and count the pairs that change the filtered samples */
+static int check_offset_swaps(const case_t *test, const dbf_program_t *bands, const slice_table_t *first, const slice_table_t *second, int picture, const unsigned changed[CTB16_COLUMNS], int holder[CTB16_COLUMNS][DBF_SETS])
 {
   const slice_table_t *table = picture == 0 ? first : second;
   dbf_run_output_t reference;
@@ -1466,7 +1467,7 @@ static int check_offset_swaps(const case_t *test, const slice_table_t *first, co
       swapped.settings[i].tc_offset_div2[0] = table->settings[j].tc_offset_div2[0];
       swapped.settings[j].beta_offset_div2[0] = table->settings[i].beta_offset_div2[0];
       swapped.settings[j].tc_offset_div2[0] = table->settings[i].tc_offset_div2[0];
-      ctb16_program(&variant.program, test, picture == 0 ? &swapped : first, picture == 0 ? second : &swapped, changed, holder);
+      ctb16_program(&variant.program, test, bands, picture == 0 ? &swapped : first, picture == 0 ? second : &swapped, changed, holder);
       if (run_model(&variant, test->recon, 0, &output) != 0) {
         dbf_program_free(&variant.program);
         dbf_run_free(&reference);
@@ -1479,26 +1480,26 @@ static int check_offset_swaps(const case_t *test, const slice_table_t *first, co
         fewest = differing;
       }
       if (differing == 0) {
-        printf("  hevc_ctb16: picture %d, swapping the offsets of slices %d and %d leaves every sample\n", picture + 1, i, j);
+        printf("  hevc_slices: picture %d, swapping the offsets of slices %d and %d leaves every sample\n", picture + 2, i, j);
       }
       dbf_run_free(&output);
     }
   }
   dbf_program_free(&variant.program);
   dbf_run_free(&reference);
-  printf("  hevc_ctb16: picture %d, %d of %d offset swaps between its %d slices change the filtered samples, the fewest %zu samples\n", picture + 1, changing, pairs, table->slices, fewest);
+  printf("  hevc_slices: picture %d, %d of %d offset swaps between its %d slices change the filtered samples, the fewest %zu samples\n", picture + 2, changing, pairs, table->slices, fewest);
   return changing == pairs ? 0 : -1;
 }
 
 /*
- * Two HEVC pictures of 256x128 with 16x16 CTBs. Picture 1 has one slice per
- * CTB row, so every stripe's upper half holds slices 0 to 3 on sets 0 to 3 and
- * its lower half slices 4 to 7 on sets 4 to 7. Picture 2 has thirteen slices
- * of 1 to 27 CTBs in raster order, which start inside CTB rows, so the slices
- * of a half change between stripes. Several sets are committed again before
- * consecutive stripes, which fills both copies.
+ * Pictures 2 and 3 are HEVC 256x128 with 16x16 CTBs. Picture 2 has one slice
+ * per CTB row, so every stripe's upper half holds slices 0 to 3 on sets 0 to 3
+ * and its lower half slices 4 to 7 on sets 4 to 7. Picture 3 has thirteen
+ * slices of 1 to 27 CTBs in raster order, which start inside CTB rows, so the
+ * slices of a half change between stripes. Several sets are committed again
+ * before consecutive stripes, which fills both copies.
  */
-static void case_hevc_ctb16(case_t *test)
+static void add_ctb16_pictures(case_t *test)
 {
   static const int first_ctbs[CTB16_FIRST_SLICES] = {16, 16, 16, 16, 16, 16, 16, 16};
   static const int second_ctbs[CTB16_SECOND_SLICES] = {5, 14, 3, 22, 1, 9, 14, 1, 16, 1, 14, 1, 27};
@@ -1509,13 +1510,15 @@ static void case_hevc_ctb16(case_t *test)
   int holder[CTB16_COLUMNS][DBF_SETS];
   slice_table_t first_slices;
   slice_table_t second_slices;
+  dbf_program_t bands = test->program;
   int commits[2] = {0, 0};
   int refills[2] = {0, 0};
   int column;
   int n;
   int s;
 
-  /* picture 1: slice s on set s */
+  /* picture 2: slice s on set s */
+  memset(&test->program, 0, sizeof test->program);
   first.root = 16;
   first.raster_slices = 1;
   memcpy(first.slice_ctbs, first_ctbs, sizeof first_ctbs);
@@ -1527,7 +1530,7 @@ static void case_hevc_ctb16(case_t *test)
   first.junk_ignored = 1;
   add_picture(test, &first);
 
-  /* picture 2: sets by stripe */
+  /* picture 3: sets by stripe */
   allocate_sets(second_ctbs, numbers, changed, holder);
   second.root = 16;
   second.raster_slices = 1;
@@ -1553,7 +1556,7 @@ static void case_hevc_ctb16(case_t *test)
     second_slices.settings[s] = make_settings(&test->random, 0, 32, 16, 0x06000, 0);
   }
   distinct_offsets(&test->random, &second_slices);
-  ctb16_program(&test->program, test, &first_slices, &second_slices, changed, holder);
+  ctb16_program(&test->program, test, &bands, &first_slices, &second_slices, changed, holder);
 
   /* Count the commits that replace a copy which the stripe before last still holds */
   for (column = 1; column < CTB16_COLUMNS; column++) {
@@ -1564,16 +1567,46 @@ static void case_hevc_ctb16(case_t *test)
       }
     }
   }
-  printf("  hevc_ctb16: picture 2 commits %d upper and %d lower sets after its first stripe, %d and %d of them right after a commit of the same set\n", commits[0], commits[1], refills[0], refills[1]);
+  printf("  hevc_slices: picture 3 commits %d upper and %d lower sets after its first stripe, %d and %d of them right after a commit of the same set\n", commits[0], commits[1], refills[0], refills[1]);
   if (refills[0] == 0 || refills[1] == 0) {
-    fprintf(stderr, "dbf_gen: hevc_ctb16: picture 2 does not fill both copies of a set in each half\n");
+    fprintf(stderr, "dbf_gen: hevc_slices: picture 3 does not fill both copies of a set in each half\n");
     test->failed = 1;
-    return;
-  }
-  if (check_offset_swaps(test, &first_slices, &second_slices, 0, changed, holder) != 0 || check_offset_swaps(test, &first_slices, &second_slices, 1, changed, holder) != 0) {
-    fprintf(stderr, "dbf_gen: hevc_ctb16: some slice's offsets leave the outputs unchanged\n");
+  } else if (check_offset_swaps(test, &bands, &first_slices, &second_slices, 0, changed, holder) != 0 || check_offset_swaps(test, &bands, &first_slices, &second_slices, 1, changed, holder) != 0) {
+    fprintf(stderr, "dbf_gen: hevc_slices: some slice's offsets leave the outputs unchanged\n");
     test->failed = 1;
   }
+  dbf_program_free(&bands);
+}
+
+/*
+ * Picture 1 is HEVC 256x256 with 64x64 CTBs and one slice per band of 64 rows,
+ * and the two 16x16 pictures follow it. Picture 2 commits new contents to the
+ * sets that picture 1 holds.
+ */
+static void case_hevc_slices(case_t *test)
+{
+  picture_spec_t spec = default_spec(0, 32, 32);
+  dbf_settings_t sets[4];
+  int s;
+
+  /* Bands 0 and 2 lie in upper halves on sets 0 and 2, bands 1 and 3 in lower halves on sets 4 and 6, whose set_id names sets 0 and 2 above */
+  spec.band_slices = 1;
+  for (s = 0; s < 4; s++) {
+    spec.slice_sets[s] = s;
+    spec.lower_sets[s] = s ^ 1;
+  }
+
+  /* Set 2 gives the picture fields, and every set has its own line-store base */
+  spec.picture_set = 2;
+  add_picture(test, &spec);
+  for (s = 0; s < 4; s++) {
+    sets[s] = make_settings(&test->random, 0, 32, 32, 0x3C040 ^ ((uint32_t)s << 14) ^ ((uint32_t)s << 9), 0);
+  }
+  sets[2].deblock_disable = 1;
+  program_sets(test, sets, 4, spec.lower_sets);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
+  add_ctb16_pictures(test);
 }
 
 typedef struct {
@@ -1595,7 +1628,6 @@ static const case_entry_t cases[] = {
   {"both_resets", 0x100A, case_both_resets},
   {"reset_first_cycle", 0x100B, case_reset_first_cycle},
   {"tag_error", 0x100C, case_tag_error},
-  {"hevc_ctb16", 0x100D, case_hevc_ctb16},
 };
 
 #define CASE_COUNT (sizeof cases / sizeof cases[0])

@@ -682,7 +682,7 @@ module pupuke_dbf_tb;
     end
     case (test_name)
       "workload": print_figures = 1'b1;
-      "hevc_slices", "hevc_ctb16", "vvc_long", "chroma_units", "picture_edges": ;
+      "hevc_slices", "vvc_long", "chroma_units", "picture_edges": ;
       "settings_order": readback_writes = 1'b1;
       "backpressure": begin
         random_stalls = 1'b1;
