@@ -9,25 +9,27 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The measured figures below are those of release 1.3, the layout of the
-current RTL (commit e8411cc). They come from run "release 1.3": one ``make
-signoff`` of commit 8e6b549 in a clean clone, which built that RTL through
-every stage to the hand-off views. Its sign-off command was stopped before
-it ended, and the sign-off command, run afterwards on the same results at
-commit aeab752, ended ``SIGNOFF PASS`` with 28 checks passed. Every own check
-of the block passed on those results, among them the floorplan check, both
-Vt reports, the clock check in both modes at SS and FF, the four-state run,
-the scan shift and the 24 reset runs from a random start state.
-The release run on the same results, ``signoff run signoff/pupuke_dbf.toml
---release``, ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
-Setup, hold and port skew are met in both modes at every corner. The worst
-setup slack is 6.8 ps (SS, mode ``func``) and the worst hold slack 10.9 ps
-(FF, both modes).
+The settings rules in these notes are those of the current RTL (commit
+e269cef), which gives each half of a CTU row four set numbers of its own,
+eight in all, and takes the LADF table with the picture fields. The measured
+figures below are those of release 1.3, the layout of the earlier RTL
+(commit e8411cc), which has four set numbers and takes the LADF table from
+each word's set, so release 1.3 must not be integrated with these rules. The
+current RTL has not yet been signed off as a layout.
 
-The settings rules in these notes are those of the current RTL, which keeps
-two copies of each settings set in the core. Release 1.2 was built from the
-earlier RTL, which keeps one copy of each set, and it should not be
-integrated with the software rules given here.
+Release 1.3's figures come from run "release 1.3": one ``make signoff`` of
+commit 8e6b549 in a clean clone, which built that RTL through every stage to
+the hand-off views. Its sign-off command was stopped before it ended, and the
+sign-off command, run afterwards on the same results at commit aeab752, ended
+``SIGNOFF PASS`` with 28 checks passed. Every own check of the block passed
+on those results, among them the floorplan check, both Vt reports, the clock
+check in both modes at SS and FF, the four-state run, the scan shift and the
+24 reset runs from a random start state. The release run on the same
+results, ``signoff run signoff/pupuke_dbf.toml --release``, ended ``SIGNOFF
+PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. Setup, hold and port skew are met in both modes at every
+corner. The worst setup slack is 6.8 ps (SS, mode ``func``) and the worst
+hold slack 10.9 ps (FF, both modes).
 
 Each table names its run ("release 1.3, e8411cc") and the report that its
 figures were read from. Release 1.3's reports do not give one figure, which

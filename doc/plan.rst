@@ -125,23 +125,22 @@ used only through their wrappers.
 Size
 ----
 
-The RTL synthesizes to 148,748 cells in the flow, which are 148,738 standard
+The RTL synthesizes to 148,984 cells in the flow, which are 148,974 standard
 cells and the ten macros, at ``LANES`` = 4, the smallest lane count that the
-specification allows (synthesis of run "release 1.3"). The sign-off size
-check counts 139,219 of them, buffers and ties aside, against its 150,000.
-The two copies of each settings set and their selection added about 7,000
-cells to the 141,693 of release 1.2, which placed 159,414 cells. These
+specification allows (synthesis of run "release 1.4", RTL of commit e269cef).
+The sign-off size check counts 139,276 of them, buffers and ties aside,
+against its 150,000. Release 1.3, whose RTL keeps four set numbers and 150
+bits in every settings copy, synthesized to 148,738 standard cells. These
 figures replace the specification's first estimate of about 50,000 placed
 cells (47,000 at synthesis, from about 10,900 named flops).
 
 Each unit was synthesized alone by ``scripts/unit_cells.sh`` with the flow's
-cell choices, which gave the figures below. The settings store was run on the
-RTL of commit e8411cc, the scheduler, the input writer and the parameter
-writer on that of commit 52687a1, which e8411cc leaves unchanged in them,
-and the other units on the RTL of release 1.2, which neither commit
-changed. The units add up to 169,950 cells. The flat synthesis removes or
-shares about 21,200 of them across unit
-boundaries, such as the constant upper 96 bits of every bank word.
+cell choices, which gave the figures below. The ring node, the settings
+store, the scheduler, the input writer and the parameter writer were run on
+the RTL of commit e269cef, and the other units on the RTL of release 1.2,
+which no later commit changed. The units add up to 167,586 cells. The flat
+synthesis removes or shares about 18,600 of them across unit boundaries,
+such as the constant upper 96 bits of every bank word.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +175,12 @@ boundaries, such as the constant upper 96 bits of every bank word.
        cuts two segments of 640 bits from the window
    * - ``dbf_stripe_scheduler``
      - 1
-     - 15,513
-     - 2,463
+     - 14,142
+     - 2,429
      - State of the eight H columns and their bank addresses (964 flops),
        window control and segment fields carried along the 13-cycle
        pipeline, the scoreboard, the staged parameter words and the choice
-       among eight settings copies for each segment
+       among sixteen slice-field copies for each segment
    * - ``dbf_window_merge``
      - 1
      - 9,580
@@ -196,16 +195,17 @@ boundaries, such as the constant upper 96 bits of every bank word.
        output register shared by ``filt_`` and the line-store write
    * - ``dbf_input_writer``
      - 1
-     - 7,161
-     - 1,502
+     - 7,657
+     - 1,580
      - The port register, three queue entries and one write register per
-       bank pair, 160 bits each
+       bank pair, 160 bits each, and the 119-bit picture register
    * - ``dbf_ring_node``
      - 1
-     - 5,243
-     - 1,043
-     - 32 working registers of 8 bits, four committed copies of the 150-bit
-       settings set and the copy that crosses
+     - 6,162
+     - 1,177
+     - 28 working registers of 8 bits, four committed copies of the 150-bit
+       settings set and four of the 31 slice-field bits, and the copy that
+       crosses
    * - ``dbf_bank_arbiter``
      - 1
      - 4,884
@@ -214,14 +214,15 @@ boundaries, such as the constant upper 96 bits of every bank word.
        addresses
    * - ``dbf_settings_cdc``
      - 1
-     - 9,172
-     - 1,444
-     - Two copies of each of the four 150-bit settings sets, the incoming
-       copy and its compare with the current one, and the synchronizers
+     - 6,698
+     - 1,234
+     - Two copies of the 31 slice-field bits of each of the eight sets, one
+       copy of the 119 picture-field bits of sets 0 to 3, the incoming copy
+       and its compare with the current one, and the synchronizers
    * - ``dbf_param_writer``
      - 1
-     - 1,841
-     - 375
+     - 1,907
+     - 391
      - The 64-bit port register and a short word queue per macro
    * - ``dbf_line_store_if``
      - 1
@@ -1190,11 +1191,16 @@ been narrowed and the synthesized netlist (139,811 cells) passed the size
 check. The outline above and the pin order in ``flow/pupuke_dbf.pins`` were
 frozen with it. From then on every RTL change must cite its reason (a report,
 a review finding or a failing test) in its commit, and line and branch
-coverage run in CI. Commit 52687a1 is the one change since: it gives each
-settings set two copies in the core, bound to each stripe when its first
-parameter transfer is taken, and lets a chroma window ignore the set of a
-word whose edge it does not filter. The bench runs ``settings_order`` and
-``picture_edges`` fail without it. Outline and pins are unchanged.
+coverage run in CI. Three changes have come since, all in the settings
+path. Commit 52687a1 gives each settings set two copies in the core, bound
+to each stripe when its first parameter transfer is taken, and lets a chroma
+window ignore the set of a word whose edge it does not filter. The bench
+runs ``settings_order`` and ``picture_edges`` fail without it. Commit
+e8411cc judges a commit over two registered cycles before it is stored.
+Commit e269cef gives each half of a CTU row four set numbers of its own and
+moves the LADF table to the picture fields, so that HEVC CTBs of 16x16 with
+a slice per CTB row are served. The 16x16 pictures of ``hevc_slices`` need
+it. Outline and pins are unchanged.
 
 Power grid
 ----------
