@@ -12,55 +12,49 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-Release 1.3 (run "release 1.3", built from the RTL of commit e8411cc) is
-the current signed-off release. Its settings store keeps two copies of each
-set, bound to each stripe when its first parameter transfer is taken, so a
-set number can take new contents while the CTU before still uses the old
-ones, and a chroma window waits only for the sets of the words whose edges
-it filters. Release 1.2 keeps one copy of each set, so some layouts of
-neighbouring slices that the standards allow stop it.
+The block is not signed off. The current RTL (commit e269cef) gives each
+64-row half of a CTU row four settings set numbers of its own, eight in all,
+so that HEVC pictures of 16x16 CTBs, which can hold eight slices in one
+16-column stripe, have every edge filtered with the offsets of its own slice.
+It also takes the LADF table with the picture fields. No `make signoff` of
+this RTL has ended yet. Its layout, run "release 1.4", RUN_STATUS
 
-One `make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"` from a clean
-clone, with `build` a link to an empty folder, built every stage to the
-views in 4 h 24 min, and its sign-off command was stopped before it ended.
-On the same results, `signoff run signoff/pupuke_dbf.toml --record` ended
-`SIGNOFF PASS pupuke_dbf: 28 passed`, and `signoff run
-signoff/pupuke_dbf.toml --release` ended `SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, among them
-setup and hold in `func` and `shift` at SS, TT and FF (worst setup +6.8 ps
-at SS, worst hold +10.9 ps at FF), port skew (30.8 ps against 44.45 ps),
-clock pin slew, data slew and capacitance, DRC, LVS, routing, parasitics,
-the RTL and netlist benches, equivalence, crossings, IR drop and power.
-Every own check passed on the same results, among them the clock check (no
-clock tree pin over the kit's 60 ps at SS or FF; worst 53.8 ps and
-51.1 ps). The block is signed off at release 1.3 ([release
-notes](doc/release.rst), [release 1.3 record](runs/release_1_3.rst)).
+Release 1.3, the layout of the earlier RTL (commit e8411cc), is not signed
+off either. Its one `make signoff` failed the `rtl` check and was stopped,
+and the sign-off command passed (`SIGNOFF PASS pupuke_dbf: 28 passed`, and
+29 in the release run) only when it was run again on its own on the same
+results, after a `[[retimed]]` entry had been added to the sign-off
+configuration ([release 1.3 record](runs/release_1_3.rst)). Release 1.3
+keeps four set numbers, so in a picture with more than four slices in one
+16-column stripe some edges take another slice's offsets, and its software
+rules differ from those of the current RTL.
 
 Release 1.3 closes hold to the plan's 10 ps margin in both modes at every
 corner. It does not meet the plan's 288 ps data slew bar at SS (291.9 ps)
-or FF (293.5 ps); TT reads 284.3 ps, and Liberty's 320 ps is met. The
-worst pins are loads of one SLVT buffer that drives 70 inputs. The whole
-run's time was not measured in one piece, and its parts add up to about
-7 hours, over the aim of 5 hours.
+or FF (293.5 ps). At TT it reads 284.3 ps, and Liberty's 320 ps is met.
+The worst pins are loads of one SLVT buffer that drives 70 inputs.
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
-Layout figures are from release 1.3 (run "release 1.3", built at commit
-8e6b549 from the RTL of commit e8411cc; sign-off figures from its release
-run on the same results). Bench, coverage and mutant figures are from the
-same run's sign-off command at commit aeab752, whose RTL and tests equal
-8e6b549's.
+Layout figures are from release 1.3, the layout of the earlier RTL (run
+"release 1.3", built at commit 8e6b549 from the RTL of commit e8411cc;
+sign-off figures from its release run on the same results). Bench,
+coverage and mutant figures are of the current RTL, from the sign-off
+command's bench, coverage and mutants checks that `.ci/run` ran at commit
+2aebc55, and the size figures from run "release 1.4"'s synthesis of the
+current RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.2 the same) | bench `workload`, sign-off bench check | aeab752 |
-| Lanes | 4 to 8 | 4 | sign-off bench check | aeab752 |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | aeab752 |
-| Bench runs against the C model | all pass | 12 of 12; on release 1.2's RTL the current vectors fail `settings_order` and `picture_edges` | sign-off bench check, [settings copies](runs/settings_copies.rst) | aeab752 |
-| Coverage, lines and branches | 90% | 99.8% lines (2,194 of 2,198), 99.6% branches (920 of 924) | sign-off coverage check | aeab752 |
-| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | aeab752 |
-| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,738 standard cells at synthesis with every register kept (139,219 counted by the size check, buffers and ties aside), 165,560 placed (release 1.2: 141,693 and 159,414) | sign-off `size`, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | 8e6b549 |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.3 the same) | bench `workload`, sign-off bench check | 2aebc55 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | 2aebc55 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 2aebc55 |
+| Bench runs against the C model | all pass | 12 of 12; on release 1.3's RTL which has four set numbers and no `VALID` register, every run fails (`hevc_slices` first at core cycle 3,799) | sign-off bench check, [settings copies](runs/settings_copies.rst) | 2aebc55 |
+| Coverage, lines and branches | 90% | 99.8% lines (2,213 of 2,217), 99.5% branches (926 of 931) | sign-off coverage check | 2aebc55 |
+| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20); mutants 8 and 100 survive | sign-off mutants check | 2aebc55 |
+| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,974 standard cells at synthesis with every register kept (139,276 counted by the size check, buffers and ties aside; release 1.3: 148,738 and 139,219); release 1.3 placed 165,560 | sign-off `size` on run release 1.4's synthesis, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | e269cef |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 8e6b549 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
 | Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.8 ps at SS in `func` (release 1.2: +6.2 ps) | sign-off `slack` | 8e6b549 |
@@ -79,8 +73,8 @@ Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
 the C reference model with its self-test and vector generator, the RTL at
 `LANES = 4`, frozen at commit 03ef583 with its outline and pin order and
-changed since only in its settings store and chroma window wait (commits
-52687a1 and e8411cc), the self-checking testbench, the constraints for the `func` and
+changed since only in its settings path (commits 52687a1, e8411cc and
+e269cef), the self-checking testbench, the unit tests in `tests/unit`, the constraints for the `func` and
 `shift` modes, the flow with its own floorplan, pin order, power grid,
 scan-flop swap, scan stitching, clock tree, routing hooks, routed repair and
 Vt recovery, and the project's own scan-shift, four-state, Vt-mix and clock
@@ -91,11 +85,14 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
-- Settings: a word names one of four set numbers, so a layout with more
-  than four slices in one 16-column stripe of a CTU row (possible with
-  HEVC CTBs of 16x16) is not served. That a ring program that follows the
-  interface specification's settings rules can never stop the block rests
-  on reasoning and on the bench's pictures, not on a proof.
+- Sign-off: no `make signoff` of the current RTL has ended, and release
+  1.3's figures below are of the earlier RTL (see the opening).
+- Settings: that a ring program that follows the interface specification's
+  settings rules can never stop the block rests on reasoning and on the
+  bench's pictures, not on a proof.
+- The unit tests in `tests/unit` (`make -C tests/unit/ports test`,
+  `make -C tests/unit/filter`, and those of the lane and the clock gate) are
+  run by hand. Neither CI nor `make signoff` runs them.
 - Data slew: release 1.3 misses the plan's 288 ps bar at SS (291.9 ps)
   and FF (293.5 ps), and meets it at TT (284.3 ps); Liberty's 320 ps is
   met. The worst pins are loads of `place38173`, a `BUFx5_ASAP7_75t_SL`
@@ -138,7 +135,8 @@ Open:
 - Mutant survivor: the Cb row compare of the input writer's picture-end
   hold. It only holds `recon_ready` low for a few more cycles before a
   picture ends, which the interface specification leaves free, and delays
-  a picture's last block by at most 8 cycles in the bench runs. See the
+  a picture's last block by at most 8 cycles in the bench runs of release
+  1.3's vectors (not measured again on the current ones). See the
   survivor table in the
   [design review](doc/design_review.rst).
 - A smaller filter path (about 10,000 fewer cells) passed the testbench but
