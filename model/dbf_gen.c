@@ -890,9 +890,11 @@ static void same_offsets(dbf_settings_t *settings, int offset)
  * C, D, F in the lower half on sets 6, 7, 7, so CTU 0 names sets 0, 1, 6 and 7
  * and CTU 1 needs E and F, which replace B and D.
  *
- * Picture 5 (VVC, four CTUs on sets 3, 2, 2, 3, 64 rows) commits sets 2 and 3
- * twice each with their own luma-adaptive QP tables. Every luma edge must take
- * the table that set 3 held when the picture's first block was taken.
+ * Picture 5 (VVC, four CTUs on sets 3, 2, 2, 3, 64 rows) commits set 3 twice
+ * and set 2 five times, each with its own luma-adaptive QP table. Every luma
+ * edge must take the table that set 3 held when the picture's first block was
+ * taken. Set 2 changes three times inside CTU 2, and the last commit waits
+ * while CTU 2's stripe 4 holds the copy that it replaces.
  */
 static void case_settings_order(case_t *test)
 {
@@ -914,10 +916,15 @@ static void case_settings_order(case_t *test)
   dbf_settings_t third_new_registers;
   dbf_settings_t slices[6];
   dbf_settings_t fifth_slices[4];
+  dbf_settings_t fifth_stripes[3];
+  uint32_t fifth_recon_end;
+  uint32_t fifth_param_end;
   uint32_t fourth_recon_end;
   uint32_t fourth_param_end;
   int ctb;
   int ctu;
+  int stripe;
+  int i;
 
   first.slice_sets[0] = 0;
   first.slice_sets[1] = 1;
@@ -988,12 +995,24 @@ static void case_settings_order(case_t *test)
   fifth.picture_set = 3;
   fifth.junk_ignored = 1;
   add_picture(test, &fifth);
+
+  /* blocks up to CTU 2's stripe 4 */
+  fifth_recon_end = (uint32_t)(test->ctu_recon_end[13] + 5 * (test->ctu_recon_end[14] - test->ctu_recon_end[13]) / 8);
   for (ctu = 0; ctu < 4; ctu++) {
     fifth_slices[ctu] = make_settings(&test->random, 1, 64, 8, 0x18C00, ctu + 2);
   }
 
   /* Two intervals put nearly every luma level in interval 1, and an odd offset there makes its bit 0 change the QP */
   fifth_slices[0].ladf.qp_offset[1] |= 1;
+
+  /* Keep every offset of set 2's last contents at least 6 away from those of the copy that they replace */
+  for (stripe = 0; stripe < 3; stripe++) {
+    fifth_stripes[stripe] = make_settings(&test->random, 1, 64, 8, 0x18C00, stripe + 3);
+  }
+  for (i = 0; i < 3; i++) {
+    fifth_stripes[2].beta_offset_div2[i] = fifth_stripes[0].beta_offset_div2[i] < 0 ? 6 : -6;
+    fifth_stripes[2].tc_offset_div2[i] = fifth_stripes[0].tc_offset_div2[i] < 0 ? 6 : -6;
+  }
 
   /* sets A and B before any CTU */
   program_commit(test, &a, 0);
@@ -1091,7 +1110,7 @@ static void case_settings_order(case_t *test)
   program_commit(test, &fifth_slices[0], 3);
   program_commit(test, &fifth_slices[1], 2);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
-  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+  dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, fifth_recon_end);
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->ctu_param_end[13]);
 
   /*
@@ -1103,6 +1122,25 @@ static void case_settings_order(case_t *test)
   program_commit(test, &fifth_slices[2], 2);
   program_commit(test, &fifth_slices[3], 3);
   dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+
+  /*
+   * Change set 2 for CTU 2's stripes 4 and 5 and again for its last two, each once the stripes before are taken.
+   * The last two commits replace the copy held by the stripes before the one just taken, so each waits until the
+   * horizontal pass of that stripe is done. Stripe 4 alone holds the copy that the last commit replaces, and
+   * stripe 5's blocks are released only after that commit, so that the wait happens. The pictures before this one
+   * have 86 stripes, no multiple of 4.
+   */
+  fifth_param_end = (uint32_t)test->ctu_param_end[13] + 4 * 64;
+  for (stripe = 0; stripe < 3; stripe++) {
+    dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, fifth_param_end);
+    dbf_program_add(&test->program, DBF_OP_WAIT_PARAM, fifth_param_end);
+    program_commit(test, &fifth_stripes[stripe], 2);
+    if (stripe == 2) {
+      dbf_program_add(&test->program, DBF_OP_RELEASE_RECON, (uint32_t)test->recon_count);
+    }
+    dbf_program_add(&test->program, DBF_OP_WAIT_COMMIT, 0);
+    fifth_param_end += 64;
+  }
   dbf_program_add(&test->program, DBF_OP_RELEASE_PARAM, (uint32_t)test->param_count);
   dbf_program_add(&test->program, DBF_OP_END, 0);
 }
