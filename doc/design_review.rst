@@ -337,6 +337,34 @@ mutant 100 is the one survivor.
      - Caught by backpressure, whose ``filt_ready`` now also stops for 200
        to 600 cycles now and then: "filt block 2213 (picture 1) mismatch".
 
+On commit ea226c2, with eight set numbers, the check caught 29 of 30 over all
+modules and 19 of 20 in control logic, in 411 s, with mutant 8 surviving
+beside 100. With the test in the table below, the
+check on commit e49db0b caught 30 of 30 and 19 of 20 in 430 s, and mutant
+100 is again the one survivor. In both runs two mutants over all modules and
+one in control logic were proved equivalent and are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mutant
+     - Effect
+     - Covering test
+   * - 8: parameter writer, ``first_stripe`` stuck at 0 at a picture's end
+     - The next picture's first stripe does not wait for every parameter
+       region to be free, and the release-region pointers do not restart
+       at region 0. After a stripe count that is no multiple of 4, the
+       release of one stripe clears the live bits of another stripe's
+       region. A commit with new contents is then taken while a stripe
+       still holds the copy that it replaces, or it waits for a stripe that
+       is released only after the commit.
+     - Caught by settings_order, whose fifth picture follows 86 stripes and
+       commits set 2 with new contents for stripes 4, 5 and 6 of CTU 2, the
+       last two while a stripe before still holds the copy that they
+       replace: "STATUS.commit_busy still 1 after 1000 polls", then "filt
+       block 16771 (picture 4) mismatch".
+
 The workload's bound is a regression bound on the measured rate, not a rule
 that a neighbour needs. No bound is specified or checked on the cycle timing
 of ``recon_ready`` or ``filt_valid`` themselves, because it would restate the
