@@ -293,8 +293,9 @@ check fails there once bank 0's ``ce_in`` is tied high in a copy of it.
    * - 100: input writer, the Cb row compare of ``near_end`` replaced by
        the Cr rule
      - ``recon_ready`` drops for a few more cycles before a picture ends.
-       In workload, hevc_slices and picture_edges the last block of a
-       picture leaves at most 8 cycles later. Order, data and tags are
+       In workload, hevc_slices and picture_edges of release 1.3's vectors
+       the last block of a picture leaves at most 8 cycles later, which was
+       not measured again on the current vectors. Order, data and tags are
        unchanged.
      - Stays. The interface specification leaves ready timing free within
        the rate, and the design plan gives no rule for when the input
