@@ -43,17 +43,17 @@ Layout figures are from release 1.3, the layout of the earlier RTL (run
 sign-off figures from its release run on the same results). Bench,
 coverage and mutant figures are of the current RTL, from the sign-off
 command's bench, coverage and mutants checks that `.ci/run` ran at commit
-2aebc55, and the size figures from run "release 1.4"'s synthesis of the
+c91fe1d, and the size figures from run "release 1.4"'s synthesis of the
 current RTL.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.3 the same) | bench `workload`, sign-off bench check | 2aebc55 |
-| Lanes | 4 to 8 | 4 | sign-off bench check | 2aebc55 |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | 2aebc55 |
-| Bench runs against the C model | all pass | 12 of 12; on release 1.3's RTL which has four set numbers and no `VALID` register, every run fails (`hevc_slices` first at core cycle 3,799) | sign-off bench check, [settings copies](runs/settings_copies.rst) | 2aebc55 |
-| Coverage, lines and branches | 90% | 99.8% lines (2,213 of 2,217), 99.5% branches (926 of 931) | sign-off coverage check | 2aebc55 |
-| Mutants, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20); mutants 8 and 100 survive | sign-off mutants check | 2aebc55 |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.3 the same) | bench `workload`, sign-off bench check | c91fe1d |
+| Lanes | 4 to 8 | 4 | sign-off bench check | c91fe1d |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | c91fe1d |
+| Bench runs against the C model | all pass | 12 of 12; on release 1.3's RTL, which has four set numbers and no `VALID` register, every run fails (`hevc_slices` first at core cycle 3,799) | sign-off bench check, [release 1.4 record](runs/release_1_4.rst) | c91fe1d |
+| Coverage, lines and branches | 90% | 99.8% lines (2,213 of 2,217), 99.5% branches (926 of 931) | sign-off coverage check | c91fe1d |
+| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | c91fe1d |
 | Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,974 standard cells at synthesis with every register kept (139,276 counted by the size check, buffers and ties aside; release 1.3: 148,738 and 139,219); release 1.3 placed 165,560 | sign-off `size` on run release 1.4's synthesis, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | e269cef |
 | Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 8e6b549 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
