@@ -1,3 +1,31 @@
+Release 1.4 (not signed off)
+============================
+
+Release 1.4 of Pupuke-DBF is the RTL of commit e269cef, built in run
+"release 1.4". It is not signed off: no ``make signoff`` of it has run, and
+the sign-off command has not judged its layout in full. A parameter word now
+names its settings set with its two ``set_id`` bits and the half of the CTU
+row that holds its q0 samples, so each half of a stripe has four set numbers
+of its own, eight in all, and HEVC pictures of 16x16 CTBs with one slice per
+CTB row are filtered with each slice's own offsets. Sets 4 to 7 hold slice
+fields only. The LADF table is taken with the picture fields from the set
+that a picture's first block names, and no longer from each word's set.
+``COMMIT`` takes the set number in bits 2:0, and the new read-only register
+``VALID`` (0x1F) gives the valid bits of all eight sets. Software written for
+release 1.3 must give the slices of a stripe's lower half the numbers 4 to 7
+(the interface specification's Settings sets section). No limit and no flow
+script changed.
+
+The layout was built through every stage to the views. The flow's final
+report gives a worst setup slack of +3.77 ps at SS and a worst hold slack of
++10.02 ps at FF, with 165,890 standard cells, no routing violation and no
+global-route overflow. The floorplan check, both Vt reports (7.0% SLVT and
+91.8% RVT after recovery), the clock check in both modes at SS and FF
+(worst 53.0 ps and 48.7 ps), the four-state run, the scan shift and the 24
+reset runs from a random start state passed on it. The
+`release 1.4 record <../runs/release_1_4.rst>`_ gives the runs and what is
+still to run.
+
 Release 1.3
 ===========
 

@@ -17,7 +17,13 @@ The block is not signed off. The current RTL (commit e269cef) gives each
 so that HEVC pictures of 16x16 CTBs, which can hold eight slices in one
 16-column stripe, have every edge filtered with the offsets of its own slice.
 It also takes the LADF table with the picture fields. No `make signoff` of
-this RTL has ended yet. Its layout, run "release 1.4", RUN_STATUS
+this RTL has run yet. Its layout, run "release 1.4", was built through
+every stage to the hand-off views (worst setup +3.77 ps and hold +10.02 ps
+in the flow's final report, DRC clean at routing), and the own checks that
+ran on it passed, but the sign-off command has not run on it in full
+([release 1.4 record](runs/release_1_4.rst)). The block can be called
+signed off only once one `make signoff` of the final commit ends
+`SIGNOFF PASS` with every own check passing.
 
 Release 1.3, the layout of the earlier RTL (commit e8411cc), is not signed
 off either. Its one `make signoff` failed the `rtl` check and was stopped,
@@ -179,8 +185,10 @@ at commit 00ab9d2, with the SRAM reset check in the bench, it took 1,186 s
 (19.8 minutes) beside a `make signoff` run at 8 threads, with the same
 result; at commit 3f9f1cf, with the scan chains stitched gate by gate, it
 took 1,525 s (25.4 minutes, run at a lower priority) beside a detailed
-route at 8 threads, with the same result. The flow step (synthesis to
-global placement) is most of it.
+route at 8 threads, with the same result; at commit c91fe1d, with the
+eight settings sets, it took 1,297 s (21.6 minutes) at `NUM_CORES=4` beside
+a `make views` run at 12 threads, with the same result. The flow step
+(synthesis to global placement) is most of it.
 
 Other targets:
 
