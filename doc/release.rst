@@ -22,7 +22,9 @@ report gives a worst setup slack of +3.77 ps at SS and a worst hold slack of
 global-route overflow. The floorplan check, both Vt reports (7.0% SLVT and
 91.8% RVT after recovery), the clock check in both modes at SS and FF
 (worst 53.0 ps and 48.7 ps), the four-state run, the scan shift and the 24
-reset runs from a random start state passed on it. The
+reset runs from a random start state passed on it, and so did the sign-off
+command's ``slack``, ``clocks`` and ``electrical`` checks, run on their
+own (port skew 31.0 ps, worst data slew 287.2 ps at SS). The
 `release 1.4 record <../runs/release_1_4.rst>`_ gives the runs and what is
 still to run.
 

@@ -97,8 +97,23 @@ results, and none of them rebuilt a stage. All passed: the floorplan check
 the scan shift (8 chains of 2,872 or 2,873 flops, 0 errors) and the 24 reset
 runs from a random start state (``make bench-random``, 36 s).
 
-No ``make signoff`` of this RTL has run. ``signoff run --only
-slack,clocks,electrical`` on the same results SIGNOFF_TIMING
+No ``make signoff`` of this RTL has run. ``signoff run
+signoff/pupuke_dbf.toml --only slack,clocks,electrical -j 6`` on the same
+results, started at 19:58:46 and ended at 20:52:00, printed::
+
+  PASS  electrical   13 of 13 items passed, 1591 s
+  PASS  slack        36 of 36 items passed, 1592 s
+  PASS  clocks       16 of 16 items passed, 3192 s
+  figures: period_ns=0.889 setup_slack_ns=0.003772 hold_slack_ns=0.010021
+
+From its report: worst setup +3.8 ps at SS in ``func``
+(``u_merge.control[16]`` to ``u_write_rotate.filter_write_data[518]``),
+worst hold +10.0 ps at FF (``u_scheduler.segment_fields[1439]`` to lane 3's
+``ladf[38]``), +18.5 ps at TT and +33.0 ps at SS. Port registers lie at most
+31.0 ps from the mean clock arrival at SS (limit 44.45 ps), clock pin slew is
+47.0 ps at TT, and the worst data slew is 287.2 ps at SS, 267.8 ps at TT and
+275.4 ps at FF, under the plan's 288 ps bar at every corner (release 1.3:
+291.9, 284.3 and 293.5 ps).
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,9 @@ It also takes the LADF table with the picture fields. No `make signoff` of
 this RTL has run yet. Its layout, run "release 1.4", was built through
 every stage to the hand-off views (worst setup +3.77 ps and hold +10.02 ps
 in the flow's final report, DRC clean at routing), and the own checks that
-ran on it passed, but the sign-off command has not run on it in full
+ran on it passed. Of the sign-off command, only its `slack`, `clocks` and
+`electrical` checks have run on it, on their own, and all three passed, with
+the data slew under the plan's 288 ps bar at every corner (287.2 ps at SS)
 ([release 1.4 record](runs/release_1_4.rst)). The block can be called
 signed off only once one `make signoff` of the final commit ends
 `SIGNOFF PASS` with every own check passing.
