@@ -158,8 +158,8 @@ reason = "settings copy handshake (request and acknowledge), the Gray-coded reti
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.copy_settings", "u_ring_node.copy_set_id"]
-to = ["u_settings.incoming_settings", "u_settings.incoming_set_id"]
-reason = "the ring node holds the copied set and its number while the request is high, and the core loads them into its incoming register only on the synchronised request"
+to = ["u_settings.incoming_settings", "u_settings.incoming_picture", "u_settings.incoming_set_id"]
+reason = "the ring node holds the copied set and its number while the request is high, and the core loads them into its incoming register only on the synchronised request; synthesis names the register's 119 picture-field bits incoming_picture, after the net that reads them"
 
 [[crossing]]
 scheme = "reset"
