@@ -9,33 +9,31 @@ delivered as one flat hardened block on ASAP7. Its ports, formats and
 registers are given in the interface specification, and these notes say what
 you must provide around it.
 
-The settings rules in these notes are those of the current RTL (commit
-e269cef), which gives each half of a CTU row four set numbers of its own,
-eight in all, and takes the LADF table with the picture fields. The measured
-figures below are those of release 1.3, the layout of the earlier RTL
-(commit e8411cc), which has four set numbers and takes the LADF table from
-each word's set, so release 1.3 must not be integrated with these rules. The
-current RTL has not yet been signed off as a layout.
+The settings rules and the measured figures in these notes are those of the
+current RTL (commit e269cef), which gives each half of a CTU row four set
+numbers of its own, eight in all, and takes the LADF table with the picture
+fields. Release 1.3 (commit e8411cc) has four set numbers and other software
+rules, so it must not be integrated with these notes.
 
-Release 1.3's figures come from run "release 1.3": one ``make signoff`` of
-commit 8e6b549 in a clean clone, which built that RTL through every stage to
-the hand-off views. Its sign-off command was stopped before it ended, and the
-sign-off command, run afterwards on the same results at commit aeab752, ended
-``SIGNOFF PASS`` with 28 checks passed. Every own check of the block passed
-on those results, among them the floorplan check, both Vt reports, the clock
-check in both modes at SS and FF, the four-state run, the scan shift and the
-24 reset runs from a random start state. The release run on the same
-results, ``signoff run signoff/pupuke_dbf.toml --release``, ended ``SIGNOFF
-PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults``. Setup, hold and port skew are met in both modes at every
-corner. The worst setup slack is 6.8 ps (SS, mode ``func``) and the worst
-hold slack 10.9 ps (FF, both modes).
+The figures come from run "release 1.4", the layout of the current RTL, which
+is signed off. One ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"``
+was run in a clean clone of commit e81e8e7, with the build of run release 1.4
+in its build folder. No stage input had changed since e269cef, so no stage was
+built again. The run ended ``SIGNOFF PASS pupuke_dbf: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. Every own
+check of the block passed on the same results, among them the floorplan
+check, both Vt reports, the clock check in both modes at SS and FF, the
+four-state run, the scan shift and the 24 reset runs from a random start
+state. Setup, hold and port skew are met in both modes at every corner. The
+worst setup slack is 3.8 ps (SS, mode ``func``) and the worst hold slack
+10.0 ps (FF, both modes).
 
-Each table names its run ("release 1.3, e8411cc") and the report that its
-figures were read from. Release 1.3's reports do not give one figure, which
-is named under Port budgets with its release 1.0 value. Figures that rest on
-the SRAM models are estimates, because the kit's SRAM views are typical
-only.
+Each table names its run ("release 1.4, e269cef") and the report that its
+figures were read from. Two figures are not reported for release 1.4. The
+setup margin of ``filt_ready`` is named under Port budgets with its release
+1.0 value, and the Vt mix before recovery is left out under Power and IR
+drop. Figures that rest on the SRAM models are estimates, because the kit's
+SRAM views are typical only.
 
 Outline and pins
 ----------------
@@ -66,34 +64,34 @@ and is the same in every later run.
        ``recon_tag[0:15]``
      - 178
      - y = 291.5 down to 226.1
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - West
      - ``param_valid``, ``param_ready``, ``param_data[0:63]``
      - 66
      - y = 225.7 down to 201.7
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - West
      - ``ls_rd_valid``, ``ls_rd_ready``, ``ls_rd_addr[0:17]``
      - 20
      - y = 201.3 down to 194.3
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - West
      - ``ls_rdata_valid``, ``ls_rdata_ready``, ``ls_rdata[0:159]``
      - 162
      - y = 193.9 down to 134.4
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - West
      - ``ls_wr_valid``, ``ls_wr_ready``, ``ls_wr_addr[0:17]``,
        ``ls_wr_data[0:159]``
      - 180
      - y = 134.0 down to 67.8
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - West
      - ``filt_valid``, ``filt_ready``, ``filt_data[0:159]``,
        ``filt_tag[0:15]``
      - 178
      - y = 67.5 down to 2.0
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - South
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
        ``ring_in_data[0:7]``, ``ring_out_valid``, ``ring_out_data[0:7]``,
@@ -101,12 +99,12 @@ and is the same in every later run.
        ``core_rst_n``
      - 39
      - x = 2.0 to 21.0, west to east
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
    * - South
      - ``core_clk``, between the south bank pairs
      - 1
      - x = 122.6
-     - release 1.3, e8411cc, LEF view
+     - release 1.4, e269cef, LEF view
 
 Clocks
 ------
@@ -149,62 +147,62 @@ latch.
      - Run
    * - ``core_clk``
      - SS
-     - 21,875
-     - 313.1
-     - 353.8
-     - 391.6
-     - release 1.3, e8411cc, sign-off timing
+     - 21,803
+     - 343.0
+     - 375.4
+     - 427.4
+     - release 1.4, e269cef, sign-off timing
    * - ``core_clk``
      - TT
-     - 21,875
-     - 247.9
-     - 281.2
-     - 317.0
-     - release 1.3, e8411cc, sign-off timing
+     - 21,803
+     - 270.5
+     - 296.8
+     - 335.1
+     - release 1.4, e269cef, sign-off timing
    * - ``core_clk``
      - FF
-     - 21,875
-     - 214.3
-     - 244.2
-     - 279.7
-     - release 1.3, e8411cc, sign-off timing
+     - 21,803
+     - 232.5
+     - 256.8
+     - 288.8
+     - release 1.4, e269cef, sign-off timing
    * - ``ring_clk``
      - SS
-     - 1,046
-     - 150.6
-     - 155.3
-     - 160.5
-     - release 1.3, e8411cc, sign-off timing
+     - 1,180
+     - 148.7
+     - 153.7
+     - 160.2
+     - release 1.4, e269cef, sign-off timing
    * - ``ring_clk``
      - TT
-     - 1,046
-     - 117.6
-     - 121.7
+     - 1,180
+     - 115.6
+     - 120.4
      - 126.1
-     - release 1.3, e8411cc, sign-off timing
+     - release 1.4, e269cef, sign-off timing
    * - ``ring_clk``
      - FF
-     - 1,046
-     - 100.1
-     - 103.9
-     - 107.9
-     - release 1.3, e8411cc, sign-off timing
+     - 1,180
+     - 98.1
+     - 102.8
+     - 108.0
+     - release 1.4, e269cef, sign-off timing
 
 The port budgets count from the mean. You must balance the clock at the
 neighbours' port registers against this block's mean insertion delay at each
 corner (the Mean column above), so that a neighbour's register and this
 block's registers see the same edge. The specification's target puts the
 block's port registers within 5% of the period (44.45 ps) of the mean, and
-every port register meets it on release 1.3. The farthest of the 661
+every port register meets it on release 1.4. The farthest of the 661
 ``core_clk`` port registers in mode ``func``
-(``u_output_unit.filt_data[25]``) is 30.8 ps after the mean at SS, 31.4 ps
-at TT and 32.7 ps at FF, and the 854 ``ring_clk`` port registers are all
-within 5.2 ps of their mean at every corner.
+(``g_bank[2].u_bank.read_data[146]``) is 31.0 ps from the mean at SS,
+26.0 ps at TT and 23.7 ps at FF, and the 986 ``ring_clk`` port registers are
+all within 6.5 ps of their mean at every corner.
 
-The slew at the register clock pins is at most 49.5 ps at TT on release
-1.3, against the kit's 60 ps. The block's own clock check
+The slew at the register clock pins is at most 47.0 ps at TT on release
+1.4, against the kit's 60 ps. The block's own clock check
 (``scripts/clock_check.tcl``) reads every pin of both trees with the
-hand-off SPEF in both modes, and on release 1.3 no pin of either tree is
+hand-off SPEF in both modes, and on release 1.4 no pin of either tree is
 over 60 ps at SS or FF. The two modes give the same figures.
 
 .. list-table::
@@ -215,14 +213,14 @@ over 60 ps at SS or FF. The two modes give the same figures.
      - Worst pin at SS (ps)
      - Worst pin at FF (ps)
      - Run
-   * - ``core_clk`` (25,104 pins)
-     - 53.8
-     - 51.1
-     - release 1.3, e8411cc, own clock check
-   * - ``ring_clk`` (1,172 pins)
-     - 29.9
-     - 22.0
-     - release 1.3, e8411cc, own clock check
+   * - ``core_clk`` (25,004 pins)
+     - 53.0
+     - 48.7
+     - release 1.4, e269cef, own clock check
+   * - ``ring_clk`` (1,331 pins)
+     - 39.2
+     - 31.6
+     - release 1.4, e269cef, own clock check
 
 Port budgets
 ------------
@@ -252,64 +250,67 @@ as strongly as the cell named.
    * - ``recon_``
      - 355 ps
      - BUFx4, 5 fF
-     - 206.7 / 253.8
-     - 15.5 / 91.7
-     - release 1.3, e8411cc, sign-off timing
+     - 220.7 / 260.5
+     - 14.7 / 92.4
+     - release 1.4, e269cef, sign-off timing
    * - ``filt_``
      - 355 ps
      - BUFx4, 5 fF
-     - not reported / 53.8
-     - 31.0 / 73.9
-     - release 1.3, e8411cc, sign-off timing
+     - not reported / 112.0
+     - 26.4 / 78.2
+     - release 1.4, e269cef, sign-off timing
    * - ``param_``
      - 400 ps
      - BUFx4, 5 fF
-     - 175.0 / 161.1
-     - 21.3 / 112.2
-     - release 1.3, e8411cc, sign-off timing
+     - 173.2 / 185.3
+     - 19.4 / 102.4
+     - release 1.4, e269cef, sign-off timing
    * - ``ls_``
      - 445 ps
      - BUFx4, 10 fF
-     - 8.6 / 26.6
-     - 13.2 / 63.9
-     - release 1.3, e8411cc, sign-off timing
+     - 5.8 / 21.6
+     - 13.7 / 60.3
+     - release 1.4, e269cef, sign-off timing
    * - ``ring_in_``, ``ring_out_``
      - 2.5 ns on ``ring_clk``
      - BUFx2, 5 fF
-     - 1,455.6 / 1,971.3
-     - 31.2 / 67.2
-     - release 1.3, e8411cc, sign-off timing
+     - 1,338.0 / 1,775.9
+     - 25.8 / 70.1
+     - release 1.4, e269cef, sign-off timing
    * - ``scan_in``, ``scan_out``
      - 445 ps in ``func``, 2.0 ns in ``shift``
      - BUFx2, 5 fF
-     - 106.7 / 10.4
-     - 10.9 / 94.7
-     - release 1.3, e8411cc, sign-off timing
+     - 119.7 / 11.5
+     - 20.2 / 109.4
+     - release 1.4, e269cef, sign-off timing
 
 The line-store budget is the largest because its path crosses the spine.
 The input slack is that of the worst register input whose worst path starts
 at one of the interface's pins, and the output slack that of the worst
 output pin, both in mode ``func``. The line-store input figure is that of
-``ls_wr_ready``, on its path to ``u_output_unit.line_store_index[11]``, so
-that pin fails at SS if it arrives more than that margin after its budget. The
-other line-store inputs have at least 113.5 ps. At SS the worst setup path
-of the block lies inside lane 1 and touches no port. At TT and FF the worst
-setup paths of the block start at ``ls_wr_ready`` (to
-``u_output_unit.filt_data[11]`` and ``u_output_unit.filt_data[33]``), with
-125.4 ps and 180.0 ps.
+``ls_wr_ready``, on its path to ``u_output_unit.filt_data[42]``, so that pin
+fails at SS if it arrives more than that margin after its budget. The other
+line-store inputs have at least 90.8 ps. At SS the worst setup path of the
+block runs from ``u_merge.control[16]`` to
+``u_write_rotate.filter_write_data[518]`` (3.8 ps) and touches no port. At
+TT and FF the worst setup path of the block starts at ``ls_wr_ready`` and
+ends at ``u_output_unit.filt_data[25]``, with 112.9 ps and 168.3 ps.
 
-The setup margin of ``filt_ready`` is not reported for release 1.3. None of
+The setup margin of ``filt_ready`` is not reported for release 1.4. None of
 the registers that it reaches has its worst setup path starting at that pin
 at any corner, and the timing report lists only each register's worst
 path.
 On release 1.0 (eco 8, 2f73b53) it had 15.7 ps at SS.
 
-Every port meets hold in both modes at every corner. The least margin at a
-pin is that of ``scan_in[0]`` at FF (the scan input figure in the table),
-which is also the worst hold path of the block. The hold check of
-``core_rst_n`` is dropped in mode ``func``, because the pin is
-asynchronous, and in mode ``shift`` its first synchronizer stage has
-19.1 ps at FF.
+Every port meets hold in both modes at every corner. In mode ``func`` the
+least margin at a pin is that of ``ls_rdata[61]`` at FF (the line-store
+input figure in the table, 13.7 ps). The hold check of ``core_rst_n`` is
+dropped in mode ``func``, because the pin is asynchronous. In mode
+``shift`` its first synchronizer stage has 11.0 ps at FF, the least margin
+at a pin in that mode. The worst hold path of the block lies inside the
+core and touches no port. It runs from ``u_scheduler.segment_fields[1439]``
+to lane 3's ``ladf[38]`` (``g_lane[3].u_lane.ladf[38]``), with 10.0 ps at
+FF in both modes.
 
 Resets
 ------
@@ -448,7 +449,7 @@ Power and IR drop
 
 The power was computed by the sign-off command at the typical corner (TT,
 0.7 V) in mode ``func``, with the activity of the testbench's sustained
-workload run (19,817 ns, 1,704.5 nJ) and the extracted parasitics. Glitch
+workload run (21,607 ns, 1,779.0 nJ) and the extracted parasitics. Glitch
 power is left out. Each bank is charged 2.0 mW and each parameter macro
 0.8 mW on top of what its Liberty gives, as the specification requires.
 
@@ -459,33 +460,33 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
    * - Power on the workload
      - mW
      - Run
-   * - Total (122.9 mA at 0.7 V)
-     - 86.0
-     - release 1.3, e8411cc, sign-off power
+   * - Total (117.6 mA at 0.7 V)
+     - 82.3
+     - release 1.4, e269cef, sign-off power
    * - Clock tree
-     - 14.5
-     - release 1.3, e8411cc, sign-off power
+     - 14.1
+     - release 1.4, e269cef, sign-off power
    * - Flops and latches
-     - 23.8
-     - release 1.3, e8411cc, sign-off power
+     - 23.0
+     - release 1.4, e269cef, sign-off power
    * - Combinational cells
-     - 17.6
-     - release 1.3, e8411cc, sign-off power
-   * - Eight banks (10.5 from Liberty, 16.0 added)
-     - 26.5
-     - release 1.3, e8411cc, sign-off power
-   * - Two parameter macros (1.9 from Liberty, 1.6 added)
-     - 3.5
-     - release 1.3, e8411cc, sign-off power
+     - 16.1
+     - release 1.4, e269cef, sign-off power
+   * - Eight banks (9.7 from Liberty, 16.0 added)
+     - 25.7
+     - release 1.4, e269cef, sign-off power
+   * - Two parameter macros (1.8 from Liberty, 1.6 added)
+     - 3.4
+     - release 1.4, e269cef, sign-off power
    * - Leakage, included above
      - 1.5
-     - release 1.3, e8411cc, sign-off power
+     - release 1.4, e269cef, sign-off power
 
-The Vt mix and its leakage are read from the two Vt reports in the views
-(see Physical hand-off). Both classify 165,560 standard cells and 10 macros
-and leave out the well taps and fillers. The final database meets the
-specification's Vt bars. The macros leak 1.289 mW at both corners, because
-the kit's SRAM views are typical only.
+The Vt mix and its leakage are read from the Vt report of the final
+database (see Physical hand-off), which classifies 165,890 standard cells
+and 10 macros and leaves out the well taps and fillers. The final database
+meets the specification's Vt bars. The macros leak 1.289 mW at SS, an
+estimate, because the kit's SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -499,19 +500,19 @@ the kit's SRAM views are typical only.
      - Leakage at TT, total (mW)
      - Run
    * - Routed and repaired, before recovery
-     - 19,966 (12.1%)
-     - 17,570 (10.6%)
-     - 128,024 (77.3%)
-     - 1.577 / 2.866
-     - 1.517
-     - release 1.3, e8411cc, ``make vt-mix-eco``
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - release 1.4, e269cef
    * - Final, after recovery
-     - 11,732 (7.1%)
-     - 1,954 (1.2%)
-     - 151,874 (91.7%)
-     - 1.072 / 2.361
-     - 1.443
-     - release 1.3, e8411cc, ``make vt-mix``
+     - 11,617 (7.0%)
+     - 2,044 (1.2%)
+     - 152,229 (91.8%)
+     - 1.068 / 2.356
+     - 1.442
+     - release 1.4, e269cef, ``make vt-mix``
 
 The drop is static, with the workload power and with ideal supplies at the 33 M9 pin
 shapes of each net. In a hierarchy the drops of the levels add, and the
@@ -527,17 +528,17 @@ top's mesh, measured to the block's M9 pins.
      - Left to the top of the 3% (21 mV)
      - Run
    * - VDD
-     - 7.84 mV (1.12%)
-     - 13.2 mV (1.88%)
-     - release 1.3, e8411cc, sign-off ir
+     - 7.42 mV (1.06%)
+     - 13.6 mV (1.94%)
+     - release 1.4, e269cef, sign-off ir
    * - VSS
-     - 10.90 mV (1.56%)
-     - 10.1 mV (1.44%)
-     - release 1.3, e8411cc, sign-off ir
+     - 6.28 mV (0.90%)
+     - 14.7 mV (2.10%)
+     - release 1.4, e269cef, sign-off ir
 
-The worst point of both rails is a ``core_clk`` tree buffer beside the
-parameter macros, ``clkbuf_4_9_0_core_clk_regs`` (a ``BUFx16f``) at
-(38.3, 177.9) um on VDD and (38.3, 178.2) um on VSS.
+The worst point of each rail is a ``core_clk`` tree buffer. On VDD it is
+``clkbuf_4_9_0_core_clk_regs`` at (38.3, 178.5) um, and on VSS
+``clkbuf_leaf_233_core_clk_regs`` at (52.8, 251.1) um.
 
 Scan
 ----
@@ -545,7 +546,7 @@ Scan
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Drive ``ring_clk`` in phase with ``core_clk`` while you
 shift, because the shift mode is timed that way. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,865 shift cycles.
+``scan_in[i]`` to ``scan_out[i]``, so a full load takes 2,873 shift cycles.
 Chain 7 ends with the ring flops, behind a lockup latch that is transparent
 while ``core_clk`` is low.
 
@@ -558,23 +559,28 @@ while ``core_clk`` is low.
      - Clock
      - Content
      - Run
-   * - 0 to 6
-     - 2,865
+   * - 0 to 5
+     - 2,873
      - ``core_clk``
      - Core flops of one strip of the die each
-     - release 1.3, e8411cc, final netlist
+     - release 1.4, e269cef, final netlist
+   * - 6
+     - 2,872
+     - ``core_clk``
+     - Core flops of one strip of the die
+     - release 1.4, e269cef, final netlist
    * - 7
-     - 2,865
+     - 2,872
      - ``core_clk``, then ``ring_clk``
-     - 1,819 core flops, the lockup latch ``scan_lockup_7``, then 1,046
+     - 1,692 core flops, the lockup latch ``scan_lockup_7``, then 1,180
        ``ring_clk`` flops
-     - release 1.3, e8411cc, final netlist
+     - release 1.4, e269cef, final netlist
 
-The chains hold all 22,920 flops. On release 1.3, ``make scan-shift``
+The chains hold all 22,982 flops. On release 1.4, ``make scan-shift``
 followed each chain back from its ``scan_out`` pin through the buffers and
 inverters that repair added in the final netlist.
 It found the lengths and the order of the stitching list of the same
-build, with the one lockup latch in chain 7, and shifted 2,965 cycles
+build, with the one lockup latch in chain 7, and shifted 2,973 cycles
 through every chain with no error. The split of chain 7 by clock is read
 from the stitching list and the ``ring_clk`` registers of the sign-off
 timing.
@@ -614,5 +620,5 @@ builds from a clean checkout.
        routed and repaired database from which the recovery to RVT starts
        (``pupuke_dbf_vt_mix_before_recovery.txt``), and ``make vt-mix`` the
        final database (``pupuke_dbf_vt_mix_after_recovery.txt``). Only the
-       final database is held to the specification's bars. Release 1.3's
-       figures are given under Power and IR drop.
+       final database is held to the specification's bars. Its figures
+       are given under Power and IR drop.
