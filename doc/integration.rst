@@ -29,10 +29,9 @@ worst setup slack is 3.8 ps (SS, mode ``func``) and the worst hold slack
 10.0 ps (FF, both modes).
 
 Each table names its run ("release 1.4, e269cef") and the report that its
-figures were read from. Two figures are not reported for release 1.4. The
-setup margin of ``filt_ready`` is named under Port budgets with its release
-1.0 value, and the Vt mix before recovery is left out under Power and IR
-drop. Figures that rest on the SRAM models are estimates, because the kit's
+figures were read from. One figure is not reported for release 1.4, the
+setup margin of ``filt_ready``, which is named under Port budgets with its
+release 1.0 value. Figures that rest on the SRAM models are estimates, because the kit's
 SRAM views are typical only.
 
 Outline and pins
@@ -482,9 +481,9 @@ power is left out. Each bank is charged 2.0 mW and each parameter macro
      - 1.5
      - release 1.4, e269cef, sign-off power
 
-The Vt mix and its leakage are read from the Vt report of the final
-database (see Physical hand-off), which classifies 165,890 standard cells
-and 10 macros and leaves out the well taps and fillers. The final database
+The Vt mix and its leakage are read from the two Vt reports (see Physical
+hand-off), which classify 165,890 standard cells and 10 macros and leave
+out the well taps and fillers. The final database
 meets the specification's Vt bars. The macros leak 1.289 mW at SS, an
 estimate, because the kit's SRAM views are typical only.
 
@@ -500,12 +499,12 @@ estimate, because the kit's SRAM views are typical only.
      - Leakage at TT, total (mW)
      - Run
    * - Routed and repaired, before recovery
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - release 1.4, e269cef
+     - 19,090 (11.5%)
+     - 17,722 (10.7%)
+     - 129,078 (77.8%)
+     - 1.538 / 2.826
+     - 1.511
+     - release 1.4, e269cef, ``make vt-mix-eco``
    * - Final, after recovery
      - 11,617 (7.0%)
      - 2,044 (1.2%)

@@ -950,13 +950,13 @@ the block. Three steps hold the bar. Global route repairs loads to
 (above). The routed repair repairs slew with a 10% margin on the extraction,
 and the threshold recovery ends by giving a driver whose loads still read
 over 288 ps its LVT or SLVT twin, where hold through it keeps 10 ps.
-Release 1.3 misses the bar at SS and FF (291.9 ps and 293.5 ps) on the
-loads of one ``BUFx5`` that is already SLVT and drives 70 inputs, a
-load-bound net that none of the three steps splits, and the recovery's
-last step only looks at RVT and LVT drivers. A split of such nets at
-placement or global route is the step still missing (a limit of 32 on
-every net cost 300 ps of setup at global route) (`release 1.3 record
-<../runs/release_1_3.rst>`_).
+Release 1.4 meets the bar at every corner, with 287.2 ps at SS
+(`release 1.4 record <../runs/release_1_4.rst>`_). None of the three steps
+splits a net whose load alone sets the slew, and the recovery's last step
+looks only at RVT and LVT drivers, so an SLVT driver of many inputs (release
+1.3 missed the bar on one ``BUFx5`` with 70 inputs) stays over. A split of
+such nets at placement or global route is the step still missing (a limit of
+32 on every net cost 300 ps of setup at global route).
 
 Resets
 ------

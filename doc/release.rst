@@ -1,35 +1,97 @@
-Release 1.4 (not signed off)
-============================
-
-Release 1.4 of Pupuke-DBF is the RTL of commit e269cef, built in run
-"release 1.4". It is not signed off: no ``make signoff`` of it has run, and
-the sign-off command has not judged its layout in full. A parameter word now
-names its settings set with its two ``set_id`` bits and the half of the CTU
-row that holds its q0 samples, so each half of a stripe has four set numbers
-of its own, eight in all, and HEVC pictures of 16x16 CTBs with one slice per
-CTB row are filtered with each slice's own offsets. Sets 4 to 7 hold slice
-fields only. The LADF table is taken with the picture fields from the set
-that a picture's first block names, and no longer from each word's set.
-``COMMIT`` takes the set number in bits 2:0, and the new read-only register
-``VALID`` (0x1F) gives the valid bits of all eight sets. Software written for
-release 1.3 must give the slices of a stripe's lower half the numbers 4 to 7
-(the interface specification's Settings sets section). No limit and no flow
-script changed.
-
-The layout was built through every stage to the views. The flow's final
-report gives a worst setup slack of +3.77 ps at SS and a worst hold slack of
-+10.02 ps at FF, with 165,890 standard cells, no routing violation and no
-global-route overflow. The floorplan check, both Vt reports (7.0% SLVT and
-91.8% RVT after recovery), the clock check in both modes at SS and FF
-(worst 53.0 ps and 48.7 ps), the four-state run, the scan shift and the 24
-reset runs from a random start state passed on it, and so did the sign-off
-command's ``slack``, ``clocks`` and ``electrical`` checks, run on their
-own (port skew 31.0 ps, worst data slew 287.2 ps at SS). The
-`release 1.4 record <../runs/release_1_4.rst>`_ gives the runs and what is
-still to run.
-
-Release 1.3
+Release 1.4
 ===========
+
+Release 1.4 of Pupuke-DBF is the RTL of commit e269cef hardened flat on
+ASAP7 at 1.125 GHz, built in run "release 1.4" and signed off. A parameter
+word now names its settings set with its two ``set_id`` bits and the half of
+the CTU row that holds its q0 samples, so each half of a stripe has four set
+numbers of its own, eight in all, and HEVC pictures of 16x16 CTBs with one
+slice per CTB row are filtered with each slice's own offsets. Sets 4 to 7
+hold slice fields only. The LADF table is taken with the picture fields from
+the set that a picture's first block names, and no longer from each word's
+set. ``COMMIT`` takes the set number in bits 2:0, and the new read-only
+register ``VALID`` (0x1F) gives the valid bits of all eight sets. Software
+written for release 1.3 must give the slices of a stripe's lower half the
+numbers 4 to 7 (the interface specification's Settings sets section). No
+limit and no flow script changed. The sign-off configuration lists the
+settings crossing's picture-field bits under the ``qualified`` crossing.
+
+``make views NUM_CORES=12`` in a clean clone of e269cef built every stage
+to the views in 4 h 17 min. ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record
+-j 7"`` in a clean clone of commit e81e8e7, on the same results (no stage
+input had changed, so no stage was built again), ran for 1 h 40 min, exited 0
+and ended ``SIGNOFF PASS pupuke_dbf: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``, with every own check passing. The
+`release 1.4 record <../runs/release_1_4.rst>`_ gives the commands, the stage
+times, the first ``make signoff`` that failed the ``crossings`` check, and a
+before-and-after table against release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification or plan
+     - Release 1.3
+     - Release 1.4
+   * - Worst setup slack, both modes, SS to FF
+     - 0 or more
+     - +6.8 ps (``func``, SS)
+     - +3.8 ps (``func``, SS)
+   * - Worst hold slack, both modes, SS to FF
+     - 0 or more; the plan's margin 10 ps
+     - +10.9 ps (FF), +22.3 ps (TT), +42.9 ps (SS)
+     - +10.0 ps (FF), +18.5 ps (TT), +33.0 ps (SS)
+   * - Data slew, worst
+     - Liberty's 320 ps; the plan's bar 288 ps
+     - 291.9 ps (SS), 284.3 ps (TT), 293.5 ps (FF): over the bar at SS and FF
+     - 287.2 ps (SS), 267.8 ps (TT), 275.4 ps (FF): under the bar
+   * - Port registers from the mean clock arrival
+     - at most 44.45 ps
+     - 30.8 ps (SS)
+     - 31.0 ps (SS)
+   * - Clock tree pins over 60 ps (own check), worst SS / FF
+     - none
+     - none, 53.8 / 51.1 ps
+     - none, 53.0 / 48.7 ps
+   * - Static IR drop, VDD / VSS
+     - at most 3%
+     - 1.12% / 1.56%
+     - 1.06% / 0.90%
+   * - Power on the workload
+     - none set
+     - 86.0 mW
+     - 82.3 mW
+   * - Vt mix and leakage at SS, before recovery
+     - none set
+     - 12.1% SLVT, 77.3% RVT, 2.866 mW
+     - 11.5% SLVT, 77.8% RVT, 2.826 mW
+   * - Vt mix and leakage at SS, after recovery
+     - SLVT at most 35%, RVT at least 35%
+     - 7.1% SLVT, 91.7% RVT, 2.361 mW
+     - 7.0% SLVT, 91.8% RVT, 2.356 mW
+   * - Standard cells at synthesis, placed, cell area
+     - at most 150,000 at synthesis
+     - 148,738, 165,560, 22,421 um2
+     - 148,974, 165,890, 22,439 um2
+
+The views are those of release 1.0's list below, with both Vt reports,
+written by ``make views`` and the Vt targets from the final database of
+release 1.4.
+
+Open items of release 1.4
+-------------------------
+
+* No ``make signoff`` of this RTL has run from an empty build folder.
+* The data slew bar is met with 0.8 ps to spare at SS. The recovery's slew
+  pass does not look at SLVT drivers, and nothing in the flow splits a net
+  of high fanout.
+* Why synthesis packs the read history into other words, and why the tree
+  step needed 3,901 hold buffers, are not traced.
+* That a ring program that follows the settings rules can never stop the
+  block rests on reasoning and on the bench's pictures, not on a proof.
+
+Release 1.3 (not signed off)
+============================
 
 Release 1.3 of Pupuke-DBF is the RTL of commit e8411cc hardened flat on
 ASAP7 at 1.125 GHz, built in run "release 1.3" at commit 8e6b549. Its
@@ -48,7 +110,9 @@ array's stages into wider words with other stages' names.
 
 ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"`` from a clean
 clone built every stage to the views in 4 h 24 min, and its sign-off
-command was stopped before it ended. On the same results, ``signoff run
+command was stopped before it ended. The same ``make signoff`` run again on
+those results failed the ``rtl`` check, so release 1.3 is not signed off.
+On the same results, after a ``[[retimed]]`` entry was added, ``signoff run
 signoff/pupuke_dbf.toml --record`` ended ``SIGNOFF PASS pupuke_dbf: 28
 passed``, every own check passed, and ``signoff run signoff/pupuke_dbf.toml
 --release`` ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The `release 1.3 record

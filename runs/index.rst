@@ -416,7 +416,7 @@ included.
      - 22,421 cells final (flow's report, without taps and fill)
    * - release 1.4
      - e269cef (eight settings sets, LADF with the picture fields)
-     - ``make views NUM_CORES=12`` from a clean clone, on a copied synthesis of the same commit: every stage to the views in 4 h 17 min; own checks on the results, no ``make signoff`` (see the release 1.4 record)
+     - ``make views NUM_CORES=12`` from a clean clone, on a copied synthesis of the same commit: every stage to the views in 4 h 17 min; then ``make signoff`` of e81e8e7 on the same results, no stage rebuilt: SIGNOFF PASS, 28 passed, every own check passing (see the release 1.4 record)
      - -1.11 after the tree step, -7.05 after global route, +7.0 after the routed repair's edits (estimate), +3.77 final (flow's reports)
      - -0.039 after global route, 0 final
      - +19.13 after the tree step, +2.29 after global route, +10.0 after the repair's second check round (extracted), +10.02 final
@@ -453,5 +453,5 @@ Records
 * `Scan chains stitched clock gate by clock gate <scan_order.rst>`_
 * `Routed repair in fewer routes <repair_rounds.rst>`_
 * `Settings copies bound per stripe <settings_copies.rst>`_
-* `Release 1.3: two settings copies per set, laid out and signed off <release_1_3.rst>`_
-* `Release 1.4: eight settings sets, laid out, not yet signed off <release_1_4.rst>`_
+* `Release 1.3: two settings copies per set, laid out, not signed off <release_1_3.rst>`_
+* `Release 1.4: eight settings sets, laid out and signed off <release_1_4.rst>`_

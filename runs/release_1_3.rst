@@ -1,5 +1,5 @@
-Release 1.3: two settings copies per set, laid out and signed off
-=================================================================
+Release 1.3: two settings copies per set, laid out, not signed off
+==================================================================
 
 Release 1.3 is the layout of the RTL of commit e8411cc, which mends two
 faults of release 1.2's RTL: the core now keeps two copies of each settings

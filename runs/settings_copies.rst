@@ -136,5 +136,6 @@ Not checked
 * A layout with more than four slices in one 16-column stripe of a CTU row,
   which HEVC CTBs of 16x16 allow, cannot be named by the word's two-bit set
   number and is not served.
-* The layout of the new RTL is signed off in run "release 1.3" (see the
-  `release 1.3 record <release_1_3.rst>`_), not here.
+* The layout of the new RTL was built in run "release 1.3" (see the
+  `release 1.3 record <release_1_3.rst>`_), not here. Its one ``make
+  signoff`` failed the ``rtl`` check, so it is not signed off.

@@ -12,68 +12,52 @@ clock.
 
 ![Placement by unit: banks along the north and south edges, parameter macros west of the centre band, the four edge lanes in the centre](runs/images/units.png)
 
-The block is not signed off. The current RTL (commit e269cef) gives each
-64-row half of a CTU row four settings set numbers of its own, eight in all,
-so that HEVC pictures of 16x16 CTBs, which can hold eight slices in one
-16-column stripe, have every edge filtered with the offsets of its own slice.
-It also takes the LADF table with the picture fields. No `make signoff` of
-this RTL has run yet. Its layout, run "release 1.4", was built through
-every stage to the hand-off views (worst setup +3.77 ps and hold +10.02 ps
-in the flow's final report, DRC clean at routing), and the own checks that
-ran on it passed. Of the sign-off command, only its `slack`, `clocks` and
-`electrical` checks have run on it, on their own, and all three passed, with
-the data slew under the plan's 288 ps bar at every corner (287.2 ps at SS)
-([release 1.4 record](runs/release_1_4.rst)). The block can be called
-signed off only once one `make signoff` of the final commit ends
-`SIGNOFF PASS` with every own check passing.
+The block is signed off as release 1.4, the layout of the current RTL
+(commit e269cef). One `make signoff` of commit e81e8e7 in a clean clone
+ended `SIGNOFF PASS pupuke_dbf: 28 passed`, and every own check passed
+([release 1.4 record](runs/release_1_4.rst)). Its build folder held the
+stages of run "release 1.4", and no stage input had changed since e269cef,
+so no stage was built again. The RTL gives each 64-row half of a CTU row
+four settings set numbers of its own, eight in all, so that HEVC pictures of
+16x16 CTBs, which can hold eight slices in one 16-column stripe, have every
+edge filtered with the offsets of its own slice. It takes the LADF table
+with the picture fields.
 
 Release 1.3, the layout of the earlier RTL (commit e8411cc), is not signed
-off either. Its one `make signoff` failed the `rtl` check and was stopped,
-and the sign-off command passed (`SIGNOFF PASS pupuke_dbf: 28 passed`, and
-29 in the release run) only when it was run again on its own on the same
-results, after a `[[retimed]]` entry had been added to the sign-off
-configuration ([release 1.3 record](runs/release_1_3.rst)). Release 1.3
-keeps four set numbers, so in a picture with more than four slices in one
-16-column stripe some edges take another slice's offsets, and its software
-rules differ from those of the current RTL.
-
-Release 1.3 closes hold to the plan's 10 ps margin in both modes at every
-corner. It does not meet the plan's 288 ps data slew bar at SS (291.9 ps)
-or FF (293.5 ps). At TT it reads 284.3 ps, and Liberty's 320 ps is met.
-The worst pins are loads of one SLVT buffer that drives 70 inputs.
+off. Its one `make signoff` failed the `rtl` check, and the sign-off command
+passed only when it was run again on its own on the same results. Release
+1.3 has four set numbers and other software rules. No ECO or metal-change
+script was made for it, so none is kept for its commit.
 
 ![Clock tree by branch: the trunk from the south pin, the lane gates in the centre band, the bank register gates at the south channel](runs/images/clock_tree.png)
 
 ## Targets and results
 
-Layout figures are from release 1.3, the layout of the earlier RTL (run
-"release 1.3", built at commit 8e6b549 from the RTL of commit e8411cc;
-sign-off figures from its release run on the same results). Bench,
-coverage and mutant figures are of the current RTL, from the sign-off
-command's bench, coverage and mutants checks that `.ci/run` ran at commit
-c91fe1d, and the size figures from run "release 1.4"'s synthesis of the
-current RTL.
+Every figure is from run "release 1.4" (RTL of commit e269cef): the
+sign-off figures from the one `make signoff` of commit e81e8e7, which ran
+the sign-off command and every own check on that run's results, and the
+flow figures from the run's own stage reports.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 (release 1.3 the same) | bench `workload`, sign-off bench check | c91fe1d |
-| Lanes | 4 to 8 | 4 | sign-off bench check | c91fe1d |
-| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | c91fe1d |
-| Bench runs against the C model | all pass | 12 of 12; on release 1.3's RTL, which has four set numbers and no `VALID` register, every run fails (`hevc_slices` first at core cycle 3,799) | sign-off bench check, [release 1.4 record](runs/release_1_4.rst) | c91fe1d |
-| Coverage, lines and branches | 90% | 99.8% lines (2,213 of 2,217), 99.5% branches (926 of 931) | sign-off coverage check | c91fe1d |
-| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | c91fe1d |
-| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,974 standard cells at synthesis with every register kept (139,276 counted by the size check, buffers and ties aside; release 1.3: 148,738 and 139,219); release 1.3 placed 165,560 | sign-off `size` on run release 1.4's synthesis, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | e269cef |
-| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | 8e6b549 |
+| Throughput, cycles per CTU | at most 16,384/LANES = 4,096, and 4,590 for 8K120 | 2,918 | bench `workload`, sign-off bench check | e81e8e7 |
+| Lanes | 4 to 8 | 4 | sign-off bench check | e81e8e7 |
+| Bank read to filtered write | at most 14 cycles | 13 | sign-off bench check | e81e8e7 |
+| Bench runs against the C model | all pass | 12 of 12; on release 1.3's RTL, which has four set numbers and no `VALID` register, every run fails (`hevc_slices` first at core cycle 3,799) | sign-off bench check, [release 1.4 record](runs/release_1_4.rst) | e81e8e7 |
+| Coverage, lines and branches | 90% | 99.8% lines, 99.5% branches | sign-off coverage check | e81e8e7 |
+| Mutants, all modules / control | 85% / 70% | 100% (30 of 30) / 95% (19 of 20); mutant 100 survives | sign-off mutants check | e81e8e7 |
+| Size | first estimate about 50,000 placed at LANES = 4; at most 150,000 synthesized | 148,974 standard cells at synthesis with every register kept (139,276 counted by the size check, buffers and ties aside); 165,890 placed | sign-off `size`, [plan, Size](doc/plan.rst), [cells by unit](runs/unit_cells.rst) | e81e8e7 |
+| Macro area | 13,151 um2 | 13,151 um2 (8 x 1,556 + 2 x 351) | sign-off report | e81e8e7 |
 | Die aspect | 1.25:1, west edge long | frozen 235.224 x 293.49 um (1.248), core 233.064 x 291.33 um | sign-off `design`, [plan, Floorplan](doc/plan.rst) | 03ef583, da7c28f |
-| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +6.8 ps at SS in `func` (release 1.2: +6.2 ps) | sign-off `slack` | 8e6b549 |
-| Hold at SS and FF | no violation; the plan's margin 10 ps | met in both modes at every corner with the margin: +10.9 ps at FF, +22.3 ps at TT, +42.9 ps at SS (release 1.2: +11.0 ps at FF) | sign-off `slack` | 8e6b549 |
-| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 30.8 ps at SS, 31.4 ps at TT, 32.7 ps at FF (`core_clk`, 661 port registers; release 1.2: 35.1 ps at SS); 5.2 ps on `ring_clk` | sign-off `clocks` | 8e6b549 |
-| Clock pin slew at TT | 60 ps | 49.5 ps, 0 of 22,921 pins over | sign-off `clocks` | 8e6b549 |
-| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 25,104 `core_clk` and 1,172 `ring_clk` tree pins over in both modes; worst 53.8 ps at SS and 51.1 ps at FF (release 1.2: 51.3 and 45.1 ps) | `make clock-check` | 8e6b549 |
-| Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 291.9 ps at SS, 284.3 ps at TT, 293.5 ps at FF, over the 288 ps bar at SS and FF on one net of 70 loads (release 1.2: 292.7 ps at SS, 304.6 ps at FF) | sign-off `electrical` | 8e6b549 |
-| DRC, LVS, routing | clean | clean; DRC on the kit's deck, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | 8e6b549 |
-| Static IR drop | 3% per rail | 1.12% VDD, 1.56% VSS, from the M9 pins, at 86.0 mW (release 1.2: 1.25%, 1.35%) | sign-off `ir`, `power` | 8e6b549 |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`): 7.1% SLVT, 1.2% LVT, 91.7% RVT of 165,560 cells, 2.361 mW at SS (1.072 mW in standard cells, 1.289 mW in the macros). Before recovery (`make vt-mix-eco`, the routed repair's database): 12.1% SLVT, 10.6% LVT, 77.3% RVT, 2.866 mW at SS | [release 1.3 record](runs/release_1_3.rst), [Vt mix](runs/vt_mix.rst) | 8e6b549 |
+| Setup at SS, 5% OCV | WNS 0 | met in `func` and `shift` at SS, TT and FF, +3.8 ps at SS in `func` | sign-off `slack` | e81e8e7 |
+| Hold at SS and FF | no violation; the plan's margin 10 ps | met in both modes at every corner with the margin: +10.0 ps at FF, +18.5 ps at TT, +33.0 ps at SS in `func` | sign-off `slack` | e81e8e7 |
+| Port registers from the mean clock arrival | 5% of the period (44.45 ps) | 31.0 ps at SS, 26.0 ps at TT, 23.7 ps at FF (`core_clk`, 661 port registers); 6.5 ps on `ring_clk` | sign-off `clocks` | e81e8e7 |
+| Clock pin slew at TT | 60 ps | 47.0 ps, 0 of 22,983 pins over | sign-off `clocks` | e81e8e7 |
+| Clock tree slew at every corner (own check) | 60 ps, the kit's clock-pin limit | 0 of 25,004 `core_clk` and 1,331 `ring_clk` tree pins over in both modes; worst 53.0 ps at SS and 48.7 ps at FF | `make clock-check` | e81e8e7 |
+| Data slew | Liberty's 320 ps; the plan's bar 288 ps | 0 pins over 320 ps; worst 287.2 ps at SS, 267.8 ps at TT, 275.4 ps at FF, under the bar at every corner | sign-off `electrical` | e81e8e7 |
+| DRC, LVS, routing | clean | clean; DRC on the kit's deck over 144 of 720 windows, markers in rules that stock blocks also break not judged; LVS traces metal to cell pins (no ASAP7 deck) | sign-off `drc`, `lvs`, `routing` | e81e8e7 |
+| Static IR drop | 3% per rail | 1.06% VDD, 0.90% VSS, from the M9 pins, at 82.3 mW | sign-off `ir`, `power` | e81e8e7 |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 35% | after recovery (`make vt-mix`): 7.0% SLVT, 1.2% LVT, 91.8% RVT of 165,890 cells, 2.356 mW at SS (1.068 mW in standard cells, 1.289 mW in the macros). Before recovery (`make vt-mix-eco`, the routed repair's database): 11.5% SLVT, 10.7% LVT, 77.8% RVT, 2.826 mW at SS | [release 1.4 record](runs/release_1_4.rst), [Vt mix](runs/vt_mix.rst) | e81e8e7 |
 
 ## Status
 
@@ -93,49 +77,41 @@ the hand-off views, and runs the whole sign-off command with the own checks besi
 
 Open:
 
-- Sign-off: no `make signoff` of the current RTL has ended, and release
-  1.3's figures below are of the earlier RTL (see the opening).
+- Sign-off: the `make signoff` that signed off release 1.4 reused the
+  stages that `make views` had built for the same stage inputs. No `make
+  signoff` of this RTL has run from an empty build folder, which takes
+  about 6 hours (4 h 17 min of stages and 1 h 40 min of checks).
+- CI runs only the `lock`, `design`, `bench`, `coverage` and `mutants`
+  checks of the sign-off command, so a missing `[[crossing]]` entry shows
+  only at sign-off, as it did for release 1.4's first `make signoff`.
 - Settings: that a ring program that follows the interface specification's
   settings rules can never stop the block rests on reasoning and on the
   bench's pictures, not on a proof.
 - The unit tests in `tests/unit` (`make -C tests/unit/ports test`,
   `make -C tests/unit/filter`, and those of the lane and the clock gate) are
   run by hand. Neither CI nor `make signoff` runs them.
-- Data slew: release 1.3 misses the plan's 288 ps bar at SS (291.9 ps)
-  and FF (293.5 ps), and meets it at TT (284.3 ps); Liberty's 320 ps is
-  met. The worst pins are loads of `place38173`, a `BUFx5_ASAP7_75t_SL`
-  that drives 70 `AO221x1` inputs on about 50 fF; its own output slew is
-  118.5 ps at SS. The recovery's slew pass takes only RVT and LVT drivers,
-  so it did not count this net, and its log line "0 drivers over the
-  288.0 ps slew bar" does not mean that no net is over. Nothing in the flow
-  splits such a net; a fanout limit of 32 on every net at global route,
-  tried on a copy of release 1.2, cost 300 ps of setup before repair and is
-  not in the flow ([release 1.3 record](runs/release_1_3.rst), [data slew
-  at global route](runs/grt_slew.rst)).
-- Vt mix before recovery: release 1.3's views hold both Vt reports. Release
-  1.2 has none of the routed repair's database, because `make vt-mix-eco`
-  came after it was built ([Vt mix](runs/vt_mix.rst)).
-- Run time: release 1.3 was built to the views in 4 h 24 min, and its
-  sign-off command ran on its own afterwards (2 h 1 min), so no single
-  `make signoff` of it ran to its end. Its parts add up to about 7 hours,
-  over the aim of 5 hours. Release 1.2's whole `make signoff` took
-  6 h 19 min.
+- Data slew: release 1.4 meets the plan's 288 ps bar with 0.8 ps to spare
+  at SS (287.2 ps). The recovery's slew pass takes only RVT and LVT
+  drivers, so its log line "0 drivers over the 288.0 ps slew bar" does not
+  mean that no net is over, and nothing in the flow splits a net of high
+  fanout. A fanout limit of 32 on every net at global route, tried on a
+  copy of release 1.2, cost 300 ps of setup before repair and is not in the
+  flow ([data slew at global route](runs/grt_slew.rst)).
 - The `rtl` check needs `u_output_unit.read_history*` under `[[retimed]]`
   in the sign-off configuration: synthesis maps that array as a memory and
   packs its stages into wider words (on this RTL six 16-bit words for
   twelve 8-bit stages), so netlist names match other stages' RTL names.
-  With the entry the check proves every register; why the packing differs
-  from release 1.2's RTL is not traced ([release 1.3
-  record](runs/release_1_3.rst)).
-- The tree step's hold repair put in 6,666 buffers (release 1.2: 3,810);
-  not traced.
-- Static IR drop is 1.12% (VDD) and 1.56% (VSS), at one clock buffer
-  (`clkbuf_4_9_0_core_clk_regs`, a `BUFx16f`), as in release 1.2 (1.25%
-  and 1.35%); not traced.
+  With the entry the check proves every register. Why the packing differs
+  from release 1.2's RTL is not traced, and release 1.4 was not checked
+  without the entry ([release 1.3 record](runs/release_1_3.rst)).
+- The tree step's hold repair put in 3,901 buffers on release 1.4 (6,666
+  on release 1.3 and 3,810 on release 1.2); not traced.
+- Static IR drop is 1.06% (VDD), at the same clock buffer as in releases
+  1.2 and 1.3 (`clkbuf_4_9_0_core_clk_regs`), and 0.90% (VSS); not traced.
 - The routed repair judges a port register move on the placement
   estimate, which on release 1.2's moved net read 20.4 ps against 71.4 ps
-  once routed, and the mend cost a route. Release 1.3 moved no port
-  register. Why the estimate reads so low is not traced.
+  once routed, and the mend cost a route. Releases 1.3 and 1.4 moved no
+  port register. Why the estimate reads so low is not traced.
 - The router's DRT-1231 stop in the routed repair is traced to wire contacts
   outside the access point's routing worker, and such nets' wires are taken
   off before each route (no stop in release 1.2). The retry on DRT-1231
@@ -216,8 +192,8 @@ Other targets:
 | `scripts/unit_cells.sh` | synthesis of each unit alone, for its cell count |
 | `scripts/lanes_sweep.sh` | synthesis at every `LANES` from 4 to 8 |
 
-The hand-off views of release 1.3 were written by `make views` (inside
-`make signoff`) from its final database. They lie in `build/views`: the
+The hand-off views of release 1.4 were written by `make views` from its
+final database. They lie in `build/views`: the
 GDS, the LEF abstract (826 pins on the west and south edges, obstructions
 through M7, VDD and VSS on M8 and M9), the netlist with scan, the SPEF of
 each corner (identical, since the kit has one extraction rule file), the
