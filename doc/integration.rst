@@ -20,7 +20,10 @@ is signed off. One ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record -j 7"``
 was run in a clean clone of commit e81e8e7, with the build of run release 1.4
 in its build folder. No stage input had changed since e269cef, so no stage was
 built again. The run ended ``SIGNOFF PASS pupuke_dbf: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record``. Every own
+applicable: frozen, antenna, rebuilt, levels, faults, record``, and the
+release run on the same results, ``signoff run signoff/pupuke_dbf.toml
+--release``, ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``. Every own
 check of the block passed on the same results, among them the floorplan
 check, both Vt reports, the clock check in both modes at SS and FF, the
 four-state run, the scan shift and the 24 reset runs from a random start

@@ -21,7 +21,10 @@ to the views in 4 h 17 min. ``make signoff NUM_CORES=14 "SIGNOFF_ARGS=--record
 -j 7"`` in a clean clone of commit e81e8e7, on the same results (no stage
 input had changed, so no stage was built again), ran for 1 h 40 min, exited 0
 and ended ``SIGNOFF PASS pupuke_dbf: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record``, with every own check passing. The
+antenna, rebuilt, levels, faults, record``, with every own check passing.
+The release run on the same results, ``signoff run signoff/pupuke_dbf.toml
+--release``, ended ``SIGNOFF PASS pupuke_dbf: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``. The
 `release 1.4 record <../runs/release_1_4.rst>`_ gives the commands, the stage
 times, the first ``make signoff`` that failed the ``crossings`` check, and a
 before-and-after table against release 1.3.

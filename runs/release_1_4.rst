@@ -226,6 +226,14 @@ and the sign-off command.
    2,873 flops, 2,973 shift cycles, 0 errors) and the 24 random-start reset
    runs. The figures were written to ``runs/signoff.csv`` (commit
    167a563).
+3. ``signoff run signoff/pupuke_dbf.toml --release -j 14 --out
+   build/signoff/release`` in the same clone at commit 167a563, after run
+   2, so that its ``record`` check compares with the new record. It ran
+   from 00:08:56 to 01:49:40 (1 h 41 min) and ended::
+
+     SIGNOFF PASS pupuke_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   with ``lock`` 2 of 2 and ``record`` 20 of 20.
 
 Run 2 of the sign-off command reads the same slack, clock and slew figures
 as the ``--only`` run above. DRC ran on 144 of the die's 720 windows, and
@@ -439,4 +447,3 @@ Open
 * The tree step's 3,901 hold buffers, the VDD hot spot at the same clock
   buffer as in release 1.3, the 18 hold buffers of the routed repair on
   lane 3's ``ladf`` inputs and the read-history packing are not traced.
-* The release run is recorded in the release notes, not here.

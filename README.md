@@ -14,8 +14,9 @@ clock.
 
 The block is signed off as release 1.4, the layout of the current RTL
 (commit e269cef). One `make signoff` of commit e81e8e7 in a clean clone
-ended `SIGNOFF PASS pupuke_dbf: 28 passed`, and every own check passed
-([release 1.4 record](runs/release_1_4.rst)). Its build folder held the
+ended `SIGNOFF PASS pupuke_dbf: 28 passed`, every own check passed, and
+the release run on the same results ended `SIGNOFF PASS pupuke_dbf: 29
+passed` ([release 1.4 record](runs/release_1_4.rst)). Its build folder held the
 stages of run "release 1.4", and no stage input had changed since e269cef,
 so no stage was built again. The RTL gives each 64-row half of a CTU row
 four settings set numbers of its own, eight in all, so that HEVC pictures of
