@@ -1251,9 +1251,10 @@ static void two_pictures(case_t *test, int width8, int height8, int first_vvc, i
   program_up_front(test, sets, 2, first.lower_sets);
 }
 
+/* two CTU rows, so that line-store writes, reads and returns meet back-pressure */
 static void case_backpressure(case_t *test)
 {
-  two_pictures(test, 16, 16, 1, 0);
+  two_pictures(test, 16, 32, 1, 0);
 }
 
 /* two CTU rows, so that line-store reads are outstanding during the reset */

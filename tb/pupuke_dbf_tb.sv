@@ -327,6 +327,11 @@ module pupuke_dbf_tb;
   bit previous_wr_ready = 1'b0;
   logic [177:0] previous_wr_payload = '0;
 
+  // cycles in which an output offer was held by its ready, counted where the hold is checked
+  int held_filt_cycles = 0;
+  int held_rd_cycles = 0;
+  int held_wr_cycles = 0;
+
   // line-store model
   typedef struct {
     logic [159:0] data;
@@ -905,15 +910,18 @@ module pupuke_dbf_tb;
     // hold offers until ready
     if (core_checking && core_checked_before) begin
       if (previous_filt_valid && !previous_filt_ready) begin
+        held_filt_cycles++;
         if (filt_valid !== 1'b1) report_error($sformatf("filt_valid fell without a transfer (block %0d)", filt_index));
         else if ({filt_tag, filt_data} !== previous_filt_payload)
           report_error($sformatf("filt_data or filt_tag changed while waiting for filt_ready (block %0d)", filt_index));
       end
       if (previous_rd_valid && !previous_rd_ready) begin
+        held_rd_cycles++;
         if (ls_rd_valid !== 1'b1) report_error("ls_rd_valid fell without a transfer");
         else if (ls_rd_addr !== previous_rd_addr) report_error("ls_rd_addr changed while waiting for ls_rd_ready");
       end
       if (previous_wr_valid && !previous_wr_ready) begin
+        held_wr_cycles++;
         if (ls_wr_valid !== 1'b1) report_error("ls_wr_valid fell without a transfer");
         else if ({ls_wr_addr, ls_wr_data} !== previous_wr_payload) report_error("ls_wr_addr or ls_wr_data changed while waiting for ls_wr_ready");
       end
@@ -2023,6 +2031,15 @@ module pupuke_dbf_tb;
       $display("reset: %0d parameter transfers offered and %0d taken in the first cycle after a core reset", first_cycle_offers,
                first_cycle_transfers);
     if (plan_tag_error && !tag_error_sent) report_error("the block with the wrong tag was never sent");
+
+    // A back-pressure run checks that each output port holds its offer only if each offer was held
+    if (random_stalls) begin
+      $display("backpressure: offers held by ready for %0d filt_, %0d ls_rd_ and %0d ls_wr_ cycles", held_filt_cycles,
+               held_rd_cycles, held_wr_cycles);
+      if (held_filt_cycles == 0) report_error("no filt_ offer was held by filt_ready, so its hold was not checked");
+      if (held_rd_cycles == 0) report_error("no line-store read request was held by ls_rd_ready, so its hold was not checked");
+      if (held_wr_cycles == 0) report_error("no line-store write was held by ls_wr_ready, so its hold was not checked");
+    end
 
     // A run whose models count nothing has not checked the macros
     if (macro_access_pkg::accesses == 0) report_error("the SRAM models counted no access, so the core reset was not checked at the macros");
