@@ -370,3 +370,41 @@ The workload's bound is a regression bound on the measured rate, not a rule
 that a neighbour needs. No bound is specified or checked on the cycle timing
 of ``recon_ready`` or ``filt_valid`` themselves, because it would restate the
 present implementation.
+
+Faults outside the check's draw
+-------------------------------
+
+The sign-off mutants check draws its own mutants. The fault below is not in
+its draw. It is changed in a copy of the RTL only, and the bench runs that
+judge it are the twelve of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Effect
+     - Covering test
+   * - Line-store port, the load of ``ls_rd_addr`` enabled by
+       ``!(issue)`` in place of ``issue``
+     - The request register takes the address in the cycle before the
+       request is issued, so a request taken in its first cycle carries the
+       right address. While ``ls_rd_ready`` holds a request, the register
+       loads the next block's address under it, so the request changes
+       while it waits and the line store returns another block.
+     - Caught by backpressure, whose two CTU rows make line-store reads
+       that meet ``ls_rd_ready`` low: "ls_rd_addr changed while waiting for
+       ls_rd_ready" at core cycle 5,213, then "line-store read of address
+       00804, which was never written". The other eleven runs pass, because
+       their ``ls_rd_ready`` is always high. The port unit test in
+       ``tests/unit/ports``, which CI does not run, also fails: "above
+       block 1 data differs".
+
+A back-pressure run fails if ``filt_ready``, ``ls_rd_ready`` or
+``ls_wr_ready`` never held an offer, so that the hold checks cannot pass by
+judging nothing. On commit 33363a1 the unmutated RTL passes backpressure
+with 7,478 ``filt_``, 52 ``ls_rd_`` and 54 ``ls_wr_`` cycles held, in 24,333
+core cycles. Backpressure drawn with one CTU row per picture, which makes no
+line-store traffic, fails that guard with "no line-store read request was
+held by ls_rd_ready" and the same for ``ls_wr_ready`` (run record, `Line-store
+read hold <../runs/line_store_read_hold.rst>`_).

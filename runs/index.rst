@@ -455,3 +455,4 @@ Records
 * `Settings copies bound per stripe <settings_copies.rst>`_
 * `Release 1.3: two settings copies per set, laid out, not signed off <release_1_3.rst>`_
 * `Release 1.4: eight settings sets, laid out and signed off <release_1_4.rst>`_
+* `Line-store read hold <line_store_read_hold.rst>`_

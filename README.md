@@ -88,6 +88,12 @@ Open:
 - Settings: that a ring program that follows the interface specification's
   settings rules can never stop the block rests on reasoning and on the
   bench's pictures, not on a proof.
+- Back-pressure: only the backpressure bench run drives `filt_ready`,
+  `ls_rd_ready` and `ls_wr_ready` low, and only at seed 1, since `make
+  bench-random` does not run it. On commit 33363a1 it holds a line-store
+  read request in 52 cycles and a line-store write in 54, and the run fails
+  if any of the three is never held
+  ([line-store read hold](runs/line_store_read_hold.rst)).
 - The unit tests in `tests/unit` (`make -C tests/unit/ports test`,
   `make -C tests/unit/filter`, and those of the lane and the clock gate) are
   run by hand. Neither CI nor `make signoff` runs them.
